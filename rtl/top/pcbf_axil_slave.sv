@@ -1,0 +1,239 @@
+// AXI4-Lite slave, on axil_clk
+//
+// The slave takes one transaction at a time. It samples a request in idle and
+// raises the ready signals from a register in the next cycle, so no port path
+// is combinational. Steering table accesses go to the clk domain as a request
+// level that the bridge answers with an acknowledge level, and they are held
+// off while the core is in reset.
+module pcbf_axil_slave (
+  input  logic        axil_clk,
+  input  logic        axil_rst_n,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [15:2] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [15:2] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  input  logic        core_in_reset,
+  output logic        register_write,
+  output logic [3:0]  register_index,
+  output logic [31:0] write_data,
+  output logic [3:0]  write_strobe,
+  input  logic [31:0] register_read_data,
+  output logic        table_request,
+  output logic        table_read,
+  output logic        table_all,
+  output logic [1:0]  table_partition,
+  output logic [6:0]  table_address,
+  input  logic        table_ack,
+  input  logic        table_busy,
+  input  logic        table_error,
+  input  logic [31:0] table_read_data
+);
+
+  typedef enum logic [1:0] {
+    TARGET_REGISTER,
+    TARGET_STEER,
+    TARGET_STEER_ALL,
+    TARGET_NONE
+  } target_t;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_WRITE_ACCEPT,
+    STATE_READ_ACCEPT,
+    STATE_TABLE_ISSUE,
+    STATE_TABLE_WAIT,
+    STATE_WRITE_RESPONSE,
+    STATE_READ_RESPONSE
+  } state_t;
+
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  state_t  state;
+  target_t target;
+  target_t write_target;
+  target_t read_target;
+  logic    write_allowed;
+  logic    read_allowed;
+  logic    write_handshake;
+  logic    read_handshake;
+  logic    table_target;
+  logic    bridge_idle;
+
+  function automatic target_t decode(input logic [15:2] address);
+    if ((address[15:6] == 10'd0) && (address[5:2] <= 4'd12)) begin
+      return TARGET_REGISTER;
+    end else if (address[15:11] == 5'b00010) begin
+      return TARGET_STEER;
+    end else if (address[15:9] == 7'b0001100) begin
+      return TARGET_STEER_ALL;
+    end else begin
+      return TARGET_NONE;
+    end
+  endfunction
+
+  // request decode in idle
+  assign write_target = decode(s_axil_awaddr);
+  assign read_target = decode(s_axil_araddr);
+  assign write_allowed = s_axil_awvalid && s_axil_wvalid && !(core_in_reset && ((write_target == TARGET_STEER) || (write_target == TARGET_STEER_ALL)));
+  assign read_allowed = s_axil_arvalid && !(core_in_reset && (read_target == TARGET_STEER));
+
+  assign write_handshake = (state == STATE_WRITE_ACCEPT) && s_axil_awvalid && s_axil_wvalid;
+  assign read_handshake = (state == STATE_READ_ACCEPT) && s_axil_arvalid;
+  assign table_target = (target == TARGET_STEER) || ((target == TARGET_STEER_ALL) && !table_read);
+  assign bridge_idle = !table_ack && !table_busy;
+
+  assign register_write = write_handshake && (target == TARGET_REGISTER);
+
+  // request fields
+  always_ff @(posedge axil_clk) begin
+    if (state == STATE_IDLE) begin
+      if (write_allowed) begin
+        target <= write_target;
+        register_index <= s_axil_awaddr[5:2];
+        write_data <= s_axil_wdata;
+        write_strobe <= s_axil_wstrb;
+        table_read <= 1'b0;
+        table_all <= write_target == TARGET_STEER_ALL;
+        table_partition <= s_axil_awaddr[10:9];
+        table_address <= s_axil_awaddr[8:2];
+      end else if (read_allowed) begin
+        target <= read_target;
+        register_index <= s_axil_araddr[5:2];
+        table_read <= 1'b1;
+        table_all <= 1'b0;
+        table_partition <= s_axil_araddr[10:9];
+        table_address <= s_axil_araddr[8:2];
+      end
+    end
+  end
+
+  // transaction state
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      state <= STATE_IDLE;
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_bresp <= RESPONSE_OKAY;
+      s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= RESPONSE_OKAY;
+      s_axil_rdata <= 32'd0;
+      table_request <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (write_allowed) begin
+            s_axil_awready <= 1'b1;
+            s_axil_wready <= 1'b1;
+            state <= STATE_WRITE_ACCEPT;
+          end else if (read_allowed) begin
+            s_axil_arready <= 1'b1;
+            state <= STATE_READ_ACCEPT;
+          end
+        end
+
+        STATE_WRITE_ACCEPT: begin
+          if (write_handshake) begin
+            s_axil_awready <= 1'b0;
+            s_axil_wready <= 1'b0;
+            if (table_target) begin
+              if (bridge_idle) begin
+                table_request <= 1'b1;
+                state <= STATE_TABLE_WAIT;
+              end else begin
+                state <= STATE_TABLE_ISSUE;
+              end
+            end else begin
+              s_axil_bvalid <= 1'b1;
+              s_axil_bresp <= (target == TARGET_REGISTER) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+              state <= STATE_WRITE_RESPONSE;
+            end
+          end
+        end
+
+        STATE_READ_ACCEPT: begin
+          if (read_handshake) begin
+            s_axil_arready <= 1'b0;
+            if (table_target) begin
+              if (bridge_idle) begin
+                table_request <= 1'b1;
+                state <= STATE_TABLE_WAIT;
+              end else begin
+                state <= STATE_TABLE_ISSUE;
+              end
+            end else begin
+              s_axil_rvalid <= 1'b1;
+              if (target == TARGET_REGISTER) begin
+                s_axil_rdata <= register_read_data;
+                s_axil_rresp <= RESPONSE_OKAY;
+              end else begin
+                s_axil_rdata <= 32'd0;
+                s_axil_rresp <= RESPONSE_SLVERR;
+              end
+              state <= STATE_READ_RESPONSE;
+            end
+          end
+        end
+
+        // An access that follows an AXI4-Lite reset waits here until the
+        // bridge has finished the access that the reset abandoned.
+        STATE_TABLE_ISSUE: begin
+          if (bridge_idle) begin
+            table_request <= 1'b1;
+            state <= STATE_TABLE_WAIT;
+          end
+        end
+
+        STATE_TABLE_WAIT: begin
+          if (table_ack) begin
+            table_request <= 1'b0;
+            if (table_read) begin
+              s_axil_rvalid <= 1'b1;
+              s_axil_rdata <= table_read_data;
+              s_axil_rresp <= table_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+              state <= STATE_READ_RESPONSE;
+            end else begin
+              s_axil_bvalid <= 1'b1;
+              s_axil_bresp <= table_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+              state <= STATE_WRITE_RESPONSE;
+            end
+          end
+        end
+
+        STATE_WRITE_RESPONSE: begin
+          if (s_axil_bready) begin
+            s_axil_bvalid <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+
+        STATE_READ_RESPONSE: begin
+          if (s_axil_rready) begin
+            s_axil_rvalid <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
