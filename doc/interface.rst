@@ -1,9 +1,11 @@
 Arnsberg-PCBF interface
 =======================
 
-This document gives what is seen at the ports and registers of ``pcbf_top``.
-It is written to verify from: every number that a testbench needs is here or in
-the arithmetic section of the design specification.
+Arnsberg-PCBF takes the filter bank's samples on ``s_axis_``, sends beam
+powers on ``m_axis_`` and is set up over the AXI4-Lite port ``s_axil_``. The
+ports and registers of ``pcbf_top`` below are specified fully enough to verify
+from. Every number that a testbench needs is given here or in section
+Arithmetic of *Arnsberg-PCBF design specification*.
 
 Clocks and resets
 -----------------
@@ -31,8 +33,8 @@ Clocks and resets
 The two clocks are one related pair, so no synchronizer stands between the
 domains. The skew between the ``clk`` and ``s_axil_aclk`` ports must stay
 within 20 ps at the block's edge over all corners. The constraints add it to
-the uncertainty of every path between the two clocks (see the integration
-notes).
+the uncertainty of every path between the two clocks (*Arnsberg-PCBF
+integration notes*, section Clocks).
 
 Sample stream (``s_axis_``)
 ---------------------------
@@ -45,19 +47,21 @@ Sample stream (``s_axis_``)
      - Description
    * - ``s_axis_tvalid``
      - 1
-     - A vector is present. There is no ``tready``: the block always takes it.
+     - A vector is present. There is no ``tready``, because the block always
+       takes the vector.
    * - ``s_axis_tdata``
      - 128
      - Sixteen complex samples of one channel. Input *k* (0 to 15) is in
-       bits ``8k+7 .. 8k``: the real part in ``8k+3 .. 8k`` and the imaginary
-       part in ``8k+7 .. 8k+4``, each a 4-bit two's complement number.
+       bits ``8k+7 .. 8k``, with the real part in ``8k+3 .. 8k`` and the
+       imaginary part in ``8k+7 .. 8k+4``, each a 4-bit two's complement
+       number.
    * - ``s_axis_tuser``
      - 5
      - Channel index, 0 to 31.
 
 The filter bank sends channels 0 to 31 in order and then repeats. It sends at
-most one vector every two cycles. A *block* is 16 such spectra: 512 vectors,
-1,024 cycles at the full rate.
+most one vector every two cycles. A *block* is 16 such spectra, which is 512
+vectors or 1,024 cycles at the full rate.
 
 A block starts at a vector of channel 0. Each vector whose channel is not the
 previous vector's plus one (modulo 32) is a channel error. It increments
@@ -86,8 +90,8 @@ Beam powers (``m_axis_``)
      - The packetizer takes the word. It may stay low for any time.
    * - ``m_axis_tdata``
      - 64
-     - Two beam powers, each a 32-bit two's complement number: the earlier
-       one in bits 31..0, the later one in bits 63..32.
+     - Two beam powers, each a 32-bit two's complement number, with the
+       earlier one in bits 31..0 and the later one in bits 63..32.
    * - ``m_axis_tlast``
      - 1
      - Last word of a sweep, complete or cut.
@@ -96,7 +100,7 @@ Beam powers (``m_axis_``)
      - Bit 0: bits 31..0 hold no power. Bit 1: bits 63..32 hold no power.
        Bit 2: first word of a sweep.
 
-The usual AXI4-Stream rules hold: a word is transferred in a cycle in which
+The usual AXI4-Stream rules hold. A word is transferred in a cycle in which
 ``tvalid`` and ``tready`` are both high, and a word that is offered stays
 unchanged until it is taken.
 
@@ -113,9 +117,9 @@ A sweep is the output of one pass of the beam engine over one dump. With
 
 A complete sweep has 32 x N powers, so it fills whole words, with bit 2 of
 ``tuser`` on its first word and ``tlast`` on its last. A sweep that is cut
-(see below) ends with ``tlast`` on a whole word as well: when it has an odd
-number of powers, its last word has bit 1 of ``tuser`` set, and when it has
-an even number, a word with bits 0 and 1 set (and zero data) follows the last
+(see below) also ends with ``tlast`` on a whole word. When it has an odd
+number of powers, its last word has bit 1 of ``tuser`` set. When it has an
+even number, a word with bits 0 and 1 set (and zero data) follows the last
 power. A sweep that is cut before it yields any power sends nothing.
 
 A receiver must discard an unfinished sweep when it sees a word with bit 2 of
@@ -184,18 +188,18 @@ Register map
      - ``INFO``
      - RO
      - 
-     - 2..0 ``BEAM_LANES``; 15..8 version, 1.
+     - 2..0 ``BEAM_LANES``, 15..8 version (1).
    * - 0x0008
      - ``CONTROL``
      - RW
      - 0
-     - 0 ``COMMIT``: writing 1 commits the configuration, reads 0.
+     - 0 ``COMMIT`` (a write of 1 commits the configuration, reads 0),
        1 ``PAUSE``.
    * - 0x000C
      - ``STATUS``
      - RO
      - 
-     - 0 commit pending; 1 sweep running; 2 core in reset.
+     - 0 commit pending, 1 sweep running, 2 core in reset.
    * - 0x0010
      - ``DUMP_LEN``
      - RW
@@ -246,8 +250,9 @@ Register map
      - ``STEER``
      - RW
      - none
-     - Steering tables, 0x1000 + 0x200 x *p* + 8 x *e* + 4 x *h*: partition
-       *p* (0 to 3), entry *e* (0 to 63), half *h* (0: bits 31..0).
+     - Steering tables at 0x1000 + 0x200 x *p* + 8 x *e* + 4 x *h*, for
+       partition *p* (0 to 3), entry *e* (0 to 63) and half *h* (0 for bits
+       31..0).
    * - 0x1800
      - ``STEER_ALL``
      - WO
@@ -283,9 +288,9 @@ A newly loaded ``DUMP_LEN`` applies to the dump that starts at that boundary.
 The new grid, ``BEAM_COUNT`` and ``OUT_SCALE`` apply to the sweep that starts
 at that boundary.
 
-``PAUSE`` is read by the core directly. While it is set no sweep starts; a
-sweep that is running finishes. Each dump boundary at which a sweep would have
-started while paused increments ``SKIPPED_SWEEPS``.
+``PAUSE`` is read by the core directly. While it is set, no sweep starts, and
+a sweep that is running finishes. Each dump boundary at which a sweep would
+have started while paused increments ``SKIPPED_SWEEPS``.
 
 Steering table writes go to the table at once: a write reaches the partition
 within 8 cycles of its acceptance, and each step that reads the entry after
@@ -297,24 +302,33 @@ set of weights sets ``PAUSE``, waits until ``STATUS`` bit 1 is clear, writes
 the tables and clears ``PAUSE``.
 
 A steering table read is answered within 48 cycles of ``clk`` after the read
-is accepted: within a sweep it is served in the access slot of the next
-channel step, and with no step running at once.
+is accepted. Within a sweep it is served in the access slot of the next
+channel step, and with no step running it is served at once. The one
+exception is the first table access after ``s_axil_aresetn``: when a table
+read was abandoned by that reset, the new access waits until the abandoned
+one has finished in the core, and its answer can take up to 100 cycles.
 
 Dumps and sweeps
 ----------------
 
 The core integrates visibilities for ``DUMP_LEN`` blocks, then freezes them
-and starts a new dump into the other half of its memory. The moment a dump
-ends and the next begins is the *dump boundary*. While the next dump is
-integrated, the beam engine sweeps the frozen one.
+and starts a new dump into the other half of its memory. While the next dump
+is integrated, the beam engine sweeps the frozen one. Blocks are counted from
+the first whole block after ``rst_n``, and discarded blocks do not count, so
+with a fixed ``DUMP_LEN`` of *D* dump *n* holds blocks nD to nD + D - 1.
+
+A block is broadcast to the partitions after it has been received in full,
+so the *dump boundary* between dump *n* and dump *n* + 1 comes a few cycles
+after the last vector of block (n + 1)D, the first block of the next dump,
+has been received.
 
 * The first dump after ``rst_n`` starts with the first whole block. It is
   complete at its end boundary, so it is swept.
 * A sweep starts at every dump boundary that ends a complete dump, unless
   ``PAUSE`` is set.
 * The core stops starting channel steps when 448 of the 512 vectors of the
-  last block before a dump boundary have been received. A sweep that has not
-  finished its steps then is *cut*: the powers of the steps already started
+  first block of the next dump have been received. A sweep that has not
+  finished its steps then is *cut*. The powers of the steps already started
   are sent, the sweep ends as described under Beam powers, and ``OVERRUNS``
   increments.
 * With ``BEAM_LANES`` = 2 and 256 beams a sweep takes 139,264 cycles of steps,
@@ -339,7 +353,7 @@ write that was accepted and not yet answered when ``rst_n`` falls completes
 with SLVERR. A write so answered may or may not have reached the table.
 
 ``s_axil_aresetn`` alone resets the AXI4-Lite slave, the registers and the
-committed set. A transaction in flight is abandoned: no response from before
+committed set. A transaction in flight is abandoned. No response from before
 the reset is delivered after it, and a table read in flight is answered to
 nobody. While it is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and
 ``rvalid`` are low. The core goes on with its working copy and the current
@@ -360,7 +374,7 @@ Where requests meet
      - The read returns the old value, and the next step that reads the entry
        the new one.
    * - Table read during a sweep
-     - Served in the access slot of the next step, within 48 cycles; the
+     - Served in the access slot of the next step, within 48 cycles. The
        beams are unchanged.
    * - Table read with no step running (paused, before the first dump, or
        ``m_axis_tready`` low)
@@ -372,9 +386,10 @@ Where requests meet
    * - Dump boundary during a sweep
      - The sweep is cut as described above, and ``OVERRUNS`` increments.
    * - ``m_axis_tready`` low across a boundary
-     - No power is lost; the cut sweep ends with ``tlast`` on a whole word.
+     - No power is lost, and the cut sweep ends with ``tlast`` on a whole
+       word.
    * - Channel index out of order
-     - Counted; the block is discarded and writing restarts at channel 0.
+     - Counted. The block is discarded and writing restarts at channel 0.
    * - ``rst_n`` during a table access
      - SLVERR, as above.
    * - ``s_axil_aresetn`` during a table access

@@ -5,13 +5,14 @@ Arnsberg-PCBF is the post-correlation beamformer of a 16-input radio-array
 correlator chip. It takes the filter bank's channelized samples, correlates
 every pair of inputs, integrates the visibilities over a dump, and then steers
 a grid of up to 256 beams through the frozen visibilities to give a power
-spectrum for each beam. It runs at 1.0 GHz on ASAP7 and is signed off at the
-slow corner (SS, 0.63 V, 100 C) with a long-life set-up: a 7% ageing derate on
-top of 5% on-chip variation.
+spectrum for each beam. It runs at 1.0 GHz on ASAP7, and its sign-off corner
+is the slow one (SS, 0.63 V, 100 C) with a long-life set-up, which adds a 7%
+ageing derate to 5% on-chip variation. The corner turn and the weighting per
+channel and per beam follow the usual practice of such back ends (*Digital
+Back End Capabilities and Specifications*, section 5.1.1, and *On the
+Instrumentation of the Omniscope*, section 2.5).
 
-The ports and registers are given in the interface document. This document
-gives the structure, the arithmetic and the boundary between the top and its
-partitions.
+The ports and registers are specified in *Arnsberg-PCBF interface*.
 
 Structure
 ---------
@@ -21,7 +22,7 @@ the broadcast, the AXI4-Lite slave and registers, the sweep control, and the
 combine and output stages. It instantiates four identical partitions,
 ``u_part0`` to ``u_part3``, of module ``pcbf_part``, hardened once. Partition
 *k* has ``id_strap`` tied to *k* and owns a quarter of the correlation
-triangle: 30 cross products and 4 autos.
+triangle, which is 30 cross products and 4 autos.
 
 ``BEAM_LANES`` (1 to 4) is set once in the package ``pcbf_pkg`` and read by
 both levels, so the partition is instantiated without a parameter override.
@@ -87,7 +88,7 @@ both levels, so the partition is instantiated without a parameter override.
      - Channel steps, the frozen half's reads and the table access slot.
    * - partition
      - ``pcbf_beam_lane``
-     - One beam: phase, sine and cosine, weight, product and 40-bit
+     - One beam, with phase, sine and cosine, weight, product and 40-bit
        accumulate.
 
 Memories sit behind the wrappers ``pcbf_sram_256x128``, ``pcbf_sram_256x64``
@@ -281,7 +282,7 @@ numbers below count at the partition's registers.
    * - ``cfg_wr_strb``
      - in
      - 4
-     - Byte enables (table writes; grid writes write all bytes).
+     - Byte enables of table writes. Grid writes write all bytes.
    * - ``cfg_rd_valid``
      - in
      - 1
@@ -315,9 +316,9 @@ numbers below count at the partition's registers.
      - 40
      - The partial power.
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 
+     - in, in, out
      - 1, 8, 8
-     - Scan; ``scan_out`` is tied low in the RTL and driven by the chains
+     - Scan. ``scan_out`` is tied low in the RTL and driven by the chains
        after scan insertion.
 
 Broadcast
@@ -354,8 +355,8 @@ running, because the top stops granting well before it sends a marker.
 
 The partials of a step leave on ``bp_data`` with ``bp_valid`` in
 ``BEAM_LANES`` consecutive cycles, lane 0 first, a fixed number of cycles
-after the grant. The partition sends partials for every lane; the top drops
-those of beams at or above ``BEAM_COUNT``.
+after the grant. The partition sends partials for every lane, and the top
+drops those of beams at or above ``BEAM_COUNT``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -390,12 +391,12 @@ bank in one cycle.
 Top
 ---
 
-The corner turn writes block *n* into half n mod 2: address 16c + t for
-channel *c* and spectrum *t*, channels 0 to 15 in the first SRAM of the half
-and 16 to 31 in the second. It reads a completed half as 32 bursts, one vector
-every other cycle. The broadcast has three register stages after the SRAM
+The corner turn writes block *n* into half n mod 2, at address 16c + t for
+channel *c* and spectrum *t*, with channels 0 to 15 in the first SRAM of the
+half and 16 to 31 in the second. It reads a completed half as 32 bursts, one
+vector every other cycle. The broadcast has three register stages after the SRAM
 output register: stage 1 at the SRAMs, stage 2 at the centre of the array and
-stage 3 at each partition's pins. One cycle of the requirements' four remains.
+stage 3 at each partition's pins. One cycle of the four-cycle limit remains.
 
 The sweep control grants the first step of a sweep 64 cycles after the dump
 marker leaves the corner turn, and then one step every 34 cycles while the
@@ -421,9 +422,444 @@ Clocks and modes
    * - ``axil_clk``
      - ``s_axil_aclk``
      - 2.000 ns
-     - Rises with every other rising edge of ``clk``; timed with ``clk`` as a
-       related pair.
+     - Rises with every other rising edge of ``clk`` and is timed with
+       ``clk`` as a related pair.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
 clocks at 10 ns from the tester). Paths between ``clk`` and ``axil_clk`` are
 timed like any other, with the 20 ps of port skew added to their uncertainty.
+
+Sizes
+-----
+
+``BEAM_LANES`` is the one parameter that sizes the design. Each lane adds a
+beam engine to every partition, and each pass over the frozen half gives one
+beam a lane. With two lanes, for example, pass 0 gives beams 0 and 1 in all 32
+channels, pass 1 gives beams 2 and 3, and so on.
+
+``BEAM_LANES`` is set once, after the first synthesis, to the value that
+brings the placed partition nearest 26,000 cells. We choose it against the
+placed count and not the synthesized one, because two kinds of cells appear
+only after placement. Hold repair on about 670 macro inputs (592 of them on
+the banks) takes about five buffers an input, some 3,300 cells, and hold
+repair on the scan paths takes about 1,000 more.
+
+A pass is 32 channel steps of 34 cycles, which is 1,088 cycles, and a sweep of
+256 beams with *L* lanes takes ceil(256 / L) passes. The sweep must fit the
+shortest dump interval, which is 160 us at two lanes and scales as 2 / L. What
+is left over is room for stalls on ``m_axis_tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Passes
+     - Sweep (cycles)
+     - Sweep (us)
+     - Shortest dump (us)
+     - Spare
+     - Smallest ``DUMP_LEN``
+   * - 1
+     - 256
+     - 278,528
+     - 278.5
+     - 320
+     - 13%
+     - 273
+   * - 2
+     - 128
+     - 139,264
+     - 139.3
+     - 160
+     - 13%
+     - 137
+   * - 3
+     - 86
+     - 93,568
+     - 93.6
+     - 106.7
+     - 12%
+     - 92
+   * - 4
+     - 64
+     - 69,632
+     - 69.6
+     - 80
+     - 13%
+     - 69
+
+The last column is the smallest dump, in blocks, in which a full sweep
+finishes at the full input rate. The first step is granted 64 cycles after a
+dump boundary, and no step is granted later than 128 cycles before the next
+boundary, so a dump of *D* blocks lets a sweep of *n* steps finish when
+D x 1,024 - 192 > 34 x (n - 1).
+
+The testbench's workload run prints the sweep time as ``FIGURE
+sweep_cycles``. It counts from the last vector of a dump's final block to the
+last word of the sweep taken on ``m_axis``, so it includes the block that
+carries the dump marker (1,024 cycles), the 64 cycles before the first grant
+and the latency of the lanes, the combine and the output. At two lanes it
+should therefore read a little over 1,024 + 64 + 139,264 = 140,352 cycles. The
+sign-off goal holds sweep_cycles x lanes / 2 at 160,000 cycles or less.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Samples arrive at the notch of the L and
+are corner-turned beside it, in the top's own logic. Each burst then travels
+west along the channel between the partition rows to the centre of the
+partition array, where it is fanned out to the four partitions. Their partial
+powers come back to the centre and are added there, and the sum travels back
+east and leaves on the south edge.
+
+Outline
+~~~~~~~
+
+The block is L-shaped. Its bounding rectangle is about 1.5:1, and the
+rectangle's north-east corner, 30% of the width and 35% of the height, belongs
+to the filter bank's output buffers. We call that corner the *notch*. The die
+in the database is the bounding rectangle, and the notch is a placement and
+routing blockage on every layer, supply layers included, with no pins.
+
+The outline follows from the partition, so the partition is sized first. The
+figures below are estimates, to be redone from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition content
+     - Size
+     - Area (um2)
+   * - Standard cells after scan, clock tree and repair
+     - 26,000 cells at about 0.19 um2
+     - 4,940
+   * - Visibility banks (``fakeram_256x64``)
+     - 8 x 16.72 x 42 um
+     - 5,618
+   * - Steering table (``fakeregfile_64x64``)
+     - 8.36 x 28 um
+     - 234
+   * - Cells and macros
+     -
+     - 10,792
+   * - Core at 52% utilization
+     -
+     - 20,754
+
+We take a core of 142 x 147 um (20,874 um2), which gives 51.7%, and count the
+partition's outline as its core below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - um
+   * - Array width
+     - 2 x 142 + 12
+     - 296
+   * - Array height
+     - 2 x 147 + 12
+     - 306
+   * - Die height
+     - the array's height
+     - 306
+   * - Die width
+     - 1.5 x 306
+     - 459
+   * - Notch width
+     - 30% of 459
+     - 138
+   * - Notch height
+     - 35% of 306
+     - 107
+   * - Hub column width
+     - 459 - 138 - 296
+     - 25
+
+The bounding rectangle is then 140,454 um2. Less the notch (14,766 um2) the L
+covers 125,688 um2, of which the array takes 90,576 um2 and the hub the other
+35,112 um2.
+
+Partition array
+~~~~~~~~~~~~~~~
+
+The partitions form a 2 x 2 array over the whole height of the die's west
+part, with 12 um channels between them, which is the specification's ceiling.
+The channel between the rows is the *spine*, and the one between the columns
+is the *vertical channel*. Each copy is mirrored so that its pin corner (the
+north-east corner in its own R0 view) faces the array's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_part0``
+     - south-west
+     - R0
+     - (0, 0)
+   * - ``u_part1``
+     - south-east
+     - MY
+     - (154, 0)
+   * - ``u_part2``
+     - north-west
+     - MX
+     - (0, 159)
+   * - ``u_part3``
+     - north-east
+     - R180
+     - (154, 159)
+
+With the origin at the die's south-west corner, the spine spans y = 147 to 159
+and the vertical channel x = 142 to 154, and the array's centre lies at
+(148, 153). The notch spans x = 321 to 459 and y = 199 to 306, so its inner
+corner lies at (321, 199). The floorplan script places the real abstract the
+same way, found by instance name, and these coordinates move with its size.
+
+Hub and centre logic
+~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic, the *hub*, fills the inner L round the notch. That is a
+column 25 um wide along the notch's west edge and the foot below the notch
+(163 x 199 um) down to the south edge. The four corner-turn SRAMs (16.72 x 84
+um each) and the input registers sit at the notch's inner corner, where the
+samples enter. The AXI4-Lite slave, the registers, the output buffer and the
+packer sit in the foot near their pins.
+
+The hub holds about 8,500 um2 of its own in its 35,100 um2. The SRAMs take
+5,618 um2, and the 14,000 cells with their hold buffers about 2,900 um2. The
+hub is therefore only about a quarter full. The low density follows from the
+outline and the partitions' 52%, not from the hub's logic, and the spare area
+takes decap.
+
+The *centre logic* is top logic placed by query in the channels round the
+array's centre. It holds the stage-2 broadcast bank, the adder of the four
+partials, the table readback multiplexer and the links between the
+partitions' scan chains. Its cells take M2 in the spine near the centre.
+
+The spine
+~~~~~~~~~
+
+The top routes only M7 over the partitions, and M7 runs north and south, so
+every east-west signal between the hub and the centre must fit the spine. In
+its 12 um the spine has 250 tracks on M4 (48 nm pitch) and 187 on M6 (64 nm
+pitch), 437 in all. M2 is left to the centre logic. The signals in the spine's
+eastern half, counted from the partition's ports, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Signals
+   * - Broadcast (valid, data, channel, burst start, dump marker)
+     - west
+     - 136
+   * - Table and grid writes (address, data, strobes, a valid for each
+       partition)
+     - west
+     - 48
+   * - Table reads (address, a valid for each partition)
+     - west
+     - 11
+   * - Step grant and first step
+     - west
+     - 2
+   * - Readback after the centre multiplexer (done, data)
+     - east
+     - 33
+   * - Sum of the partials after the centre adder (valid, 42 bits)
+     - east
+     - 43
+   * - Total
+     -
+     - 273
+
+With a few control lines of the top's own that makes about 280 signals, or
+64% of the tracks. Sending the four partials and the four readbacks east
+unreduced would add 220 signals and overflow the spine, which is why the adder
+and the multiplexer sit at the centre. ``clk``, ``rst_n`` and the scan ports
+come up the vertical channel instead, where the vertical layers and M7 over
+the partitions leave ample room.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``s_axis_``
+     - the notch's west and south edges
+     - near the notch's inner corner
+   * - ``m_axis_``, ``s_axil_`` (with ``s_axil_aclk`` and
+       ``s_axil_aresetn``)
+     - south
+     - in the foot
+   * - ``clk``, ``rst_n``, ``scan_``
+     - south
+     - at the mouth of the vertical channel (x = 148 um)
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+In its own R0 view a partition has its 286 signal and clock pins on the north
+and east edges near the north-east corner, grouped by interface (``bc_``,
+``cfg_``, ``bp_``, ``scan_``), with ``clk`` closest to the corner. The eight
+banks line the two far edges, west and south. Four 42 um banks do not fit the
+147 um west edge, so for example five stand along the south edge and three
+along the west edge. No bank is turned by 90 degrees, because its pins are M4
+stubs on its left edge. Banks are only mirrored, so that their pin edges face
+into the partition or face each other across a shared access channel. Each
+bank input needs about 50 ps of hold at every corner, which is about five
+buffers, so room for them is left beside the pin edges. The steering table
+sits near the beam lanes.
+
+Clock tree
+----------
+
+In a partition the clock enters at the corner pin and the tree grows from
+there. Non-leaf clock nets run on M5 and M6. The clock gates
+(``pcbf_clock_gate``) on the correlator accumulators and the beam lanes start
+branches of their own, which the tree balances against the free branches.
+
+At the top, ``clk`` enters on the south edge at the mouth of the vertical
+channel. Its trunk runs up the channel on M6 and M7, about 153 um, to a root
+at the array's centre. The four partitions' clock pins lie at the same
+distance from the root, so every copy sees the same latency. The hub's branch
+runs east along the spine, and its farthest registers, at the south-east
+corner of the foot, lie about 460 um from the root. The top's tree is balanced
+against the latency in the partition's timing views, so the hub's registers
+are clocked with the partitions' registers. The clock gate on the output
+buffer starts a gated branch of the top's own.
+
+``axil_clk`` has its own small tree in the foot, from the ``s_axil_aclk`` pin
+on the south edge. Its latency is built to match the ``clk`` branch that it
+meets in the foot, so paths between the two clocks see no more skew than paths
+within one.
+
+At both levels clock nets are held to 60 ps of slew and data nets to 100 ps.
+At least 85% of the routed non-leaf clock wire must lie on the level's own
+clock layers, which are M5 and M6 in a partition and M6 and M7 at the top.
+
+Power grid
+----------
+
+A partition has rails along the rows and straps up to M6, and its supply pins
+are M6 straps. Over each bank a macro grid joins the bank's M4 supply
+pins to the straps above. The grid is designed for density rather than taken
+from the platform, because the macros alone put 1.63 W/mm2 on the partition
+(eight banks at 4 mW and the table at 2 mW, 34 mW in 20,874 um2).
+
+At the top, straps on M8 and M9 cover the L, and M7 joins them to the
+partitions' M6 pins and to the hub's own grid. No strap crosses the notch. The
+supply comes from flip-chip bumps, VDD and VSS each on a 40 um grid, which is
+one bump a rail for every 1,600 um2, about 79 a rail over the L. In the IR
+analysis each bump is modelled as source points on the M9 straps under its 16
+um pad. M9 is thin, and a single point a bump would crowd the bump's current
+into a few um of strap (*Arnsberg-PCBF design review*, R10).
+
+The static IR drop is limited to 2.5% a rail, and the limit is shared out
+between the levels because their drops add. A cell in a partition sees the
+top's drop at the partition's supply pins plus the partition's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Macro power
+   * - Partition
+     - 0.5%
+     - 3.5 mV
+     - 34 mW
+   * - Top
+     - 2.0%
+     - 14 mV
+     - 164 mW (four partitions, and four corner-turn SRAMs at 7 mW)
+
+The macros alone draw about 234 mA a rail at 0.7 V, about 3 mA a bump, before
+the logic's own power.
+
+Timing budget
+-------------
+
+Every stage must close at SS with the long-life derates. Cells and nets carry
+5% early and late derates at every corner, and at SS the late cell derate is
+1.124 (5% on-chip variation times 7% ageing). The SRAMs and the register file
+have a typical view only, so they carry 10% early and late, and 1.177 late at
+SS. Hold is checked at FF fresh and at SS aged. The budget of one stage at SS
+is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - 30
+   * - Setup of the capturing scan flop
+     - about 38
+   * - Clock-to-output of the launching scan flop (103 to 125), times 1.124
+     - up to 141
+   * - Left for a stage's derated path
+     - about 790
+   * - 600 ps of SS logic, times 1.124
+     - 674
+   * - Left for wire, net derate and the skew between gated and free branches
+     - about 117
+
+So a stage holds about 600 ps of SS logic before derate. A 700 ps stage would
+leave almost nothing for wire and skew (*Arnsberg-PCBF design review*, R11).
+The 40-bit beam accumulator is the one loop that cannot be pipelined, so it
+adds in one cycle as a prefix adder, and everything round it is pipelined to
+this budget. A stage that starts at a macro output has less room, since the
+macro's clock-to-output carries the larger derate.
+
+The broadcast has three register stages against the limit of four cycles from
+the corner-turn read to the partitions. The longest hop runs from stage 1 at
+the SRAM outputs near the notch's inner corner to stage 2 at the array's
+centre, about 220 um (173 um west and 46 um south). The hop from stage 2 to
+stage 3 is short, since every partition's pins lie at the centre. Every long
+wire is register to register, with the register at the far end placed by
+query, so the derates and the slew limit add buffers only within one hop.
+
+The short hop from stage 2 to stage 3 has the opposite problem. Hold at SS
+aged takes the capture clock path late (1.124) and the launch path early
+(0.95), so the part of the two clock paths below the root costs 17.4% of its
+length. With about 300 ps of latency below the root in each branch, an
+estimate until the routed partition's views give the real figure, that is
+about 50 ps of hold, which the top repairs on its side of the boundary.
+
+Paths between ``clk`` and ``axil_clk`` have 1 ns, and with the port skew
+their uncertainty is 50 ps for setup and 28 ps for hold. The port budgets of
+both levels are given in *Arnsberg-PCBF integration notes*.
+
+Test
+----
+
+The design has full scan with synchronous reset. The project's own scripts
+swap ASAP7's scan flip-flops (``SDFH``) in after the floorplan and stitch the
+chains by location after global placement. The scan flip-flops have only an
+inverting output, so flop *k* of a chain (0 at ``scan_in``) holds the shifted
+bit inverted when *k* is odd, and a chain of *n* flops returns every bit
+inverted when *n* is odd.
+
+A partition has 8 chains of about 600 flops each, from ``scan_in[k]`` to
+``scan_out[k]``. At the top, chains 0 to 7 pass through the four partitions in
+turn, so each holds about 2,400 flops, and chains 8 to 11 hold the top's own
+registers as the interface gives. No chain changes clock, so no chain needs a
+lockup latch. In shift mode the tester drives both clocks at 10 ns with
+``scan_en`` high, and every clock gate passes the clock through its test
+enable. A full load of the longest chains takes 2,400 cycles, 24 us. The
+project's scan shift simulation shifts a pattern through every chain end to
+end.

@@ -1,0 +1,168 @@
+Arnsberg-PCBF design review
+===========================
+
+The plan was reviewed before any design work by working concrete cases through
+it, from the requirements and the plan alone. One pass covered ordinary
+operation, one limits, errors and mode changes, and one the budgets. Each
+finding below was shown with its failing case, and the plan and the
+specification carry its fix. R13 to R17 come from a second reading of the
+plan. Later changes to the architecture are reviewed the same way and added
+here. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A burst's last MACs are at cycles 30 and 31, and the next burst
+       reloads the accumulators at 32 and 33, while the read-add-write of
+       word 20 lands only at about cycle 52. Channel *c* then gets channel
+       *c* + 1's partial sum in every burst.
+     - serious
+     - The 34 sums are copied into an 832-flop hold register at each burst
+       end, and each word's sum travels down the accumulate pipeline with
+       its address.
+     - ``+test=bursts``
+   * - R2
+     - The steering table is read in all 33 cycles of every step for a whole
+       sweep, so an AXI4-Lite table read waits up to 135,000 cycles or
+       steals a lane's entry.
+     - serious
+     - A 34th cycle in every step serves a pending table read. A pass is then
+       1,088 cycles, and a sweep at two lanes 139,264 cycles, 13% inside
+       160 us.
+     - ``+test=tables``
+   * - R3
+     - A gain written at pass 64 applies to beams 128 to 255 only, and a
+       taper written to one partition changes only that partition's partial.
+     - serious
+     - Writes land at once and take effect from the next step that reads the
+       entry. A pause bit lets software update every table between sweeps.
+     - ``+test=tables``
+   * - R4
+     - A dump boundary between the writes of the grid's origin and step sends
+       a whole sweep out with a mixed grid. An AXI4-Lite reset across a
+       boundary copies reset values into the core.
+     - serious
+     - The core's working copy loads only at the first boundary after a
+       commit.
+     - ``+test=grid``
+   * - R5
+     - With ``rst_n`` pulsed alone during a pending table read, ``rvalid``
+       never rises. With ``s_axil_aresetn`` alone, the first read after it
+       gets the old answer.
+     - serious
+     - The access slot bounds the wait. A read pending at ``rst_n`` completes
+       with SLVERR, and no response from before ``s_axil_aresetn`` is
+       delivered after it.
+     - ``+test=resets``
+   * - R6
+     - The last channel-31 burst is added into the frozen half for about 40
+       cycles after the dump marker, while the first step of the new sweep
+       could already read it.
+     - serious
+     - The first step of a sweep is granted a fixed 64 cycles after the
+       marker.
+     - ``+test=last_block``
+   * - R7
+     - After ``rst_n`` alone the core's copy holds reset values until a
+       boundary, so the first dump is integrated and scaled with the wrong
+       length and scale.
+     - serious
+     - The working copy also loads in the first cycle after ``rst_n`` ends.
+     - ``+test=core_reset``
+   * - R8
+     - A sweep cut after an odd number of powers leaves half a word in the
+       packer, and every word of the next sweep is shifted by one power.
+     - serious
+     - Every sweep ends with ``tlast`` on a whole word, and ``tuser`` marks an
+       empty half-word.
+     - ``+test=cut``
+   * - R9
+     - About 563 east-west signals meet 437 tracks on M4 and M6 in the 12 um
+       spine, with M2 taken by the cells of the stage-2 bank.
+     - serious
+     - The partials are added and the readback multiplexed at the centre,
+       the table is written 32 bits at a time, and scan and reset come up
+       the vertical channel. About 280 signals remain.
+     - the top's global route with no overflow in the channels, with the
+       channel usage in the run record
+   * - R10
+     - Macros alone put 1.63 W/mm2 on a partition. With bumps 40 um apart
+       and one source point each, the top alone reads about 1.8% before
+       logic power, and 4.9% if the pitch alternates rails.
+     - serious
+     - 0.5% of drop in the partition and 2.0% at the top, VDD and VSS bumps
+       each on a 40 um grid, each modelled under its 16 um pad, and a grid
+       designed for the density.
+     - sign-off IR drop at both levels
+   * - R11
+     - 1000 - 30 - 38 - 1.12 x 125 leaves about 790 ps of derated path, which
+       a 700 ps logic stage fills before wire, net derate and the skew of
+       gated branches.
+     - serious
+     - About 600 ps of SS logic a stage.
+     - placed timing at SS with scan flops, clock gates, derates and
+       uncertainty, within 5% of the period
+   * - R12
+     - Instances that have only a typical view need a 10% derate at
+       sign-off, and each macro input needs about five hold buffers. That is
+       about 3,300 cells a partition and 2,700 at the top that synthesis does
+       not show.
+     - serious
+     - 10% derates on the macros (1.177 late at SS), and ``BEAM_LANES``
+       chosen against the placed cell count.
+     - sign-off early run (constraints), and the cell counts at synthesis and
+       after placement in the run records
+   * - R13
+     - A steering table read waits for the next access slot. With no step
+       running (paused, before the first dump, or with ``m_axis_tready``
+       low) no slot comes, and the AXI4-Lite port hangs.
+     - serious
+     - A table read with no step running is served at once, as the interface
+       states.
+     - ``+test=tables``, reading before the first dump, while paused and
+       with ``m_axis_tready`` low
+   * - R14
+     - The core's copy loads from the live registers, so a grid partly
+       rewritten after a commit, or ``s_axil_aresetn`` after a commit,
+       reaches the core half-written at the boundary.
+     - serious
+     - A commit copies the five fields in one cycle into a committed set.
+       The core's copy loads only from that set, and ``s_axil_aresetn``
+       cancels a pending load.
+     - ``+test=grid``, and ``+test=core_reset`` for the load at ``rst_n``
+   * - R15
+     - A gap of a few cycles between blocks moves a burst start off the
+       4-cycle grid, so the visibility reads of one drain and the writes of
+       the one before meet on one bank.
+     - serious
+     - The corner turn starts each block on phase 0 of a free-running 4-cycle
+       counter.
+     - ``+test=gaps``, with gaps of 1 to 8 cycles
+   * - R16
+     - Paths between ``clk`` and ``axil_clk`` are timed as a related pair,
+       but no budget covers skew between the two clock ports.
+     - moderate
+     - At most 20 ps of port skew, stated in the integration notes and added
+       to the setup and hold uncertainty between the clocks.
+     - sign-off timing (constraints and slack)
+   * - R17
+     - ``rst_n`` in mid-sweep clears the output buffer without ending the
+       packet, so the receiver joins the rest of one sweep to the next.
+     - moderate
+     - Bit 2 of ``m_axis_tuser`` marks the first word of every sweep, and the
+       receiver discards an unfinished sweep when it sees it.
+     - ``+test=cut``, whose last part pulses ``rst_n`` in mid-sweep
+
+Smaller points were taken into the plan at the same time. Clock gates are
+forced open while their domain's reset is asserted, so the registers behind
+them reset. The late cell derate at SS is 1.05 x 1.07 = 1.124. No bank is
+turned by 90 degrees, and the banks line two far edges of a partition. The
+stage-2 to stage-3 hop of the broadcast loses about 50 ps of hold at SS aged,
+which the top repairs.

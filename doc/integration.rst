@@ -1,0 +1,245 @@
+Arnsberg-PCBF integration notes
+===============================
+
+Arnsberg-PCBF is hardened as one L-shaped block, ``pcbf_top``, which holds four
+copies of one hardened partition, ``pcbf_part``. It sits beside the filter
+bank, whose output buffers fill the notch of the L, and takes the filter
+bank's stream on the notch's inner edges. Its beam powers and its AXI4-Lite
+control use the south edge. The sizes and their derivation are given in
+*Arnsberg-PCBF design specification*, section Floorplan, and the ports and
+registers in *Arnsberg-PCBF interface*.
+
+Outline and keep-out
+--------------------
+
+The block's database has the bounding rectangle of the L as its die, about
+459 x 306 um. The north-east corner of that rectangle, about 138 x 107 um, is
+the notch. It is kept free for the filter bank's output buffers on every
+layer. The block places no cell, wire, strap or pin there, so the chip may
+place and route over the notch on any layer. Over the rest of the L the block
+uses every layer from M1 to M9, signals up to M7 and its supply straps on M8
+and M9, so the chip routes nothing across it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``s_axis_``
+     - the notch's west and south edges
+     - near the notch's inner corner, facing the filter bank
+   * - ``m_axis_``, ``s_axil_`` (with ``s_axil_aclk`` and
+       ``s_axil_aresetn``)
+     - south
+     - below the notch
+   * - ``clk``, ``rst_n``, ``scan_``
+     - south
+     - at the middle of the partition array, about 148 um from the west
+       edge
+
+The pins on the notch's edges lie inside the bounding rectangle. The block's
+LEF gives every pin's position.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+   * - ``clk``
+     - 1.0 GHz
+     - the chip's clock generator
+   * - ``s_axil_aclk``
+     - 500 MHz
+     - ``clk`` divided by two in the chip's clock generator
+
+``s_axil_aclk`` must rise with every other rising edge of ``clk``. The block
+times the two clocks as one related pair and has no synchronizer between
+them, so the divider's phase matters. Either of the two rising edges of
+``clk`` may start the division.
+
+The skew between the ``clk`` and ``s_axil_aclk`` ports must stay within 20 ps
+at the block's edge, in either direction and at every corner. The block's
+constraints add those 20 ps to the uncertainty between the two clocks, which
+is 50 ps for setup and 28 ps for hold. A larger skew is not covered by the
+block's sign-off.
+
+In scan shift the tester drives both clock ports at 100 MHz, with
+``scan_en`` high.
+
+Resets
+------
+
+``rst_n`` is synchronous to ``clk`` and ``s_axil_aresetn`` to
+``s_axil_aclk``. Both are active low and are timed as synchronous inputs, so
+each must come from a register on its own clock and meet its port budget
+below on assertion and on release. Either reset may be asserted
+alone, and *Arnsberg-PCBF interface*, section Resets, gives what each does.
+Both clocks must run while a reset is low, because the resets are
+synchronous.
+
+Port budgets
+------------
+
+An input delay is the time from the mean arrival of the clock at the block's
+own registers to the arrival of data at the pin, and an output delay the time
+that the outside takes from the pin. Both count from the block's internal
+clock arrival, not from the clock port, so the chip must allow for the block's
+clock insertion delay given by its timing. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Load (fF)
+   * - ``s_axis_``
+     - ``clk``
+     - 0.400
+     -
+     -
+   * - ``m_axis_``
+     - ``clk``
+     - 0.550 (``tready``)
+     - 0.550
+     - 10
+   * - ``s_axil_``, with ``s_axil_aresetn``
+     - ``axil_clk``
+     - 0.900
+     - 0.900
+     - 5
+   * - ``rst_n``
+     - ``clk``
+     - 0.500
+     -
+     -
+   * - ``scan_``, functional mode
+     - ``clk`` (chain 11 on ``axil_clk``)
+     - 0.500
+     - 0.500
+     - 5
+   * - every port, shift mode
+     - both, at 10 ns
+     - 3.0
+     - 3.0
+     - 5
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the block's timing.
+
+Partition budgets
+-----------------
+
+The partition's budgets are derived from the top's and are not locked. Every
+partition port meets a register on both sides, the partition's own near its
+pin corner and the top's centre logic across the channel. Of the 970 ps that
+the setup uncertainty leaves of the cycle, the top takes 600 ps for its
+register's clock-to-output, about 60 um of channel wire, its repeaters and the
+hold buffers of the stage-2 to stage-3 hop of the broadcast. The partition
+keeps 370 ps between a pin and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+   * - ``rst_n``, ``id_strap``
+     - 600
+     -
+   * - ``bc_``
+     - 600
+     -
+   * - ``cfg_wr_``, ``cfg_rd_valid``, ``cfg_rd_addr``
+     - 600
+     -
+   * - ``cfg_rd_done``, ``cfg_rd_data``
+     -
+     - 600
+   * - ``bp_grant``, ``bp_first``
+     - 600
+     -
+   * - ``bp_valid``, ``bp_data``
+     -
+     - 600
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 600
+     - 600
+
+Minimum delays are 0, and outputs see a load of 10 fF. The partition's timing
+views are written from constraints without driving cells, because the timing
+model would otherwise count the driver into every arc.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. It is fed from flip-chip bumps, VDD
+and VSS each on a 40 um grid over the L. The block's IR analysis models each
+bump as source points on the M9 straps under its 16 um pad, so the chip's
+bumps must follow that grid and pad size, or the analysis must be run again
+with the chip's own bump map. The drop in the package and the bumps is the
+chip's.
+
+The block's limit on static IR drop is 2.5% a rail, measured from the bumps,
+with 2.0% at the top and 0.5% in each partition. The analysis counts
+each ``fakeram_256x64`` at 4 mW, each ``fakeram_256x128`` at 7 mW and each
+``fakeregfile_64x64`` at 2 mW, as the specification gives. The macros alone
+put 1.63 W/mm2 on a partition.
+
+Scan
+----
+
+The block has 12 scan chains, all inverting. Chains 0 to 7 run through the
+four partitions, chains 8 to 10 hold the top's ``clk`` registers and chain
+11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan, and
+*Arnsberg-PCBF design specification*, section Test, give the order, the
+lengths and the inversion.
+
+Hand-over package
+-----------------
+
+The block is handed over as the views below, which ``make views`` collects
+under ``build/handoff/`` from the flow's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Content
+     - Exists now
+   * - Partition abstract
+     - ``pcbf_part`` LEF, and Liberty for the slow, typical and fast corners
+     - no
+   * - Top GDS
+     - ``pcbf_top`` with the partitions' layout merged
+     - no
+   * - Top abstract
+     - ``pcbf_top`` LEF and Liberty, for placing and timing the block in the
+       chip
+     - no
+   * - Netlists
+     - final Verilog of ``pcbf_top`` and ``pcbf_part``
+     - no
+   * - SDC
+     - ``constraints/pcbf_top.func.sdc``, ``constraints/pcbf_top.shift.sdc``,
+       the partition's two files and ``constraints/longlife.tcl``
+     - yes
+   * - Parasitics
+     - SPEF of both levels for every corner
+     - no
+   * - Set-up scripts
+     - the flow's configuration and hooks under ``flow/``, and the
+       sign-off configuration under ``signoff/``
+     - in part
+
+No level has been placed or routed yet, so no layout view, netlist or
+parasitics file exists, and neither does the ``views`` target. The
+constraints exist but have not yet been through a sign-off run.
