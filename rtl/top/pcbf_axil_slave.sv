@@ -72,6 +72,7 @@ module pcbf_axil_slave (
   logic    read_handshake;
   logic    table_target;
   logic    bridge_idle;
+  logic    table_reset_seen;
 
   function automatic target_t decode(input logic [15:2] address);
     if ((address[15:6] == 10'd0) && (address[5:2] <= 4'd12)) begin
@@ -118,6 +119,16 @@ module pcbf_axil_slave (
         table_partition <= s_axil_araddr[10:9];
         table_address <= s_axil_araddr[8:2];
       end
+    end
+  end
+
+  // A core reset at any time between acceptance and response turns the
+  // answer into SLVERR, even when the bridge finished the access just before.
+  always_ff @(posedge axil_clk) begin
+    if ((state == STATE_WRITE_ACCEPT) || (state == STATE_READ_ACCEPT)) begin
+      table_reset_seen <= core_in_reset;
+    end else if (core_in_reset) begin
+      table_reset_seen <= 1'b1;
     end
   end
 
@@ -205,11 +216,11 @@ module pcbf_axil_slave (
             if (table_read) begin
               s_axil_rvalid <= 1'b1;
               s_axil_rdata <= table_read_data;
-              s_axil_rresp <= table_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+              s_axil_rresp <= (table_error || table_reset_seen || core_in_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
               state <= STATE_READ_RESPONSE;
             end else begin
               s_axil_bvalid <= 1'b1;
-              s_axil_bresp <= table_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+              s_axil_bresp <= (table_error || table_reset_seen || core_in_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
               state <= STATE_WRITE_RESPONSE;
             end
           end

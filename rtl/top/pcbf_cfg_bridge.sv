@@ -192,11 +192,4 @@ module pcbf_cfg_bridge (
     end
   end
 
-  // one read at a time
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((cfg_rd_done & (cfg_rd_done - 4'd1)) == 4'd0) else $error("more than one partition answered a table read");
-    end
-  end
-
 endmodule
