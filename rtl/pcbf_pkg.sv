@@ -2,7 +2,7 @@
 package pcbf_pkg;
 
   // beam lanes in each partition, 1 to 4
-  localparam int BEAM_LANES = 2;
+  localparam int BEAM_LANES = 1;
 
   localparam int INPUTS = 16;
   localparam int CHANNELS = 32;
