@@ -1,0 +1,152 @@
+# Arnsberg-PCBF: CI, flow, sign-off and hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := ci
+
+# Yosys's abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+THREADS ?= 2
+SIGNOFF := signoff run -j $(THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
+FLOW := $(MAKE) --no-print-directory -f flow/Makefile
+
+PART_RESULTS := build/pcbf_part/results/asap7/pcbf_part/base
+TOP_RESULTS := build/pcbf_top/results/asap7/pcbf_top/base
+PART_PLACED := $(PART_RESULTS)/3_place.odb
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+TOP_SYNTH := $(TOP_RESULTS)/1_2_yosys.v
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top.json"))["files"]))')
+CI := build/ci
+FAULTS := build/faults
+
+.PHONY: ci bench mutants early early-part early-top flow flow-place bumps views
+.PHONY: signoff signoff-part signoff-top final-checks checks faults
+.PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
+.PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
+
+# CI
+ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
+
+bench:
+	$(SIGNOFF) signoff/pcbf_part.toml --only lock,design,bench --out $(CI)/pcbf_part.bench
+	$(SIGNOFF) signoff/pcbf_top.toml --only lock,design,bench --out $(CI)/pcbf_top.bench
+
+mutants:
+	$(SIGNOFF) signoff/pcbf_part.toml --only mutants --out $(CI)/pcbf_part.mutants
+	$(SIGNOFF) signoff/pcbf_top.toml --only mutants --out $(CI)/pcbf_top.mutants
+
+early: early-part early-top
+
+# The placed partition also goes through macros and grid, so that an illegal macro or an
+# unconnected supply fails CI as well.
+early-part: flow-place
+	$(SIGNOFF) signoff/pcbf_part.toml --early $(PART_PLACED) --out $(CI)/pcbf_part.early
+	$(SIGNOFF) signoff/pcbf_part.toml --only macros,grid -D stage=3_place --out $(CI)/pcbf_part.placed
+
+# The top is judged on its synthesized netlist until CI places it.
+early-top: flow-place
+	$(SIGNOFF) signoff/pcbf_top.toml --early $(TOP_SYNTH) --out $(CI)/pcbf_top.early
+
+# Flow, one call each, so that no two runs share a stage
+flow-place:
+	$(FLOW) pcbf_part-place pcbf_part-views pcbf_top-synth
+
+flow:
+	$(FLOW) pcbf_part-final pcbf_part-views pcbf_top-final
+
+flow-%:
+	$(FLOW) $*
+
+# Feed points of the top's bumps for the sign-off's IR drop. The swig line is a warning that
+# openroad's Python prints on standard output at exit.
+bumps: flow-pcbf_top-floorplan
+	( echo "[power]"; openroad -python -no_init -no_splash -exit scripts/gen_bumps.py $(TOP_RESULTS)/2_floorplan.odb \
+	  | grep -v "^swig/python" ) > signoff/pcbf_top.bumps.toml
+
+# Own checks
+checks: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
+
+check-floorplan-part: flow-place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PART_PLACED)
+
+check-floorplan-top: flow-pcbf_top-place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(TOP_PLACED)
+
+slvt-share-part: flow-place
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PART_PLACED)
+
+slvt-share-top: flow-pcbf_top-place
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_PLACED)
+
+channel-width: flow-pcbf_top-place
+	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_PLACED)
+
+check-reset-xprop:
+	scripts/check_reset_xprop.sh build/reset_xprop $(TOP_RTL)
+
+# Each own check fails on its fault case with the finding named here.
+expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the check passed a bad input"; exit 1; fi; \
+	grep -m 1 -e $(3) $(2) || { cat $(2); echo "FAIL: the check did not find $(3)"; exit 1; }
+
+faults: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
+
+fault-floorplan: flow-place
+	mkdir -p $(FAULTS)
+	for fault in turned_bank west_pin broken_chain; do \
+	  $(OPENROAD_PYTHON) tests/cases/floorplan_faults.py $$fault $(PART_PLACED) $(FAULTS)/floorplan_$$fault.odb; \
+	done
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_turned_bank.odb,$(FAULTS)/floorplan_turned_bank.log,'turned by 90 degrees')
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_west_pin.odb,$(FAULTS)/floorplan_west_pin.log,'on west')
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_broken_chain.odb,$(FAULTS)/floorplan_broken_chain.log,'forks or breaks')
+
+fault-reset-xprop:
+	mkdir -p $(FAULTS)
+	$(call expect_failure,scripts/check_reset_xprop.sh $(FAULTS)/reset_xprop tests/cases/reset_xprop_unreset_valid.sv,$(FAULTS)/reset_xprop.log,'m_axis_tvalid is unknown')
+
+fault-slvt-share:
+	mkdir -p $(FAULTS)
+	$(OPENROAD_PYTHON) tests/cases/slvt_overuse.py $(FAULTS)/slvt_overuse.odb
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/slvt_share.py $(FAULTS)/slvt_overuse.odb,$(FAULTS)/slvt_overuse.log,'75.0% of cells are SLVT')
+
+fault-channel-width:
+	mkdir -p $(FAULTS)
+	$(OPENROAD_PYTHON) tests/cases/channel_width_wide.py $(FAULTS)/channel_width_wide.odb
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/channel_width.py $(FAULTS)/channel_width_wide.odb,$(FAULTS)/channel_width_wide.log,'is 20.00 um')
+
+# Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
+# to its end. The top's run needs the partition's whole run in its default folder.
+signoff: flow
+	$(MAKE) -k signoff-part signoff-top check-floorplan-part check-floorplan-top final-checks
+
+signoff-part:
+	$(SIGNOFF) signoff/pcbf_part.toml
+
+signoff-top: signoff-part
+	$(SIGNOFF) signoff/pcbf_top.toml
+
+final-checks:
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PART_RESULTS)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_RESULTS)/6_final.odb
+	scripts/check_reset_xprop.sh build/reset_xprop $(TOP_RTL)
+
+# Hand-off views from the flow's outputs
+HANDOFF := build/handoff
+
+views: flow
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pcbf_part $(HANDOFF)/pcbf_top
+	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_*.lib $(HANDOFF)/pcbf_part/
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(HANDOFF)/pcbf_top \
+	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(HANDOFF)/pcbf_top/views_$$corner.log 2>&1; \
+	done
+	for level in pcbf_part pcbf_top; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp constraints/longlife.tcl $(HANDOFF)/

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Four-state reset check of pcbf_top: Yosys flattens the RTL, Icarus simulates it
+set -euo pipefail
+
+if [ $# -lt 2 ]; then
+  echo "usage: scripts/check_reset_xprop.sh WORK_FOLDER RTL_FILE..." >&2
+  exit 2
+fi
+work=$1
+shift
+mkdir -p "$work"
+rm -f "$work/sim.log"
+models=$FLOW_HOME/platforms/asap7/verilog
+
+# The platform's fakeram ORs each write into the old word, and Icarus can't read its specify block.
+# Take run-time copies that write plainly and have no timing.
+for ram in fakeram_256x64 fakeram_256x128; do
+  sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^ *specify/,/endspecify/d' "$models/$ram.v" > "$work/$ram.v"
+  grep -q "<= wd_in;" "$work/$ram.v"
+done
+macros=("$work/fakeram_256x64.v" "$work/fakeram_256x128.v" models/fakeregfile_64x64.sv)
+
+blackboxes="--blackboxed-module fakeram_256x64 --blackboxed-module fakeram_256x128"
+blackboxes+=" --blackboxed-module fakeregfile_64x64 --blackboxed-module ICGx2_ASAP7_75t_L"
+
+TMPDIR=/tmp timeout 1200 yosys -q -l "$work/yosys.log" -p "
+  read_slang $* ${macros[*]} scripts/xprop_icg.v --top pcbf_top $blackboxes
+  hierarchy -top pcbf_top
+  proc
+  flatten
+  opt_clean
+  write_verilog -noattr $work/pcbf_top_flat.v"
+
+timeout 600 iverilog -g2012 -o "$work/sim" -s reset_xprop_tb \
+  scripts/reset_xprop_tb.v "$work/pcbf_top_flat.v" "${macros[@]}" scripts/xprop_icg.v
+timeout 600 vvp -n "$work/sim" > "$work/sim.log"
+cat "$work/sim.log"
+grep -q "^reset_xprop: PASS" "$work/sim.log"

@@ -1,0 +1,85 @@
+# Feed points of the top's supply bumps on its M9 straps (openroad -python)
+#
+# Prints the [power] sources of the sign-off configuration. VDD and VSS bumps each sit on a 40 um
+# grid, VSS offset by half a pitch in both directions, and each is modelled as points on the M9
+# straps of its rail under its 16 um pad. Bumps over the notch belong to the filter bank.
+import os
+import sys
+
+import odb
+
+PITCH_UM = 40.0
+PAD_UM = 16.0
+FIRST_UM = {"VDD": 20.0, "VSS": 40.0}
+POINT_STEP_UM = 6.0
+
+if len(sys.argv) != 2:
+    sys.exit("usage: openroad -no_init -no_splash -python -exit scripts/gen_bumps.py DATABASE.odb")
+path = sys.argv[1]
+if not os.path.isfile(path):
+    sys.exit(f"gen_bumps: {path} does not exist")
+
+database = odb.dbDatabase.create()
+odb.read_db(database, path)
+block = database.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+
+
+def microns(value):
+    return value / units
+
+
+# The notch is the routing obstruction on M9
+notches = [obstruction.getBBox() for obstruction in block.getObstructions()
+           if obstruction.getBBox().getTechLayer() is not None
+           and obstruction.getBBox().getTechLayer().getName() == "M9"]
+if not notches:
+    sys.exit("gen_bumps: no obstruction on M9, so the notch is unknown")
+notch = notches[0]
+
+
+def in_notch(x, y):
+    return microns(notch.xMin()) <= x <= microns(notch.xMax()) and microns(notch.yMin()) <= y <= microns(notch.yMax())
+
+
+print(f"# Bumps on a {PITCH_UM:.0f} um grid for each rail, points on the M9 straps under each {PAD_UM:.0f} um pad,")
+print(f"# written by scripts/gen_bumps.py from {os.path.basename(path)}")
+for net_name in ("VDD", "VSS"):
+    net = block.findNet(net_name)
+    if net is None:
+        sys.exit(f"gen_bumps: no net {net_name}")
+    straps = [box for wire in net.getSWires() for box in wire.getWires()
+              if not box.isVia() and box.getTechLayer().getName() == "M9"]
+    if not straps:
+        sys.exit(f"gen_bumps: {net_name} has no M9 straps")
+
+    points = []
+    bumps = 0
+    y = FIRST_UM[net_name]
+    while y < microns(die.yMax()):
+        x = FIRST_UM[net_name]
+        while x < microns(die.xMax()):
+            if not in_notch(x, y):
+                found = []
+                for strap in straps:
+                    x0, x1 = microns(strap.xMin()), microns(strap.xMax())
+                    y0, y1 = microns(strap.yMin()), microns(strap.yMax())
+                    if x1 < x - PAD_UM / 2 or x0 > x + PAD_UM / 2:
+                        continue
+                    low, high = max(y0, y - PAD_UM / 2), min(y1, y + PAD_UM / 2)
+                    if low > high:
+                        continue
+                    strap_x = (x0 + x1) / 2
+                    for offset in (-POINT_STEP_UM, 0.0, POINT_STEP_UM):
+                        found.append((strap_x, min(max(y + offset, low), high)))
+                if found:
+                    bumps += 1
+                    points.extend(sorted(set(found)))
+            x += PITCH_UM
+        y += PITCH_UM
+    print(f"# {net_name}: {bumps} bumps, {len(points)} points")
+    print(f"sources.{net_name} = [")
+    for point_x, point_y in points:
+        print(f'  ["M9", {point_x:.3f}, {point_y:.3f}],')
+    print("]")

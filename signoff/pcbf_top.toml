@@ -1,0 +1,48 @@
+# Arnsberg-PCBF top (pcbf_top)
+include = ["signoff/pcbf_top.limits.toml", "signoff/pcbf_top.bumps.toml"]
+design = "designs/pcbf_top.json"
+
+# the bench and the mutants simulate all four partitions with the top
+patience = 4
+
+related_clocks = [["clk", "axil_clk"]]
+
+[vars]
+results = "build/pcbf_top/results/asap7/pcbf_top/base"
+part = "build/pcbf_part/results/asap7/pcbf_part/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[macro]]
+name = "pcbf_part"
+lef = "$part/pcbf_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/pcbf_part_slow.lib", typical = "$part/pcbf_part_typical.lib", fast = "$part/pcbf_part_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The platform's model of the register file has the wrong ports.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcbf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcbf_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains 8 to 11 are stitched after global placement, and chains 0 to 7 pass through the partitions"
