@@ -26,6 +26,7 @@ module pcbf_axil_slave (
   output logic [31:0] s_axil_rdata,
   output logic [1:0]  s_axil_rresp,
   input  logic        core_in_reset,
+  input  logic        core_reset_pin,
   output logic        register_write,
   output logic [3:0]  register_index,
   output logic [31:0] write_data,
@@ -89,8 +90,11 @@ module pcbf_axil_slave (
   // request decode in idle
   assign write_target = decode(s_axil_awaddr);
   assign read_target = decode(s_axil_araddr);
-  assign write_allowed = s_axil_awvalid && s_axil_wvalid && !(core_in_reset && ((write_target == TARGET_STEER) || (write_target == TARGET_STEER_ALL)));
-  assign read_allowed = s_axil_arvalid && !(core_in_reset && (read_target == TARGET_STEER));
+  // Table accesses are held off by the rst_n pin alone, so that one waiting
+  // at the end of a core reset is taken at the next edge of axil_clk, whichever
+  // clk edge the reset ended on. The bridge sees the request a cycle later.
+  assign write_allowed = s_axil_awvalid && s_axil_wvalid && !(core_reset_pin && ((write_target == TARGET_STEER) || (write_target == TARGET_STEER_ALL)));
+  assign read_allowed = s_axil_arvalid && !(core_reset_pin && (read_target == TARGET_STEER));
 
   assign write_handshake = (state == STATE_WRITE_ACCEPT) && s_axil_awvalid && s_axil_wvalid;
   assign read_handshake = (state == STATE_READ_ACCEPT) && s_axil_arvalid;

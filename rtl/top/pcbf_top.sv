@@ -221,6 +221,7 @@ module pcbf_top (
     .s_axil_rdata       (s_axil_rdata),
     .s_axil_rresp       (s_axil_rresp),
     .core_in_reset      (!core_reset_n || !rst_n),
+    .core_reset_pin     (!rst_n),
     .register_write     (register_write),
     .register_index     (register_index),
     .write_data         (write_register_data),
