@@ -5,6 +5,7 @@
     "rtl/lib/pcbf_clock_gate.sv",
     "rtl/lib/pcbf_sram_256x64.sv",
     "rtl/lib/pcbf_regfile_64x64.sv",
+    "rtl/part/pcbf_bc_copy.sv",
     "rtl/part/pcbf_bc_input.sv",
     "rtl/part/pcbf_beam_ctrl.sv",
     "rtl/part/pcbf_beam_lane.sv",

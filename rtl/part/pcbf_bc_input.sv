@@ -16,10 +16,15 @@ module pcbf_bc_input (
 
   // Each lane group gets its own copy of the samples, so no pin register
   // drives all 17 lanes' multiplexers.
+  for (genvar group = 0; group < 4; group++) begin : g_copy
+    pcbf_bc_copy u_copy (
+      .clk         (clk),
+      .bc_data     (bc_data),
+      .vector_data (vector_data[group])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++) begin
-      vector_data[group] <= bc_data;
-    end
     vector_channel <= bc_channel;
   end
 

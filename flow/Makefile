@@ -1,0 +1,91 @@
+# ORFS for each level of Arnsberg-PCBF
+#
+# Each stage keeps a digest of its inputs: the files it reads, the settings given on ORFS's command
+# line, and the digest of the stage before it. The digest file is rewritten only when its content
+# changes, so make's dates follow content, and a stage is redone only when what it reads changed.
+# Every stage saves its database under build/DESIGN/results.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build
+
+# The platform's list is replaced here, because it overwrites one given in a design's config.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Yosys's abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$($(1)_cores) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# pcbf_part
+pcbf_part_cores := 6
+pcbf_part_rtl := rtl/pcbf_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/part/*.sv))
+pcbf_part_synth := $(pcbf_part_rtl) constraints/pcbf_part.func.sdc constraints/longlife.tcl \
+	flow/pcbf_part/config.mk flow/pcbf_part/synth.mk
+pcbf_part_floorplan := flow/pcbf_part/floorplan.mk flow/pcbf_part/pins.tcl flow/pcbf_part/macros.tcl \
+	flow/pcbf_part/pdn.tcl flow/scripts/scan_swap.tcl
+pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
+	flow/scripts/supply_connect.tcl
+pcbf_part_cts := flow/pcbf_part/config.mk
+pcbf_part_route := flow/pcbf_part/config.mk
+pcbf_part_final := flow/pcbf_part/config.mk
+
+# A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets
+define stage
+$(BUILD)/$(1)/stamps/$(2).digest: $(if $(3),$(BUILD)/$(1)/stamps/$(3).done) FORCE
+	@mkdir -p $$(@D)
+	@( $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).digest &&) \
+	   cd $(ROOT) && sha256sum $$(patsubst $(ROOT)/%,%,$$($(1)_$(2))) && \
+	   echo "DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$$($(1)_cores)" ) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).digest
+	$$(call orfs,$(1)) $(4)
+	touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+endef
+
+define design
+$(eval $(call stage,$(1),synth,,clean_synth synth))
+$(eval $(call stage,$(1),floorplan,synth,clean_floorplan do-floorplan))
+$(eval $(call stage,$(1),place,floorplan,clean_place do-place))
+$(eval $(call stage,$(1),cts,place,clean_cts do-cts))
+$(eval $(call stage,$(1),route,cts,clean_route do-route))
+$(eval $(call stage,$(1),final,route,clean_finish do-finish))
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(eval $(call design,pcbf_part))
+
+# Abstract and timing views of the placed partition for the top, one corner a session
+pcbf_part_results := $(BUILD)/pcbf_part/results/asap7/pcbf_part/base
+pcbf_part_placed := $(pcbf_part_results)/3_place.odb
+
+$(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/place.done $(ROOT)/flow/scripts/partition_views.tcl \
+		$(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
+	cd $(ROOT) && for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner PLACED_ODB=$(pcbf_part_placed) VIEWS=$(@D) \
+	  openroad -no_splash -threads 1 -exit flow/scripts/partition_views.tcl \
+	    > $(BUILD)/pcbf_part/logs/asap7/pcbf_part/base/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: pcbf_part-views
+pcbf_part-views: $(pcbf_part_results)/pcbf_part.lef
+
+# Placement report at SS with derates
+.PHONY: pcbf_part-report
+pcbf_part-report: $(BUILD)/pcbf_part/stamps/place.done
+	cd $(ROOT) && STAGE_ODB=$(pcbf_part_placed) SDC=constraints/pcbf_part.func.sdc \
+	  openroad -no_splash -threads 1 -exit flow/scripts/stage_report.tcl
+
+-include $(ROOT)/flow/pcbf_top/run.mk
+
+.PHONY: FORCE
+FORCE:

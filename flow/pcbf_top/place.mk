@@ -1,0 +1,13 @@
+# Placement of pcbf_top
+
+export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+
+# The top's own registers: chains 8 to 10 on clk and chain 11 on s_axil_aclk
+export SCAN_DOMAINS = clk 8 3 s_axil_aclk 11 1
+
+# The global placer leaves a few cells of the long paths between the hub and the
+# centre over the partitions, farther from a row than the legalizer's default reach
+# of 27 um. The limit is in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}

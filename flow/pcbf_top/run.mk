@@ -1,0 +1,34 @@
+# pcbf_top, included by flow/Makefile after pcbf_part
+
+pcbf_top_cores := 4
+pcbf_top_rtl := rtl/pcbf_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+pcbf_top_views := $(pcbf_part_results)/pcbf_part.lef $(pcbf_part_results)/pcbf_part_slow.lib \
+	$(pcbf_part_results)/pcbf_part_fast.lib
+pcbf_top_synth := $(pcbf_top_rtl) $(pcbf_top_views) constraints/pcbf_top.func.sdc constraints/longlife.tcl \
+	flow/pcbf_top/config.mk flow/pcbf_top/synth.mk
+pcbf_top_floorplan := flow/pcbf_top/floorplan.mk flow/pcbf_top/geometry.tcl flow/pcbf_top/die.tcl \
+	flow/pcbf_top/floorplan.tcl flow/pcbf_top/pins.tcl flow/pcbf_top/macros.tcl flow/pcbf_top/pdn.tcl \
+	flow/scripts/scan_swap.tcl
+pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl
+pcbf_top_cts := flow/pcbf_top/config.mk
+pcbf_top_route := flow/pcbf_top/config.mk
+pcbf_top_final := flow/pcbf_top/config.mk
+
+$(eval $(call design,pcbf_top))
+
+# The top reads the partition's views
+$(BUILD)/pcbf_top/stamps/synth.digest: $(pcbf_part_results)/pcbf_part.lef
+
+pcbf_top_results := $(BUILD)/pcbf_top/results/asap7/pcbf_top/base
+
+# Placement report at SS with derates, and the channels' use at global route
+.PHONY: pcbf_top-report
+pcbf_top-report: $(BUILD)/pcbf_top/stamps/place.done
+	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/3_place.odb PARTITION_VIEWS=$(pcbf_part_results) \
+	  REPORTS=$(BUILD)/pcbf_top/reports/asap7/pcbf_top/base \
+	  openroad -no_splash -threads $(pcbf_top_cores) -exit flow/pcbf_top/report.tcl
+
+# Supply feed points of the bumps, for the sign-off configuration's [power] sources
+.PHONY: pcbf_top-bumps
+pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
+	cd $(ROOT) && openroad -no_init -no_splash -python -exit scripts/gen_bumps.py $(pcbf_top_results)/2_floorplan.odb
