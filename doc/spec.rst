@@ -229,7 +229,12 @@ The partition boundary
 
 Every partition input is registered at the partition's side, and every output
 comes from a register, so no combinational path crosses the edge. Cycle
-numbers below count at the partition's registers.
+numbers below count at the partition's registers. ``rst_n`` and ``scan_en``
+are the exceptions. The top registers ``rst_n`` once at its pin, and the
+partitions take that copy unregistered, so they leave reset in the same cycle
+as the top and can take the grid writes that follow a reset at once. It
+reaches every register's synchronous reset through a buffer tree, inside the
+same 600 ps budget as the other inputs.
 
 .. list-table::
    :header-rows: 1
