@@ -1,0 +1,13 @@
+# Runs
+
+One row for each run that decided something. Figures are from the flow's own reports at the stage
+reached, at SS with the long-life derates and ideal clocks unless a record says otherwise; none is
+a sign-off figure yet. Overflow and DRC columns stay empty until a run reaches global and detailed
+routing.
+
+| Run | Level | Stage reached | SS WNS (ps) | SS TNS (ps) | Hold WNS (ps) | Overflow | DRC | Cells | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| part-synth-2 | partition, 2 lanes | synthesis | | | | | | 64,241 | 7,896 | 01-part-synthesis.rst |
+| part-place-2 | partition, 2 lanes | global placement, repair | -21.4 | -234 | -10.6 (FF) | | | 66,152 | | 03-part-placement.rst |
+| part-place-1 | partition, 1 lane | global placement, repair | +12.5 | 0 | -16.2 (FF) | | | 52,415 | 6,700 | 06-part-one-lane.rst |
+| part-place-1b | partition, 1 lane, broadcast copies kept apart | global placement, repair | +11.4 | 0 | -17.0 (FF), -8.1 (SS) | | | 53,383 | 7,099 | 07-part-broadcast-copies.rst |
