@@ -1,0 +1,77 @@
+# Arnsberg-PCBF
+
+Arnsberg-PCBF is the post-correlation beamformer of a 16-input radio-array correlator chip. It takes the filter
+bank's channelized samples (32 channels, 500 MHz of band), corner-turns them into channel bursts, correlates every
+pair of inputs, integrates the visibilities over a dump, and steers a grid of up to 256 beams through the frozen
+visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C) with a long-life set-up, as an L-shaped top with four copies of one hardened partition.
+
+![Placed partition](runs/pcbf_part-place.png)
+
+The picture is the placed partition (run part-place-1b in runs/): eight visibility banks on its west and south
+edges, the steering table in the middle, and the pins at its north-east corner, which faces the centre of the
+partition array.
+
+**The design is not signed off.** Both levels have been taken through placement at full size. No level has a
+clock tree, routing or GDS yet, so the sign-off command has judged only the RTL, the bench, the mutants and the
+constraints so far.
+
+## Targets
+
+Measured figures name the run in runs/ that made them (commit of this landing). Placement figures are the flow's
+own, with ideal clocks, and rest on the SRAMs' typical-only views, so they are estimates.
+
+| Target | Specification | Measured |
+|---|---|---|
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed: WNS +11.4 ps (part-place-1b); top: see runs/ |
+| `s_axil_aclk` | 500 MHz, `clk` divided by two | timed with `clk` in the SDC; no routed figure |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | not repaired yet (placement before the tree: -17.0 ps at FF) |
+| Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
+| Max transition | 60 ps clock, 100 ps data | in the SDC; no routed figure |
+| Partition size | about 26,000 cells | 53,383 placed at one beam lane (part-place-1b) |
+| Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,646 cycles at one lane, 139,823 scaled to two lanes (bench `workload`) |
+| SLVT share | at most 25% of cells | 17.3% of the placed partition (part-place-1b) |
+| Partition utilization | 52% | 49.1% at placement, before the tree and hold repair (part-place-1b) |
+| Channels between partitions | at most 12 um | 12 um by construction in the top's floorplan; see runs/ |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | set in the flow; not routed yet |
+| Non-leaf clock wire on its layers | at least 85% | not measured: no clock tree yet |
+| Static IR drop | 0.5% partition, 2.0% top | partition estimate 0.47% at placement, default activity (04-part-power-grid.rst); sign-off's ir not run |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is not run yet |
+
+## Verification
+
+The self-checking testbench (tb/) drives the real sample stream and AXI4-Lite traffic into `pcbf_top` and checks
+every beam power against a bit-exact reference model (tb/pcbf_model.sv), written from the specification. It has
+eleven runs, one for each finding of the design review and a sustained workload that measures the sweep. All pass
+on the RTL in about 29 s of simulation. The partitions are tested where they stand, by the top's bench.
+Mutants: 28 of 30 caught at the top and 29 of 30 at the partition. Each survivor changes nothing that the ports
+can show (for example a reset value that the first step after reset always overwrites). Line and branch coverage
+at the top is 98.6% and 97.0%.
+
+## Layout of the repository
+
+| Folder | What it holds |
+|---|---|
+| rtl/ | SystemVerilog, one module a file: `pcbf_top` and its units in rtl/top, `pcbf_part` in rtl/part, wrappers in rtl/lib |
+| models/ | simulation models of the SRAM macros with their real ports and plain writes |
+| tb/ | testbench and reference model |
+| constraints/ | SDC for each level and mode, and the long-life derates |
+| flow/ | the ORFS driver (flow/Makefile) and our own Tcl hooks: floorplan, pins, macros, power grid, scan |
+| scripts/ | own checks (floorplan, reset X propagation, SLVT share, channel width) and generators |
+| signoff/ | sign-off configurations, locked limits and the open items (signoff/pending) |
+| doc/ | specification, interface, integration notes and the design review |
+| runs/ | table of runs, run records and pictures |
+
+## Use
+
+Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME` with the
+ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog and OpenROAD, all as installed on
+the project's machines.
+
+- `make ci` is the test command, run by `.ci/run`: the benches at both levels, the mutants, the partition's flow
+  through placement with sign-off's early, macro and grid checks, the top's early check, and the own checks with
+  their fault cases.
+- `make flow` runs both levels through the flow; `make signoff` runs the whole sign-off and the own checks;
+  `make views` copies the hand-off views.
+- build/ holds every result; link it to a folder under /var/cache on a machine of your own.
