@@ -331,8 +331,9 @@ has been received.
   finished its steps then is *cut*. The powers of the steps already started
   are sent, the sweep ends as described under Beam powers, and ``OVERRUNS``
   increments.
-* With ``BEAM_LANES`` = 2 and 256 beams a sweep takes 139,264 cycles of steps,
-  so ``DUMP_LEN`` of 137 blocks or more lets it finish at the full input rate.
+* A sweep of 256 beams takes 1,088 x ceil(256 / ``BEAM_LANES``) cycles of
+  steps: 278,528 with one lane, as built, so a ``DUMP_LEN`` of 273 blocks or
+  more lets it finish at the full input rate (137 with two lanes).
 
 The beam engine grants a channel step only when the output buffer has room for
 the step's powers, so ``m_axis_tready`` held low stalls the sweep and never

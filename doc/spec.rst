@@ -449,6 +449,13 @@ only after placement. Hold repair on about 670 macro inputs (592 of them on
 the banks) takes about five buffers an input, some 3,300 cells, and hold
 repair on the scan paths takes about 1,000 more.
 
+The arithmetic of the beam lane came out larger than the plan assumed. At two
+lanes the first synthesis gave 64,241 cells and the placed partition 66,152,
+of which each lane is about 12,500. At one lane the placed partition has
+53,383 cells, which is the nearest to 26,000, so this build uses
+``BEAM_LANES`` = 1. Its shortest dump is 320 us, and the workload measures
+279,646 cycles for a sweep, 139,823 when scaled to two lanes.
+
 A pass is 32 channel steps of 34 cycles, which is 1,088 cycles, and a sweep of
 256 beams with *L* lanes takes ceil(256 / L) passes. The sweep must fit the
 shortest dump interval, which is 160 us at two lanes and scales as 2 / L. What
@@ -503,8 +510,8 @@ The testbench's workload run prints the sweep time as ``FIGURE
 sweep_cycles``. It counts from the last vector of a dump's final block to the
 last word of the sweep taken on ``m_axis``, so it includes the block that
 carries the dump marker (1,024 cycles), the 64 cycles before the first grant
-and the latency of the lanes, the combine and the output. At two lanes it
-should therefore read a little over 1,024 + 64 + 139,264 = 140,352 cycles. The
+and the latency of the lanes, the combine and the output. At one lane it
+should therefore read a little over 1,024 + 64 + 278,528 = 279,616 cycles. The
 sign-off goal holds sweep_cycles x lanes / 2 at 160,000 cycles or less.
 
 Floorplan
