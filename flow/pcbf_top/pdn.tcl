@@ -16,17 +16,22 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # The bumps sit on a 40 um grid for each rail, VDD at (20, 20) and VSS at
-# (40, 40) plus multiples of 40. Straps of each rail every 8 um put two of
-# them under each bump's 16 um pad, 4 um either side of its centre.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 8.0 -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 8.0 -starts_with POWER
+# (40, 40) plus multiples of 40, from the die's origin. Straps of each rail
+# every 8 um put two of them under each bump's 16 um pad, 4 um either side of
+# its centre. pdngen counts a strap's offset from the core's edge.
+set core [[ord::get_db_block] getCoreArea]
+set m8_offset [expr {fmod(16.0 - [ord::dbu_to_microns [$core yMin]], 8.0)}]
+set m9_offset [expr {fmod(16.0 - [ord::dbu_to_microns [$core xMin]], 8.0)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# The default cut arrays of V6 and V7 stand 34 nm apart and those of V8 too
-# close as well, against 45 nm and 57 nm in the kit's rules
+# pdngen's default V6 arrays stand 34 nm apart, against the kit's 45 nm, so V6
+# and V7 get a pitch of 78 nm. V8 gets a wider pitch than its default, which is
+# known to fail sign-off's check of the wires in the GDS.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -7,6 +7,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # The top's own registers: chains 8 to 10 on clk and chain 11 on s_axil_aclk
 export SCAN_DOMAINS = clk 8 3 s_axil_aclk 11 1
 
+# Port buffers to their pins ahead of repair, and supplies of the cells added since the grid
+export PRE_RESIZE_TCL = $(SCRIPTS)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/supply_connect.tcl
+
 # The global placer leaves a few cells of the long paths between the hub and the
 # centre over the partitions, farther from a row than the legalizer's default reach
 # of 27 um. The limit is in um.

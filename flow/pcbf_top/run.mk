@@ -7,9 +7,10 @@ pcbf_top_views := $(pcbf_part_results)/pcbf_part.lef $(pcbf_part_results)/pcbf_p
 pcbf_top_synth := $(pcbf_top_rtl) $(pcbf_top_views) constraints/pcbf_top.func.sdc constraints/longlife.tcl \
 	flow/pcbf_top/config.mk flow/pcbf_top/synth.mk
 pcbf_top_floorplan := flow/pcbf_top/floorplan.mk flow/pcbf_top/geometry.tcl flow/pcbf_top/die.tcl \
-	flow/pcbf_top/floorplan.tcl flow/pcbf_top/pins.tcl flow/pcbf_top/macros.tcl flow/pcbf_top/pdn.tcl \
-	flow/scripts/scan_swap.tcl
-pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl
+	flow/pcbf_top/floorplan.tcl flow/pcbf_top/pins.tcl flow/pcbf_top/macros.tcl flow/pcbf_top/regions.tcl \
+	flow/pcbf_top/pdn.tcl flow/scripts/scan_swap.tcl
+pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl
 pcbf_top_cts := flow/pcbf_top/config.mk
 pcbf_top_route := flow/pcbf_top/config.mk
 pcbf_top_final := flow/pcbf_top/config.mk
@@ -32,3 +33,9 @@ pcbf_top-report: $(BUILD)/pcbf_top/stamps/place.done
 .PHONY: pcbf_top-bumps
 pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
 	cd $(ROOT) && openroad -no_init -no_splash -python -exit scripts/gen_bumps.py $(pcbf_top_results)/2_floorplan.odb
+
+# Picture of the placed top for runs/, on a virtual display
+.PHONY: pcbf_top-picture
+pcbf_top-picture: $(BUILD)/pcbf_top/stamps/place.done
+	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/3_place.odb PICTURE=$(ROOT)/runs/pcbf_top-place.png \
+	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/pcbf_top/picture.tcl
