@@ -74,6 +74,8 @@ the project's machines.
 - `make ci` is the test command, run by `.ci/run`: the benches at both levels, the mutants, the partition's flow
   through placement with sign-off's early, macro and grid checks, the top's early check, and the own checks with
   their fault cases.
-- `make flow` runs both levels through the flow; `make signoff` runs the whole sign-off and the own checks;
-  `make views` copies the hand-off views.
+- `make flow-place` runs the partition through placement and the top through synthesis, as CI does, and
+  `make flow-pcbf_top-place` places the top, as recorded in runs/. `make flow`, `make signoff` and
+  `make views` go on through the clock tree, routing, the whole sign-off and the hand-off views, but those stages
+  still have the flow's stock settings and have not been run.
 - build/ holds every result; link it to a folder under /var/cache on a machine of your own.
