@@ -1,6 +1,6 @@
 # Feed points of the top's supply bumps on its M9 straps (openroad -python)
 #
-# Prints the [power] sources of the sign-off configuration. VDD and VSS bumps each sit on a 40 um
+# Writes the [power] sources of the sign-off configuration, as a file that it includes. VDD and VSS bumps each sit on a 40 um
 # grid, VSS offset by half a pitch in both directions, and each is modelled as points on the M9
 # straps of its rail under its 16 um pad. Bumps over the notch belong to the filter bank.
 import os
@@ -13,8 +13,8 @@ PAD_UM = 16.0
 FIRST_UM = {"VDD": 20.0, "VSS": 40.0}
 POINT_STEP_UM = 6.0
 
-if len(sys.argv) != 2:
-    sys.exit("usage: openroad -no_init -no_splash -python -exit scripts/gen_bumps.py DATABASE.odb")
+if len(sys.argv) != 3:
+    sys.exit("usage: openroad -no_init -no_splash -python -exit scripts/gen_bumps.py DATABASE.odb SOURCES.toml")
 path = sys.argv[1]
 if not os.path.isfile(path):
     sys.exit(f"gen_bumps: {path} does not exist")
@@ -36,15 +36,16 @@ notches = [obstruction.getBBox() for obstruction in block.getObstructions()
            and obstruction.getBBox().getTechLayer().getName() == "M9"]
 if not notches:
     sys.exit("gen_bumps: no obstruction on M9, so the notch is unknown")
-notch = notches[0]
+notch = [notches[0].xMin(), notches[0].yMin(), notches[0].xMax(), notches[0].yMax()]
 
 
 def in_notch(x, y):
-    return microns(notch.xMin()) <= x <= microns(notch.xMax()) and microns(notch.yMin()) <= y <= microns(notch.yMax())
+    return microns(notch[0]) <= x <= microns(notch[2]) and microns(notch[1]) <= y <= microns(notch[3])
 
 
-print(f"# Bumps on a {PITCH_UM:.0f} um grid for each rail, points on the M9 straps under each {PAD_UM:.0f} um pad,")
-print(f"# written by scripts/gen_bumps.py from {os.path.basename(path)}")
+lines = ["[power]",
+         f"# Bumps on a {PITCH_UM:.0f} um grid for each rail, points on the M9 straps under each {PAD_UM:.0f} um pad,",
+         f"# written by scripts/gen_bumps.py from {os.path.basename(path)}"]
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
     if net is None:
@@ -78,8 +79,11 @@ for net_name in ("VDD", "VSS"):
                     points.extend(sorted(set(found)))
             x += PITCH_UM
         y += PITCH_UM
-    print(f"# {net_name}: {bumps} bumps, {len(points)} points")
-    print(f"sources.{net_name} = [")
-    for point_x, point_y in points:
-        print(f'  ["M9", {point_x:.3f}, {point_y:.3f}],')
-    print("]")
+    lines.append(f"# {net_name}: {bumps} bumps, {len(points)} points")
+    lines.append(f"sources.{net_name} = [")
+    lines.extend(f'  ["M9", {point_x:.3f}, {point_y:.3f}],' for point_x, point_y in points)
+    lines.append("]")
+
+with open(sys.argv[2], "w") as output:
+    output.write("\n".join(lines) + "\n")
+print(f"gen_bumps: {sys.argv[2]}")

@@ -1,7 +1,7 @@
 [power]
 # Bumps on a 40 um grid for each rail, points on the M9 straps under each 16 um pad,
 # written by scripts/gen_bumps.py from 2_floorplan.odb
-# VDD: 114 bumps, 684 points
+# VDD: 105 bumps, 630 points
 sources.VDD = [
   ["M9", 16.000, 14.000],
   ["M9", 16.000, 20.000],
@@ -81,12 +81,6 @@ sources.VDD = [
   ["M9", 504.000, 14.000],
   ["M9", 504.000, 20.000],
   ["M9", 504.000, 26.000],
-  ["M9", 536.000, 14.000],
-  ["M9", 536.000, 20.000],
-  ["M9", 536.000, 26.000],
-  ["M9", 544.000, 14.000],
-  ["M9", 544.000, 20.000],
-  ["M9", 544.000, 26.000],
   ["M9", 16.000, 54.000],
   ["M9", 16.000, 60.000],
   ["M9", 16.000, 66.000],
@@ -165,12 +159,6 @@ sources.VDD = [
   ["M9", 504.000, 54.000],
   ["M9", 504.000, 60.000],
   ["M9", 504.000, 66.000],
-  ["M9", 536.000, 54.000],
-  ["M9", 536.000, 60.000],
-  ["M9", 536.000, 66.000],
-  ["M9", 544.000, 54.000],
-  ["M9", 544.000, 60.000],
-  ["M9", 544.000, 66.000],
   ["M9", 16.000, 94.000],
   ["M9", 16.000, 100.000],
   ["M9", 16.000, 106.000],
@@ -249,12 +237,6 @@ sources.VDD = [
   ["M9", 504.000, 94.000],
   ["M9", 504.000, 100.000],
   ["M9", 504.000, 106.000],
-  ["M9", 536.000, 94.000],
-  ["M9", 536.000, 100.000],
-  ["M9", 536.000, 106.000],
-  ["M9", 544.000, 94.000],
-  ["M9", 544.000, 100.000],
-  ["M9", 544.000, 106.000],
   ["M9", 16.000, 134.000],
   ["M9", 16.000, 140.000],
   ["M9", 16.000, 146.000],
@@ -333,12 +315,6 @@ sources.VDD = [
   ["M9", 504.000, 134.000],
   ["M9", 504.000, 140.000],
   ["M9", 504.000, 146.000],
-  ["M9", 536.000, 134.000],
-  ["M9", 536.000, 140.000],
-  ["M9", 536.000, 146.000],
-  ["M9", 544.000, 134.000],
-  ["M9", 544.000, 140.000],
-  ["M9", 544.000, 146.000],
   ["M9", 16.000, 174.000],
   ["M9", 16.000, 180.000],
   ["M9", 16.000, 186.000],
@@ -417,12 +393,6 @@ sources.VDD = [
   ["M9", 504.000, 174.000],
   ["M9", 504.000, 180.000],
   ["M9", 504.000, 186.000],
-  ["M9", 536.000, 174.000],
-  ["M9", 536.000, 180.000],
-  ["M9", 536.000, 186.000],
-  ["M9", 544.000, 174.000],
-  ["M9", 544.000, 180.000],
-  ["M9", 544.000, 186.000],
   ["M9", 16.000, 214.000],
   ["M9", 16.000, 220.000],
   ["M9", 16.000, 226.000],
@@ -479,34 +449,28 @@ sources.VDD = [
   ["M9", 344.000, 226.000],
   ["M9", 376.000, 214.000],
   ["M9", 376.000, 220.000],
-  ["M9", 376.000, 226.000],
+  ["M9", 376.000, 225.800],
   ["M9", 384.000, 214.000],
   ["M9", 384.000, 220.000],
-  ["M9", 384.000, 226.000],
+  ["M9", 384.000, 225.800],
   ["M9", 416.000, 214.000],
   ["M9", 416.000, 220.000],
-  ["M9", 416.000, 226.000],
+  ["M9", 416.000, 225.800],
   ["M9", 424.000, 214.000],
   ["M9", 424.000, 220.000],
-  ["M9", 424.000, 226.000],
+  ["M9", 424.000, 225.800],
   ["M9", 456.000, 214.000],
   ["M9", 456.000, 220.000],
-  ["M9", 456.000, 226.000],
+  ["M9", 456.000, 225.800],
   ["M9", 464.000, 214.000],
   ["M9", 464.000, 220.000],
-  ["M9", 464.000, 226.000],
+  ["M9", 464.000, 225.800],
   ["M9", 496.000, 214.000],
   ["M9", 496.000, 220.000],
-  ["M9", 496.000, 226.000],
+  ["M9", 496.000, 225.800],
   ["M9", 504.000, 214.000],
   ["M9", 504.000, 220.000],
-  ["M9", 504.000, 226.000],
-  ["M9", 536.000, 214.000],
-  ["M9", 536.000, 220.000],
-  ["M9", 536.000, 226.000],
-  ["M9", 544.000, 214.000],
-  ["M9", 544.000, 220.000],
-  ["M9", 544.000, 226.000],
+  ["M9", 504.000, 225.800],
   ["M9", 16.000, 254.000],
   ["M9", 16.000, 260.000],
   ["M9", 16.000, 266.000],
@@ -561,12 +525,6 @@ sources.VDD = [
   ["M9", 344.000, 254.000],
   ["M9", 344.000, 260.000],
   ["M9", 344.000, 266.000],
-  ["M9", 376.000, 254.000],
-  ["M9", 376.000, 260.000],
-  ["M9", 376.000, 266.000],
-  ["M9", 384.000, 254.000],
-  ["M9", 384.000, 260.000],
-  ["M9", 384.000, 266.000],
   ["M9", 16.000, 294.000],
   ["M9", 16.000, 300.000],
   ["M9", 16.000, 306.000],
@@ -621,12 +579,6 @@ sources.VDD = [
   ["M9", 344.000, 294.000],
   ["M9", 344.000, 300.000],
   ["M9", 344.000, 306.000],
-  ["M9", 376.000, 294.000],
-  ["M9", 376.000, 300.000],
-  ["M9", 376.000, 306.000],
-  ["M9", 384.000, 294.000],
-  ["M9", 384.000, 300.000],
-  ["M9", 384.000, 306.000],
   ["M9", 16.000, 334.000],
   ["M9", 16.000, 340.000],
   ["M9", 16.000, 346.000],
@@ -681,14 +633,8 @@ sources.VDD = [
   ["M9", 344.000, 334.000],
   ["M9", 344.000, 340.000],
   ["M9", 344.000, 346.000],
-  ["M9", 376.000, 334.000],
-  ["M9", 376.000, 340.000],
-  ["M9", 376.000, 346.000],
-  ["M9", 384.000, 334.000],
-  ["M9", 384.000, 340.000],
-  ["M9", 384.000, 346.000],
 ]
-# VSS: 105 bumps, 622 points
+# VSS: 92 bumps, 552 points
 sources.VSS = [
   ["M9", 36.000, 34.000],
   ["M9", 36.000, 40.000],
@@ -1134,22 +1080,6 @@ sources.VSS = [
   ["M9", 364.000, 234.000],
   ["M9", 364.000, 240.000],
   ["M9", 364.000, 246.000],
-  ["M9", 396.000, 234.000],
-  ["M9", 396.000, 239.840],
-  ["M9", 404.000, 234.000],
-  ["M9", 404.000, 239.840],
-  ["M9", 436.000, 234.000],
-  ["M9", 436.000, 239.840],
-  ["M9", 444.000, 234.000],
-  ["M9", 444.000, 239.840],
-  ["M9", 476.000, 234.000],
-  ["M9", 476.000, 239.840],
-  ["M9", 484.000, 234.000],
-  ["M9", 484.000, 239.840],
-  ["M9", 516.000, 234.000],
-  ["M9", 516.000, 239.840],
-  ["M9", 524.000, 234.000],
-  ["M9", 524.000, 239.840],
   ["M9", 36.000, 274.000],
   ["M9", 36.000, 280.000],
   ["M9", 36.000, 286.000],
@@ -1258,58 +1188,4 @@ sources.VSS = [
   ["M9", 364.000, 314.000],
   ["M9", 364.000, 320.000],
   ["M9", 364.000, 326.000],
-  ["M9", 36.000, 354.000],
-  ["M9", 36.000, 360.000],
-  ["M9", 36.000, 366.000],
-  ["M9", 44.000, 354.000],
-  ["M9", 44.000, 360.000],
-  ["M9", 44.000, 366.000],
-  ["M9", 76.000, 354.000],
-  ["M9", 76.000, 360.000],
-  ["M9", 76.000, 366.000],
-  ["M9", 84.000, 354.000],
-  ["M9", 84.000, 360.000],
-  ["M9", 84.000, 366.000],
-  ["M9", 116.000, 354.000],
-  ["M9", 116.000, 360.000],
-  ["M9", 116.000, 366.000],
-  ["M9", 124.000, 354.000],
-  ["M9", 124.000, 360.000],
-  ["M9", 124.000, 366.000],
-  ["M9", 156.000, 354.000],
-  ["M9", 156.000, 360.000],
-  ["M9", 156.000, 366.000],
-  ["M9", 164.000, 354.000],
-  ["M9", 164.000, 360.000],
-  ["M9", 164.000, 366.000],
-  ["M9", 196.000, 354.000],
-  ["M9", 196.000, 360.000],
-  ["M9", 196.000, 366.000],
-  ["M9", 204.000, 354.000],
-  ["M9", 204.000, 360.000],
-  ["M9", 204.000, 366.000],
-  ["M9", 236.000, 354.000],
-  ["M9", 236.000, 360.000],
-  ["M9", 236.000, 366.000],
-  ["M9", 244.000, 354.000],
-  ["M9", 244.000, 360.000],
-  ["M9", 244.000, 366.000],
-  ["M9", 276.000, 354.000],
-  ["M9", 276.000, 360.000],
-  ["M9", 276.000, 366.000],
-  ["M9", 284.000, 354.000],
-  ["M9", 284.000, 360.000],
-  ["M9", 284.000, 366.000],
-  ["M9", 316.000, 354.000],
-  ["M9", 316.000, 360.000],
-  ["M9", 316.000, 366.000],
-  ["M9", 324.000, 354.000],
-  ["M9", 324.000, 360.000],
-  ["M9", 324.000, 366.000],
-  ["M9", 356.000, 354.000],
-  ["M9", 356.000, 360.000],
-  ["M9", 356.000, 366.000],
-  ["M9", 364.000, 354.000],
-  ["M9", 364.000, 360.000],
-  ["M9", 364.000, 366.000],
 ]

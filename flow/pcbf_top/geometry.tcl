@@ -33,7 +33,8 @@ set centre_y [expr {$margin + $partition_height + $channel / 2}]
 
 # Die is the bounding box of the L. The notch in the north-east corner takes
 # 30% of its width and 35% of its height, and the hub column lies between
-# the array and the notch.
+# the array and the notch. The height leaves 0.1 um for the snap of the north
+# row of partitions.
 set die_width [format %.3f [expr {ceil(($array_east + $hub_column) / 0.7 / $site_width) * $site_width}]]
 set die_height [format %.3f [expr {ceil(($array_height + 2 * $margin + 0.1) / $row_height) * $row_height}]]
 set notch_x [format %.3f [expr {round(0.7 * $die_width / $site_width) * $site_width}]]

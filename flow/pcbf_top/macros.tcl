@@ -31,9 +31,9 @@ dict for {name width} $channels {
   }
 }
 
-# Corner-turn SRAMs: two pairs, each pair's pins facing a shared channel, with
-# room for the input registers between their tops and the notch.
-# Their pins are M4 stubs on one long edge, so none is turned by 90 degrees.
+# Corner-turn SRAMs in two pairs, each pair's pins facing a shared channel,
+# with room for the input registers between their tops and the notch. Their
+# pins are M4 stubs on one long edge, so none is turned by 90 degrees.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {

@@ -1,6 +1,4 @@
-# Picture of a database of the top for runs/, through the GUI on a virtual display
-#
-#   xvfb-run -a openroad -exit flow/pcbf_top/picture.tcl   with STAGE_ODB and PICTURE set
+# Picture of a database of the top for runs/, run under xvfb-run
 #
 # The image can only be saved from inside the GUI, so the script sources itself there.
 
@@ -20,6 +18,6 @@ if {![info exists ::in_view]} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
 
-  # Cells need about 0.3 um a pixel to show
+  # Cells show only in the detailed view, at 0.3 um a pixel or finer
   save_image -resolution 0.3 $::env(PICTURE)
 }

@@ -45,6 +45,7 @@ proc place_pin_row {names layer edge start step reach} {
 }
 
 set reach 0.2
+set track [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
 
 # Samples enter on the notch's west and south edges, starting 1 um from its
 # inner corner, where the input registers sit
@@ -55,7 +56,7 @@ place_pin_row [lrange $samples $half end] M5 $notch_y [expr {$notch_x + 1.0}] 4 
 
 # Clock, reset and scan at the mouth of the vertical channel, clk in the middle
 set mouth [concat [ports scan_in*] [ports rst_n] [ports clk] [ports scan_en] [ports scan_out*]]
-set mouth_start [expr {$centre_x - [llength $mouth] * 0.288 / 2}]
+set mouth_start [expr {$centre_x - [llength $mouth] * 6 * $track / 2}]
 place_pin_row $mouth M5 0 $mouth_start 6 $reach
 
 # Beam powers and AXI4-Lite in the foot, south of the hub
@@ -63,7 +64,7 @@ set powers [ports m_axis_*]
 set control [concat [ports s_axil_aclk] [ports s_axil_aresetn] [ports s_axil_aw*] [ports s_axil_w*] \
   [ports s_axil_b*] [ports {s_axil_ar[var]*}] [ports s_axil_r*]]
 place_pin_row $powers M5 0 [expr {$array_east + 10.0}] 12 $reach
-place_pin_row $control M5 0 [expr {$array_east + 10.0 + [llength $powers] * 0.576 + 10.0}] 12 $reach
+place_pin_row $control M5 0 [expr {$array_east + 10.0 + [llength $powers] * 12 * $track + 10.0}] 12 $reach
 
 # Every port must have been placed above
 foreach bterm [$block getBTerms] {

@@ -1,6 +1,11 @@
 # Placement of pcbf_top
 
 export PLACE_DENSITY = 0.45
+
+# The top's cells fill a few percent of its rows. With the default steps, global placement diverged
+# at the end of one run (its wire length doubled in two iterations), and with routability mode on it
+# did not converge at all, so the steps are smaller and that mode is off.
+export MAX_PLACE_STEP_COEF = 1.02
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 

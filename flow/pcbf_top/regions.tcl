@@ -135,11 +135,9 @@ proc add_region {name boxes cells} {
 # The channels as placed, and the halos that keep rows off the macros
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
-set west_column [[[$block findInst u_part0] getBBox] xMax]
-set east_column [[[$block findInst u_part1] getBBox] xMin]
-set south_row [[[$block findInst u_part0] getBBox] yMax]
-set north_row [[[$block findInst u_part2] getBBox] yMin]
-lassign [lmap value [list $west_column $east_column $south_row $north_row] {ord::dbu_to_microns $value}] \
+set south_west [[$block findInst u_part0] getBBox]
+lassign [lmap value [list [$south_west xMax] [[[$block findInst u_part1] getBBox] xMin] \
+  [$south_west yMax] [[[$block findInst u_part2] getBBox] yMin]] {ord::dbu_to_microns $value}] \
   channel_west channel_east spine_south spine_north
 
 # Each region reaches along its channel at least as far as the partition pins

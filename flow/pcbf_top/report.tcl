@@ -1,8 +1,7 @@
 # Timing, size and channel use of the top's placed database
 #
-# Functional mode at both corners with the long-life derates, wires estimated from the placement
-# and clocks ideal. The partitions are timed by the views that the top was built with. A global
-# route then gives the overflow and the nets that cross the spine and the vertical channel.
+# Clocks are ideal and wires are estimated from the placement. The partitions are timed by the
+# views that the top was built with.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 define_corners slow fast

@@ -32,7 +32,8 @@ pcbf_top-report: $(BUILD)/pcbf_top/stamps/place.done
 # Supply feed points of the bumps, for the sign-off configuration's [power] sources
 .PHONY: pcbf_top-bumps
 pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
-	cd $(ROOT) && openroad -no_init -no_splash -python -exit scripts/gen_bumps.py $(pcbf_top_results)/2_floorplan.odb
+	cd $(ROOT) && openroad -no_init -no_splash -python -exit scripts/gen_bumps.py $(pcbf_top_results)/2_floorplan.odb \
+	  $(BUILD)/pcbf_top/bumps.toml
 
 # Picture of the placed top for runs/, on a virtual display
 .PHONY: pcbf_top-picture

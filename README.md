@@ -8,13 +8,13 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 ![Placed top](runs/pcbf_top-place.png)
 
-The picture is the placed top (run top-place-1 in runs/): the four partitions in a 2 x 2 array with 12 um
+The picture is the placed top (run top-place-2 in runs/): the four partitions in a 2 x 2 array with 12 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
 cells in the foot. The placed partition is in runs/pcbf_part-place.png.
 
 **The design is not signed off.** Both levels have been taken through placement at full size. The partition
-meets setup at SS after placement; the top misses it by 386 ps on two long paths whose RTL fixes are known (runs/
-08-top-placement.rst). No level has a clock tree, routing or GDS yet, so the sign-off command has judged only the
+meets setup at SS after placement; the top misses it by 159 ps, mostly on paths from the `rst_n` pin, whose fixes are known (runs/
+10-top-placement.rst). No level has a clock tree, routing or GDS yet, so the sign-off command has judged only the
 RTL, the bench, the mutants and the constraints so far.
 
 ## Targets
@@ -24,18 +24,18 @@ own, with ideal clocks, and rest on the SRAMs' typical-only views, so they are e
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed: WNS +11.4 ps (part-place-1b); top placed: WNS -386.2 ps (top-place-1) |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed: WNS +11.4 ps (part-place-1b); top placed: WNS -159.2 ps (top-place-2) |
 | `s_axil_aclk` | 500 MHz, `clk` divided by two | timed with `clk` in the SDC; no routed figure |
 | Hold at FF fresh and SS aged | met, uncertainty 8 ps | not repaired yet (placement before the tree: -17.0 ps at FF) |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
 | Max transition | 60 ps clock, 100 ps data | in the SDC; no routed figure |
 | Partition size | about 26,000 cells | 53,383 placed at one beam lane (part-place-1b) |
-| Top's own size | about 14,000 cells | 22,786 placed (top-place-1) |
+| Top's own size | about 14,000 cells | 13,809 synthesized, 17,775 placed (top-place-2) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,646 cycles at one lane, 139,823 scaled to two lanes (bench `workload`) |
 | SLVT share | at most 25% of cells | 17.3% of the placed partition (part-place-1b) |
 | Partition utilization | 52% | 49.1% at placement, before the tree and hold repair (part-place-1b) |
-| Channels between partitions | at most 12 um | 12 um in the top's floorplan (top-place-1); scripts/channel_width.py not yet run on it |
+| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the placed top (top-place-2); no global-route overflow |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | set in the flow; not routed yet |
 | Non-leaf clock wire on its layers | at least 85% | not measured: no clock tree yet |
 | Static IR drop | 0.5% partition, 2.0% top | partition estimate 0.47% at placement, default activity (04-part-power-grid.rst); sign-off's ir not run |

@@ -12,3 +12,4 @@ routing.
 | part-place-1 | partition, 1 lane | global placement, repair | +12.5 | 0 | -16.2 (FF) | | | 52,415 | 6,700 | 06-part-one-lane.rst |
 | part-place-1b | partition, 1 lane, broadcast copies kept apart | global placement, repair | +11.4 | 0 | -17.0 (FF), -8.1 (SS) | | | 53,383 | 7,099 | 07-part-broadcast-copies.rst |
 | top-place-1 | top, 4 placed partitions | global placement, repair | -386.2 | -40,133 | +0.5 (FF) | not read | | 22,786 own | 3,023 | 08-top-placement.rst |
+| top-place-2 | top, 4 placed partitions, global placement step limited | global placement, repair, global route | -159.2 | -5,446 | -10.1 (FF) | 0 | | 17,775 own | 2,513 | 10-top-placement.rst |
