@@ -36,9 +36,12 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
-# Reset and straps
-set_input_delay {*}$at_clk -max 600 [get_ports {rst_n id_strap[*]}]
-set_input_delay {*}$at_clk -min 0 [get_ports {rst_n id_strap[*]}]
+# Reset and straps. The reset comes from the top's copy at the array centre, within 200 ps, because
+# it also opens every clock gate, and a gate is clocked up to 150 ps before its registers.
+set_input_delay {*}$at_clk -max 200 [get_ports rst_n]
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+set_input_delay {*}$at_clk -max 600 [get_ports id_strap[*]]
+set_input_delay {*}$at_clk -min 0 [get_ports id_strap[*]]
 
 # Broadcast
 set_input_delay {*}$at_clk -max 600 [get_ports bc_*]

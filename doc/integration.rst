@@ -144,7 +144,9 @@ pin corner and the top's centre logic across the channel. Of the 970 ps that
 the setup uncertainty leaves of the cycle, the top takes 600 ps for its
 register's clock-to-output, about 60 um of channel wire, its repeaters and the
 hold buffers of the stage-2 to stage-3 hop of the broadcast. The partition
-keeps 370 ps between a pin and its register.
+keeps 370 ps between a pin and its register. ``rst_n`` is the exception: the
+top's copy at the array centre delivers it within 200 ps, since it also opens
+every clock gate, and a gate is clocked up to 150 ps before its registers.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,10 @@ keeps 370 ps between a pin and its register.
    * - Ports
      - Input (ps)
      - Output (ps)
-   * - ``rst_n``, ``id_strap``
+   * - ``rst_n``
+     - 200
+     -
+   * - ``id_strap``
      - 600
      -
    * - ``bc_``

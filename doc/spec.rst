@@ -230,11 +230,14 @@ The partition boundary
 Every partition input is registered at the partition's side, and every output
 comes from a register, so no combinational path crosses the edge. Cycle
 numbers below count at the partition's registers. ``rst_n`` and ``scan_en``
-are the exceptions. The top registers ``rst_n`` once at its pin, and the
-partitions take that copy unregistered, so they leave reset in the same cycle
-as the top and can take the grid writes that follow a reset at once. It
-reaches every register's synchronous reset through a buffer tree, inside the
-same 600 ps budget as the other inputs.
+are the exceptions. The top registers ``rst_n`` once at its pin, and once
+more, in the same cycle, in a copy at the array centre that drives the four
+partitions. The partitions take that copy unregistered, so they leave reset in
+the same cycle as the top and can take the grid writes that follow a reset at
+once. It reaches every register's synchronous reset and every clock gate's
+enable through a buffer tree. A clock gate is clocked up to 150 ps before the
+registers behind it, so the reset's budget at the top's side is 200 ps, and
+the partition keeps the rest of the cycle.
 
 .. list-table::
    :header-rows: 1

@@ -72,10 +72,11 @@ output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The reset comes from the top's copy at the array centre.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
