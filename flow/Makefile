@@ -15,8 +15,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Yosys's abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 
+# Settings through placement are in config.mk, and layout.mk adds those of the later stages, so that
+# a change to the clock tree or routing does not redo synthesis. $(1) design, $(2) settings file
 orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(2).mk WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$($(1)_cores) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # pcbf_part
@@ -28,11 +30,13 @@ pcbf_part_floorplan := flow/pcbf_part/floorplan.mk flow/pcbf_part/pins.tcl flow/
 	flow/pcbf_part/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
 	flow/scripts/supply_connect.tcl
-pcbf_part_cts := flow/pcbf_part/config.mk
-pcbf_part_route := flow/pcbf_part/config.mk
-pcbf_part_final := flow/pcbf_part/config.mk
+pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/layer_rc.tcl \
+	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
+pcbf_part_route := flow/pcbf_part/route.mk
+pcbf_part_final := flow/pcbf_part/final.mk
 
-# A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets
+# A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets, $(5) settings file
 define stage
 $(BUILD)/$(1)/stamps/$(2).digest: $(if $(3),$(BUILD)/$(1)/stamps/$(3).done) FORCE
 	@mkdir -p $$(@D)
@@ -42,7 +46,7 @@ $(BUILD)/$(1)/stamps/$(2).digest: $(if $(3),$(BUILD)/$(1)/stamps/$(3).done) FORC
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).digest
-	$$(call orfs,$(1)) $(4)
+	$$(call orfs,$(1),$(5)) $(4)
 	touch $$@
 
 .PHONY: $(1)-$(2)
@@ -50,12 +54,12 @@ $(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
 endef
 
 define design
-$(eval $(call stage,$(1),synth,,clean_synth synth))
-$(eval $(call stage,$(1),floorplan,synth,clean_floorplan do-floorplan))
-$(eval $(call stage,$(1),place,floorplan,clean_place do-place))
-$(eval $(call stage,$(1),cts,place,clean_cts do-cts))
-$(eval $(call stage,$(1),route,cts,clean_route do-route))
-$(eval $(call stage,$(1),final,route,clean_finish do-finish))
+$(eval $(call stage,$(1),synth,,clean_synth synth,config))
+$(eval $(call stage,$(1),floorplan,synth,clean_floorplan do-floorplan,config))
+$(eval $(call stage,$(1),place,floorplan,clean_place do-place,config))
+$(eval $(call stage,$(1),cts,place,clean_cts do-cts,layout))
+$(eval $(call stage,$(1),route,cts,clean_route do-route,layout))
+$(eval $(call stage,$(1),final,route,clean_finish do-finish do-gds,layout))
 
 .PHONY: clean-$(1)
 clean-$(1):
@@ -64,14 +68,18 @@ endef
 
 $(eval $(call design,pcbf_part))
 
-# Abstract and timing views of the placed partition for the top, one corner a session
+# Abstract and timing views of the partition for the top, one corner a session, from the routed
+# partition. PART_VIEWS_FROM=place gives views of the placed partition, for early work on the top.
+PART_VIEWS_FROM ?= final
 pcbf_part_results := $(BUILD)/pcbf_part/results/asap7/pcbf_part/base
 pcbf_part_placed := $(pcbf_part_results)/3_place.odb
+pcbf_part_view_source = $(if $(filter place,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_part_placed),\
+	VIEW_ODB=$(pcbf_part_results)/6_final.odb VIEW_SPEF=$(pcbf_part_results)/6_final.spef)
 
-$(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/place.done $(ROOT)/flow/scripts/partition_views.tcl \
-		$(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
+$(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).done \
+		$(ROOT)/flow/scripts/partition_views.tcl $(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
 	cd $(ROOT) && for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner PLACED_ODB=$(pcbf_part_placed) VIEWS=$(@D) \
+	  VIEW_CORNER=$$corner $(pcbf_part_view_source) VIEWS=$(@D) \
 	  openroad -no_splash -threads 1 -exit flow/scripts/partition_views.tcl \
 	    > $(BUILD)/pcbf_part/logs/asap7/pcbf_part/base/views_$$corner.log 2>&1 || exit 1; \
 	done

@@ -11,9 +11,11 @@ pcbf_top_floorplan := flow/pcbf_top/floorplan.mk flow/pcbf_top/geometry.tcl flow
 	flow/pcbf_top/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl
-pcbf_top_cts := flow/pcbf_top/config.mk
-pcbf_top_route := flow/pcbf_top/config.mk
-pcbf_top_final := flow/pcbf_top/config.mk
+pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_rc.tcl \
+	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
+pcbf_top_route := flow/pcbf_top/route.mk
+pcbf_top_final := flow/pcbf_top/final.mk
 
 $(eval $(call design,pcbf_top))
 

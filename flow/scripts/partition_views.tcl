@@ -1,10 +1,11 @@
-# Views of the placed partition for the top, one corner a session
+# Views of the partition for the top, one corner a session
 #
 # With several corners loaded, the fast view would get the slow clock-to-output and hide hold
 # misses at the top, so the Makefile runs this once for each VIEW_CORNER. The functional SDC is read
 # without drivers, which the timing model would count into every arc, and with scan enable free,
-# so that the view serves shift as well. Clocks are ideal before the tree, so the view has no
-# insertion delay yet.
+# so that the view serves shift as well. From the routed partition, the clocks are propagated and
+# the view's clock tree arcs carry the tree's insertion delay, which the top's tree builder
+# subtracts. From the placed partition, clocks are ideal and wires estimated.
 
 set corner $::env(VIEW_CORNER)
 set lib_corner [dict get {slow SS typical TT fast FF} $corner]
@@ -17,13 +18,20 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${lib_corner}_nldm
 foreach macro {fakeram_256x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $::env(PLACED_ODB)
+read_db $::env(VIEW_ODB)
 
 set ::env(PARTITION_VIEWS) 1
 set ::env(SCAN_ENABLE_FREE) 1
-read_sdc constraints/pcbf_part.func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc constraints/pcbf_part.func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc constraints/pcbf_part.func.sdc
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name pcbf_part_$corner -cell_name pcbf_part $::env(VIEWS)/pcbf_part_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/pcbf_part.lef

@@ -1,0 +1,30 @@
+# Clock tree of pcbf_part
+
+# Clock wires estimated on M5, where the tree's upper levels are routed. The platform's default of
+# 51 ohm/um is more than twice M5's.
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
+export CLOCK_WIRE_LAYER = M5
+
+# Non-leaf clock nets on M5-M6. The global router keeps leaf nets on the signal layers.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# One strong buffer for every level, and clusters of about 20 flops
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+
+# Clock gates of more than 32 registers split into clones, so that no gate is clocked far ahead of
+# its registers. The banks and the steering table stay off the tree while it is built, and join its
+# nearest leaf afterwards. On a macro tree of their own they would be clocked well before the flops.
+export PRE_CTS_TCL = $(SCRIPTS)/cts_prepare.tcl
+export CLOCK_GATE_GROUP = 32
+
+# Repair after the constraints are read again with the tree built, since the port budgets count
+# from the clock's mean arrival at the registers
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+
+# Hold margin for the top, where flat timing reads a partition's hold a few ps worse than alone
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5

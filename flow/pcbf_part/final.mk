@@ -1,0 +1,1 @@
+# Finishing of pcbf_part
