@@ -25,6 +25,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 
-# Hold margin for the top, where flat timing reads a partition's hold a few ps worse than alone
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 5
+# Hold margin for the top, where flat timing reads a partition's hold a few ps worse than alone.
+# Setup margin for the unaged clock derate of the flow (cts_repair.tcl)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15

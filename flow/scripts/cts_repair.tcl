@@ -22,7 +22,7 @@ proc tree_leaves {root} {
             lappend todo [$out getNet]
           }
         }
-      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {![regexp {^(ICG|fake)} [[$inst getMaster] getName]]} {
         incr sinks
       }
     }
@@ -33,6 +33,15 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# Leaves of each tree, found before any SRAM joins one
+set leaves {}
+foreach entry $::macro_clock_pins {
+  set net_name [lindex $entry 2]
+  if {![dict exists $leaves $net_name]} {
+    dict set leaves $net_name [tree_leaves [$block findNet $net_name]]
+  }
+}
+
 # Nearest leaf for each SRAM clock pin, by the distance to the leaf's closest pin
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -40,7 +49,7 @@ foreach entry $::macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf [tree_leaves [$block findNet $net_name]] {
+  foreach leaf [dict get $leaves $net_name] {
     foreach other [$leaf getITerms] {
       lassign [$other getAvgXY] found ox oy
       set distance [expr {abs($ox - $x) + abs($oy - $y)}]
@@ -50,9 +59,19 @@ foreach entry $::macro_clock_pins {
       }
     }
   }
-  $iterm connect $best
-  puts [format "cts_repair: %s/%s on %s, %.1f um from its nearest pin" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # One level above the leaf, so that the SRAM is clocked a buffer's delay before the registers
+  # around it, which takes much of its inputs' 50 ps of hold
+  set net $best
+  foreach other [$best getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  $iterm connect $net
+  puts [format "cts_repair: %s/%s on %s, above leaf %s %.1f um from its nearest pin" $inst_name $pin_name \
+    [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Constraints again with the tree built, so that the port budgets count from the clock's arrival
@@ -67,11 +86,19 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# The flow times both corners in one session, so the aged late derate on cells would also apply to
+# the fast corner, and hold repair would pad every short path for ageing that sign-off does not
+# apply there. Clock paths take the unaged derate in the flow, and the setup margin covers what
+# that leaves out at the slow corner, about 0.074 of a clock path's divergent part.
+set_timing_derate -late -clock -cell_delay 1.05
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold needs more buffers than the default ceiling of 20% of the instances: the banks' inputs want
+# 50 ps each, and the ports' hold counts from a budget of 0
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
