@@ -351,7 +351,9 @@ until a complete dump has been integrated after the reset. While ``rst_n`` is
 low, register accesses over AXI4-Lite go on, but steering table accesses are
 not accepted (``awready`` and ``arready`` stay low for them). A table read or
 write that was accepted and not yet answered when ``rst_n`` falls completes
-with SLVERR. A write so answered may or may not have reached the table.
+with SLVERR. A write so answered may or may not have reached the table. An
+answer that is given at the very edge of ``clk`` at which ``rst_n`` is first
+sampled low may be either SLVERR or the access's own response.
 
 ``s_axil_aresetn`` alone resets the AXI4-Lite slave, the registers and the
 committed set. A transaction in flight is abandoned. No response from before
@@ -393,5 +395,11 @@ Where requests meet
      - Counted. The block is discarded and writing restarts at channel 0.
    * - ``rst_n`` during a table access
      - SLVERR, as above.
+   * - Table access waiting for ``rst_n`` to rise, and an access on the other
+       channel
+     - An access that needs no table is taken ahead of the waiting one, also
+       when it is presented in the first cycle of ``s_axil_aclk`` after
+       ``rst_n`` rises. Two table accesses are both taken after ``rst_n``
+       rises, the write first.
    * - ``s_axil_aresetn`` during a table access
      - No response is delivered.

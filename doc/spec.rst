@@ -457,7 +457,7 @@ lanes the first synthesis gave 64,241 cells and the placed partition 66,152,
 of which each lane is about 12,500. At one lane the placed partition has
 53,383 cells, which is the nearest to 26,000, so this build uses
 ``BEAM_LANES`` = 1. Its shortest dump is 320 us, and the workload measures
-279,646 cycles for a sweep, 139,823 when scaled to two lanes.
+279,647 cycles for a sweep, 139,823.5 when scaled to two lanes.
 
 A pass is 32 channel steps of 34 cycles, which is 1,088 cycles, and a sweep of
 256 beams with *L* lanes takes ceil(256 / L) passes. The sweep must fit the

@@ -1,8 +1,8 @@
 // AXI4-Lite slave, on axil_clk
 //
 // The slave takes one transaction at a time. It samples a request in idle and
-// raises the ready signals from a register in the next cycle, so no port path
-// is combinational. Steering table accesses go to the clk domain as a request
+// raises the ready signals from registers in the next cycle, so no path from
+// an input port to an output port is combinational. Steering table accesses go to the clk domain as a request
 // level that the bridge answers with an acknowledge level, and they are held
 // off while the core is in reset.
 module pcbf_axil_slave (
@@ -25,8 +25,8 @@ module pcbf_axil_slave (
   input  logic        s_axil_rready,
   output logic [31:0] s_axil_rdata,
   output logic [1:0]  s_axil_rresp,
-  input  logic        core_in_reset,
-  input  logic        core_reset_pin,
+  input  logic        core_reset_pin_n,
+  input  logic        core_reset_n,
   output logic        register_write,
   output logic [3:0]  register_index,
   output logic [31:0] write_data,
@@ -67,12 +67,19 @@ module pcbf_axil_slave (
   target_t target;
   target_t write_target;
   target_t read_target;
-  logic    write_allowed;
-  logic    read_allowed;
+  logic    write_request;
+  logic    read_request;
+  logic    write_ready;
+  logic    read_ready;
   logic    write_handshake;
   logic    read_handshake;
+  logic    switch_to_write;
+  logic    switch_to_read;
   logic    table_target;
+  logic    held;
   logic    bridge_idle;
+  logic    local_reset_n;
+  logic    core_in_reset;
   logic    table_reset_seen;
 
   function automatic target_t decode(input logic [15:2] address);
@@ -87,47 +94,68 @@ module pcbf_axil_slave (
     end
   endfunction
 
-  // request decode in idle
+  // The rst_n pin is sampled on axil_clk by a register of its own beside the
+  // slave, in parallel with the request registers. A table access is taken in
+  // idle like any other, but its ready signals stay gated low while the
+  // sample is low. It therefore completes in the same cycle as if idle had
+  // decoded the pin itself, whichever clk edge the reset ended on, and the
+  // pin reaches no logic before a register.
+  always_ff @(posedge axil_clk) begin
+    local_reset_n <= core_reset_pin_n;
+  end
+
+  // rst_n low at one of the two clk edges before this one
+  assign core_in_reset = !core_reset_n || !local_reset_n;
+
+  // request decode
   assign write_target = decode(s_axil_awaddr);
   assign read_target = decode(s_axil_araddr);
-  // Table accesses are held off by the rst_n pin alone, so that one waiting
-  // at the end of a core reset is taken at the next edge of axil_clk, whichever
-  // clk edge the reset ended on. The bridge sees the request a cycle later.
-  assign write_allowed = s_axil_awvalid && s_axil_wvalid && !(core_reset_pin && ((write_target == TARGET_STEER) || (write_target == TARGET_STEER_ALL)));
-  assign read_allowed = s_axil_arvalid && !(core_reset_pin && (read_target == TARGET_STEER));
-
-  assign write_handshake = (state == STATE_WRITE_ACCEPT) && s_axil_awvalid && s_axil_wvalid;
-  assign read_handshake = (state == STATE_READ_ACCEPT) && s_axil_arvalid;
+  assign write_request = s_axil_awvalid && s_axil_wvalid;
+  assign read_request = s_axil_arvalid;
   assign table_target = (target == TARGET_STEER) || ((target == TARGET_STEER_ALL) && !table_read);
+  assign held = table_target && !local_reset_n;
+
+  assign s_axil_awready = write_ready && !held;
+  assign s_axil_wready = write_ready && !held;
+  assign s_axil_arready = read_ready && !held;
+
+  assign write_handshake = (state == STATE_WRITE_ACCEPT) && write_request && !held;
+  assign read_handshake = (state == STATE_READ_ACCEPT) && read_request && !held;
   assign bridge_idle = !table_ack && !table_busy;
+
+  // While a table access is held, a write on the other channel is taken
+  // instead, as idle would take it first, and so is a read that needs no
+  // table. Register accesses therefore go on during rst_n.
+  assign switch_to_write = (state == STATE_READ_ACCEPT) && held && write_request;
+  assign switch_to_read = (state == STATE_WRITE_ACCEPT) && held && read_request && (read_target != TARGET_STEER);
 
   assign register_write = write_handshake && (target == TARGET_REGISTER);
 
   // request fields
   always_ff @(posedge axil_clk) begin
-    if (state == STATE_IDLE) begin
-      if (write_allowed) begin
-        target <= write_target;
-        register_index <= s_axil_awaddr[5:2];
-        write_data <= s_axil_wdata;
-        write_strobe <= s_axil_wstrb;
-        table_read <= 1'b0;
-        table_all <= write_target == TARGET_STEER_ALL;
-        table_partition <= s_axil_awaddr[10:9];
-        table_address <= s_axil_awaddr[8:2];
-      end else if (read_allowed) begin
-        target <= read_target;
-        register_index <= s_axil_araddr[5:2];
-        table_read <= 1'b1;
-        table_all <= 1'b0;
-        table_partition <= s_axil_araddr[10:9];
-        table_address <= s_axil_araddr[8:2];
-      end
+    if (((state == STATE_IDLE) && write_request) || switch_to_write) begin
+      target <= write_target;
+      register_index <= s_axil_awaddr[5:2];
+      write_data <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
+      table_read <= 1'b0;
+      table_all <= write_target == TARGET_STEER_ALL;
+      table_partition <= s_axil_awaddr[10:9];
+      table_address <= s_axil_awaddr[8:2];
+    end else if (((state == STATE_IDLE) && read_request) || switch_to_read) begin
+      target <= read_target;
+      register_index <= s_axil_araddr[5:2];
+      table_read <= 1'b1;
+      table_all <= 1'b0;
+      table_partition <= s_axil_araddr[10:9];
+      table_address <= s_axil_araddr[8:2];
     end
   end
 
   // A core reset at any time between acceptance and response turns the
   // answer into SLVERR, even when the bridge finished the access just before.
+  // The local sample lags the pin, so a reset first sampled at the answer's
+  // own edge is not counted.
   always_ff @(posedge axil_clk) begin
     if ((state == STATE_WRITE_ACCEPT) || (state == STATE_READ_ACCEPT)) begin
       table_reset_seen <= core_in_reset;
@@ -140,9 +168,8 @@ module pcbf_axil_slave (
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       state <= STATE_IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESPONSE_OKAY;
       s_axil_rvalid <= 1'b0;
@@ -152,20 +179,18 @@ module pcbf_axil_slave (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (write_allowed) begin
-            s_axil_awready <= 1'b1;
-            s_axil_wready <= 1'b1;
+          if (write_request) begin
+            write_ready <= 1'b1;
             state <= STATE_WRITE_ACCEPT;
-          end else if (read_allowed) begin
-            s_axil_arready <= 1'b1;
+          end else if (read_request) begin
+            read_ready <= 1'b1;
             state <= STATE_READ_ACCEPT;
           end
         end
 
         STATE_WRITE_ACCEPT: begin
           if (write_handshake) begin
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
+            write_ready <= 1'b0;
             if (table_target) begin
               if (bridge_idle) begin
                 table_request <= 1'b1;
@@ -178,12 +203,16 @@ module pcbf_axil_slave (
               s_axil_bresp <= (target == TARGET_REGISTER) ? RESPONSE_OKAY : RESPONSE_SLVERR;
               state <= STATE_WRITE_RESPONSE;
             end
+          end else if (switch_to_read) begin
+            write_ready <= 1'b0;
+            read_ready <= 1'b1;
+            state <= STATE_READ_ACCEPT;
           end
         end
 
         STATE_READ_ACCEPT: begin
           if (read_handshake) begin
-            s_axil_arready <= 1'b0;
+            read_ready <= 1'b0;
             if (table_target) begin
               if (bridge_idle) begin
                 table_request <= 1'b1;
@@ -202,6 +231,10 @@ module pcbf_axil_slave (
               end
               state <= STATE_READ_RESPONSE;
             end
+          end else if (switch_to_write) begin
+            read_ready <= 1'b0;
+            write_ready <= 1'b1;
+            state <= STATE_WRITE_ACCEPT;
           end
         end
 

@@ -1,7 +1,10 @@
-// Broadcast stage 2, placed at the centre of the partition array
+// Broadcast stage 2 and the partitions' reset, placed at the centre of the
+// partition array
 module pcbf_broadcast (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,
+  output logic         partition_reset_n,
   input  logic         stage1_valid,
   input  logic [127:0] stage1_data,
   input  logic [4:0]   stage1_channel,
@@ -31,6 +34,13 @@ module pcbf_broadcast (
       bc_data <= stage1_data;
       bc_channel <= stage1_channel;
     end
+  end
+
+  // The partitions' copy of the rst_n pin, taken in the same cycle as the
+  // top's copy at the pin. It sits here beside the partitions' pins, because
+  // their reset also opens every clock gate and so has a short budget.
+  always_ff @(posedge clk) begin
+    partition_reset_n <= reset_pin_n;
   end
 
 endmodule

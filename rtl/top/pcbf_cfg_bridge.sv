@@ -5,7 +5,9 @@
 // of the working copy both grid registers are written to all four partitions
 // ahead of any table write. Writes and the multiplexer of the four read
 // answers sit in a register stage at the centre of the array, while reads
-// leave straight from the hub to keep the read answer time.
+// leave straight from the hub to keep the read answer time. The answer from
+// the centre lands in plain registers in the hub before the access state
+// takes it.
 module pcbf_cfg_bridge (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,6 +56,9 @@ module pcbf_cfg_bridge (
 
   logic        centre_read_done;
   logic [31:0] centre_read_data;
+
+  logic        hub_read_done;
+  logic [31:0] hub_read_data;
 
   assign partition_select = table_all ? 4'b1111 : (4'b0001 << table_partition);
   assign table_write_go = (state == STATE_IDLE) && table_request && !table_read && (grid_pending == 2'b00);
@@ -134,8 +139,8 @@ module pcbf_cfg_bridge (
         end
 
         STATE_READ_WAIT: begin
-          if (centre_read_done) begin
-            table_read_data <= centre_read_data;
+          if (hub_read_done) begin
+            table_read_data <= hub_read_data;
             table_ack <= 1'b1;
             table_error <= 1'b0;
             table_busy <= 1'b0;
@@ -190,6 +195,19 @@ module pcbf_cfg_bridge (
                         | ({32{cfg_rd_done[2]}} & cfg_rd_data[95:64])
                         | ({32{cfg_rd_done[3]}} & cfg_rd_data[127:96]);
     end
+  end
+
+  // hub arrival of the read answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hub_read_done <= 1'b0;
+    end else begin
+      hub_read_done <= centre_read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hub_read_data <= centre_read_data;
   end
 
 endmodule

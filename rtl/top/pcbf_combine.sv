@@ -1,11 +1,11 @@
 // Combine: sum of the four partial powers, scaling, saturation and packing
 //
 // The four partials are registered and added in two stages at the centre of
-// the array, then the 42-bit sum crosses to the hub. There each partial is
-// matched with the tag of its channel step, which says how many lanes carry
-// beams below BEAM_COUNT, the scale, and whether the step ends the sweep. A
-// cut sweep leaves an end tag behind its last step, so the closing word is
-// packed after the last power of that step.
+// the array, then the 42-bit sum crosses to the hub, where it is registered
+// on arrival. There each partial is matched with the tag of its channel step,
+// which says how many lanes carry beams below BEAM_COUNT, the scale, and
+// whether the step ends the sweep. A cut sweep leaves an end tag behind its
+// last step, so the closing word is packed after the last power of that step.
 module pcbf_combine
   import pcbf_pkg::*;
 (
@@ -53,6 +53,8 @@ module pcbf_combine
   logic               close_now;
 
   // hub stages
+  logic               arrival_valid;
+  logic signed [41:0] arrival_sum;
   logic               item_power;
   logic               item_close;
   logic               item_step_end;
@@ -101,6 +103,20 @@ module pcbf_combine
     end
   end
 
+  // The wire from the centre takes most of a cycle, so the sum and its valid
+  // land in plain registers before any logic of the hub uses them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_sum <= total_sum;
+  end
+
   // step tag queue
   assign {head_end, head_last, head_lanes, head_scale} = tag_store[tag_read_pointer];
 
@@ -133,13 +149,13 @@ module pcbf_combine
   // lanes of a step
   assign lane_kept = {1'b0, lane} < head_lanes;
   assign lane_step_end = lane == LAST_LANE;
-  assign close_now = !total_valid && (tag_count != 4'd0) && head_end;
-  assign tag_pop = (total_valid && lane_step_end) || close_now;
+  assign close_now = !arrival_valid && (tag_count != 4'd0) && head_end;
+  assign tag_pop = (arrival_valid && lane_step_end) || close_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane <= 2'd0;
-    end else if (total_valid) begin
+    end else if (arrival_valid) begin
       lane <= lane_step_end ? 2'd0 : lane + 2'd1;
     end
   end
@@ -151,17 +167,17 @@ module pcbf_combine
       item_step_end <= 1'b0;
       item_sweep_last <= 1'b0;
     end else begin
-      item_power <= total_valid && lane_kept;
+      item_power <= arrival_valid && lane_kept;
       item_close <= close_now;
-      item_step_end <= total_valid && lane_step_end;
-      item_sweep_last <= total_valid && head_last && ({1'b0, lane} == head_lanes - 3'd1);
+      item_step_end <= arrival_valid && lane_step_end;
+      item_sweep_last <= arrival_valid && head_last && ({1'b0, lane} == head_lanes - 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (total_valid) begin
+    if (arrival_valid) begin
       item_scale <= head_scale;
-      item_sum <= total_sum;
+      item_sum <= arrival_sum;
     end
   end
 
@@ -274,7 +290,7 @@ module pcbf_combine
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((bp_valid == 4'b0000) || (bp_valid == 4'b1111)) else $error("partitions out of step");
-      assert (!total_valid || ((tag_count != 4'd0) && !head_end)) else $error("partial power without a channel step");
+      assert (!arrival_valid || ((tag_count != 4'd0) && !head_end)) else $error("partial power without a channel step");
       assert (!(tag_push && (tag_count == 4'(TAG_DEPTH)))) else $error("step tag queue overflow");
     end
   end

@@ -7,7 +7,6 @@
 // starts again at the next vector of channel 0.
 module pcbf_ingest (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         core_reset_n,
   input  logic         s_axis_tvalid,
   input  logic [127:0] s_axis_tdata,
@@ -38,17 +37,11 @@ module pcbf_ingest (
   logic [3:0]   next_spectrum;
   logic         next_last;
 
-  // Pin registers. The valid bit takes the raw rst_n so that a vector
-  // sampled together with the first high rst_n is kept.
+  // Pin registers, without a reset. The stage behind them is held by
+  // core_reset_n, which is rst_n one cycle later, so a vector sampled with the
+  // first high rst_n is kept and the rst_n pin needs no path into this unit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= s_axis_tvalid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    input_valid <= s_axis_tvalid;
     input_data <= s_axis_tdata;
     input_channel <= s_axis_tuser;
   end

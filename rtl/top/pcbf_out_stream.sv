@@ -29,6 +29,8 @@ module pcbf_out_stream (
   logic        pop;
   wire  [68*DEPTH-1:0] entries;
   logic [67:0] head;
+  logic        local_reset_n;
+  logic        port_valid;
 
   assign pop = (count != 5'd0) && (!m_axis_tvalid || m_axis_tready);
   assign fifo_free = 5'(DEPTH) - count;
@@ -75,23 +77,32 @@ module pcbf_out_stream (
     end
   end
 
-  // Port register. Its valid bit also takes the raw rst_n, so that tvalid
-  // falls in the cycle after rst_n is sampled low.
+  // port register
   assign head = entries[68*read_pointer +: 68];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_reset_n) begin
-      m_axis_tvalid <= 1'b0;
+    if (!core_reset_n) begin
+      port_valid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 3'b000;
     end else if (pop) begin
-      m_axis_tvalid <= 1'b1;
+      port_valid <= 1'b1;
       m_axis_tlast <= head[67];
       m_axis_tuser <= head[66:64];
     end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      port_valid <= 1'b0;
     end
   end
+
+  // tvalid must fall in the cycle after rst_n is sampled low, one cycle
+  // before core_reset_n acts. So the pin is sampled again by a register of
+  // its own beside the port register, and tvalid is gated with it. The rst_n
+  // pin then drives no logic on its long way to the foot.
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_n;
+  end
+
+  assign m_axis_tvalid = port_valid && local_reset_n;
 
   always_ff @(posedge clk) begin
     if (pop) begin

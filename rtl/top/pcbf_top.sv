@@ -48,6 +48,7 @@ module pcbf_top (
 
   // core reset
   logic         core_reset_n;
+  logic         partition_reset_n;
 
   // stream and corner turn
   logic         write_valid;
@@ -143,14 +144,15 @@ module pcbf_top (
   logic [7:0]   scan_link [3];
 
   // The core reset is registered once at the pin, so that its tree to the hub
-  // and the partitions gets a whole cycle.
+  // gets a whole cycle. The partitions take a second copy at the centre of the
+  // array. The output stream and the AXI4-Lite slave, which must act a cycle
+  // earlier, sample the pin again in registers of their own beside them.
   always_ff @(posedge clk) begin
     core_reset_n <= rst_n;
   end
 
   pcbf_ingest u_ingest (
     .clk              (clk),
-    .rst_n            (rst_n),
     .core_reset_n     (core_reset_n),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tdata     (s_axis_tdata),
@@ -186,18 +188,20 @@ module pcbf_top (
   );
 
   pcbf_broadcast u_broadcast (
-    .clk            (clk),
-    .rst_n          (core_reset_n),
-    .stage1_valid   (stage1_valid),
-    .stage1_data    (stage1_data),
-    .stage1_channel (stage1_channel),
-    .stage1_start   (stage1_start),
-    .stage1_dump    (stage1_dump),
-    .bc_valid       (bc_valid),
-    .bc_data        (bc_data),
-    .bc_channel     (bc_channel),
-    .bc_start       (bc_start),
-    .bc_dump        (bc_dump)
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .reset_pin_n       (rst_n),
+    .partition_reset_n (partition_reset_n),
+    .stage1_valid      (stage1_valid),
+    .stage1_data       (stage1_data),
+    .stage1_channel    (stage1_channel),
+    .stage1_start      (stage1_start),
+    .stage1_dump       (stage1_dump),
+    .bc_valid          (bc_valid),
+    .bc_data           (bc_data),
+    .bc_channel        (bc_channel),
+    .bc_start          (bc_start),
+    .bc_dump           (bc_dump)
   );
 
   pcbf_axil_slave u_axil_slave (
@@ -220,8 +224,8 @@ module pcbf_top (
     .s_axil_rready      (s_axil_rready),
     .s_axil_rdata       (s_axil_rdata),
     .s_axil_rresp       (s_axil_rresp),
-    .core_in_reset      (!core_reset_n || !rst_n),
-    .core_reset_pin     (!rst_n),
+    .core_reset_pin_n   (rst_n),
+    .core_reset_n       (core_reset_n),
     .register_write     (register_write),
     .register_index     (register_index),
     .write_data         (write_register_data),
@@ -374,7 +378,7 @@ module pcbf_top (
   // partitions
   pcbf_part u_part0 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (partition_reset_n),
     .id_strap     (2'd0),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
@@ -400,7 +404,7 @@ module pcbf_top (
 
   pcbf_part u_part1 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (partition_reset_n),
     .id_strap     (2'd1),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
@@ -426,7 +430,7 @@ module pcbf_top (
 
   pcbf_part u_part2 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (partition_reset_n),
     .id_strap     (2'd2),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
@@ -452,7 +456,7 @@ module pcbf_top (
 
   pcbf_part u_part3 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (partition_reset_n),
     .id_strap     (2'd3),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
