@@ -13,3 +13,7 @@ routing.
 | part-place-1b | partition, 1 lane, broadcast copies kept apart | global placement, repair | +11.4 | 0 | -17.0 (FF), -8.1 (SS) | | | 53,383 | 7,099 | 07-part-broadcast-copies.rst |
 | top-place-1 | top, 4 placed partitions | global placement, repair | -386.2 | -40,133 | +0.5 (FF) | not read | | 22,786 own | 3,023 | 08-top-placement.rst |
 | top-place-2 | top, 4 placed partitions, global placement step limited | global placement, repair, global route | -159.2 | -5,446 | -10.1 (FF) | 0 | | 17,775 own | 2,513 | 10-top-placement.rst |
+| part-place-1c | partition, `rst_n` budget 200 ps | global placement, repair | +17.5 | 0 | -17.0 (FF), -7.8 (SS) | | | 53,447 | 7,102 | 11-part-clock-tree.rst |
+| part-cts-1 | partition, split clock gates, aged clock derate in repair | clock tree, repair | stopped at the buffer ceiling | | | | | | | 11-part-clock-tree.rst |
+| part-cts-2 | partition, unaged clock derate in the flow, SRAMs above their leaves | clock tree, repair (propagated clocks) | +15.0 | 0 | +9.7 (both corners) | | | 62,452 | 7,886 | 11-part-clock-tree.rst |
+| top-place-3 | top, `rst_n` pin into plain registers, hub arrival registers | global placement, repair, global route | +7.0 | 0 | -15.0 (FF) | 0 | | 17,987 own | 2,534 | 12-top-placement.rst |
