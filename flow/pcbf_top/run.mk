@@ -37,8 +37,17 @@ pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
 	cd $(ROOT) && openroad -no_init -no_splash -python -exit scripts/gen_bumps.py $(pcbf_top_results)/2_floorplan.odb \
 	  $(BUILD)/pcbf_top/bumps.toml
 
-# Picture of the placed top for runs/, on a virtual display
-.PHONY: pcbf_top-picture
-pcbf_top-picture: $(BUILD)/pcbf_top/stamps/place.done
+# Pictures for runs/, on a virtual display: the placed top, and each level's final layout. They draw
+# the database as it stands and build nothing.
+.PHONY: pcbf_top-picture pcbf_top-final-picture pcbf_part-final-picture
+pcbf_top-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/3_place.odb PICTURE=$(ROOT)/runs/pcbf_top-place.png \
-	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/pcbf_top/picture.tcl
+	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
+
+pcbf_top-final-picture:
+	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_top-final.png \
+	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
+
+pcbf_part-final-picture:
+	cd $(ROOT) && STAGE_ODB=$(pcbf_part_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_part-final.png \
+	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl

@@ -1,4 +1,4 @@
-# Picture of a database of the top for runs/, run under xvfb-run
+# Picture of a database for runs/, run under xvfb-run
 #
 # The image can only be saved from inside the GUI, so the script sources itself there.
 
