@@ -69,12 +69,14 @@ endef
 $(eval $(call design,pcbf_part))
 
 # Abstract and timing views of the partition for the top, one corner a session, from the routed
-# partition. PART_VIEWS_FROM=place gives views of the placed partition, for early work on the top.
+# partition. PART_VIEWS_FROM=place or cts gives views of the placed partition or of its clock tree,
+# with estimated wires, for early work on the top.
 PART_VIEWS_FROM ?= final
 pcbf_part_results := $(BUILD)/pcbf_part/results/asap7/pcbf_part/base
 pcbf_part_placed := $(pcbf_part_results)/3_place.odb
 pcbf_part_view_source = $(if $(filter place,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_part_placed),\
-	VIEW_ODB=$(pcbf_part_results)/6_final.odb VIEW_SPEF=$(pcbf_part_results)/6_final.spef)
+	$(if $(filter cts,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_part_results)/4_cts.odb VIEW_PROPAGATED=1,\
+	VIEW_ODB=$(pcbf_part_results)/6_final.odb VIEW_SPEF=$(pcbf_part_results)/6_final.spef))
 
 $(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).done \
 		$(ROOT)/flow/scripts/partition_views.tcl $(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl

@@ -5,7 +5,8 @@
 # without drivers, which the timing model would count into every arc, and with scan enable free,
 # so that the view serves shift as well. From the routed partition, the clocks are propagated and
 # the view's clock tree arcs carry the tree's insertion delay, which the top's tree builder
-# subtracts. From the placed partition, clocks are ideal and wires estimated.
+# subtracts. From the partition's tree, clocks are propagated and wires estimated; from the placed
+# partition, clocks are ideal.
 
 set corner $::env(VIEW_CORNER)
 set lib_corner [dict get {slow SS typical TT fast FF} $corner]
@@ -23,13 +24,16 @@ read_db $::env(VIEW_ODB)
 set ::env(PARTITION_VIEWS) 1
 set ::env(SCAN_ENABLE_FREE) 1
 source $platform/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)]} {
+if {[info exists ::env(VIEW_SPEF)] || [info exists ::env(VIEW_PROPAGATED)]} {
   set ::clock_tree_built 1
   read_sdc constraints/pcbf_part.func.sdc
   set_propagated_clock [all_clocks]
-  read_spef $::env(VIEW_SPEF)
 } else {
   read_sdc constraints/pcbf_part.func.sdc
+}
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
   estimate_parasitics -placement
 }
 
