@@ -78,8 +78,12 @@ pcbf_part_view_source = $(if $(filter place,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_
 	$(if $(filter cts,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_part_results)/4_cts.odb VIEW_PROPAGATED=1,\
 	VIEW_ODB=$(pcbf_part_results)/6_final.odb VIEW_SPEF=$(pcbf_part_results)/6_final.spef))
 
-$(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).done \
+# The placed partition's views go to a folder of their own, which only CI's synthesis of the top reads.
+pcbf_part_views := $(if $(filter place,$(PART_VIEWS_FROM)),$(BUILD)/pcbf_part/views_place,$(pcbf_part_results))
+
+$(pcbf_part_views)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).done \
 		$(ROOT)/flow/scripts/partition_views.tcl $(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
+	mkdir -p $(@D)
 	cd $(ROOT) && for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(pcbf_part_view_source) VIEWS=$(@D) \
 	  openroad -no_splash -threads 1 -exit flow/scripts/partition_views.tcl \
@@ -87,7 +91,7 @@ $(pcbf_part_results)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM)
 	done
 
 .PHONY: pcbf_part-views
-pcbf_part-views: $(pcbf_part_results)/pcbf_part.lef
+pcbf_part-views: $(pcbf_part_views)/pcbf_part.lef
 
 # Placement report at SS with derates
 .PHONY: pcbf_part-report
