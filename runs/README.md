@@ -17,3 +17,5 @@ routing.
 | part-cts-1 | partition, split clock gates, aged clock derate in repair | clock tree, repair | stopped at the buffer ceiling | | | | | | | 11-part-clock-tree.rst |
 | part-cts-2 | partition, unaged clock derate in the flow, SRAMs above their leaves | clock tree, repair (propagated clocks) | +15.0 | 0 | +9.7 (both corners) | | | 62,452 | 7,886 | 11-part-clock-tree.rst |
 | top-place-3 | top, `rst_n` pin into plain registers, hub arrival registers | global placement, repair, global route | +7.0 | 0 | -15.0 (FF) | 0 | | 17,987 own | 2,534 | 12-top-placement.rst |
+| top-place-4 | top, the partition's views of its tree | global placement, repair | not reported | | | | | | | 13-top-clock-tree.rst |
+| top-cts-1 | top, stock tree with the partitions' insertion delay | clock tree, repair (failed) | -568.9 after repair | | -632.9 when stopped | | | | | 13-top-clock-tree.rst |
