@@ -1,3 +1,7 @@
 # Routing of pcbf_top
 
 # Signals on M2-M7, set with the floorplan, and the supply straps on M8-M9
+
+# First pass: no repair at global route, whose hold repair would meet the same buffer ceiling as
+# the tree's (cts.mk)
+export SKIP_INCREMENTAL_REPAIR = 1
