@@ -5,3 +5,6 @@
 # First pass: no repair at global route, whose hold repair would meet the same buffer ceiling as
 # the tree's (cts.mk)
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Global routing layers and their adjustment
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
