@@ -6,5 +6,6 @@
 # the tree's (cts.mk)
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Global routing layers and their adjustment
-export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# Global routing layers and their adjustment, set again ahead of global routing: the platform's
+# FASTROUTE_TCL is read only with the floorplan, before the clock layers of cts.mk apply
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
