@@ -16,7 +16,7 @@ PART_RESULTS := build/pcbf_part/results/asap7/pcbf_part/base
 TOP_RESULTS := build/pcbf_top/results/asap7/pcbf_top/base
 PART_PLACED := $(PART_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
-TOP_SYNTH := $(TOP_RESULTS)/1_2_yosys.v
+TOP_SYNTH := build/pcbf_top_ci/results/asap7/pcbf_top/base/1_2_yosys.v
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top.json"))["files"]))')
 CI := build/ci
 FAULTS := build/faults
@@ -25,13 +25,15 @@ FAULTS := build/faults
 .PHONY: signoff signoff-part signoff-top final-checks checks faults
 .PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
+.PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
+.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
 
 bench:
-	$(SIGNOFF) signoff/pcbf_part.toml --only lock,design,bench --out $(CI)/pcbf_part.bench
-	$(SIGNOFF) signoff/pcbf_top.toml --only lock,design,bench --out $(CI)/pcbf_top.bench
+	$(SIGNOFF) signoff/pcbf_part.toml --only lock,design,bench,coverage --out $(CI)/pcbf_part.bench
+	$(SIGNOFF) signoff/pcbf_top.toml --only lock,design,bench,coverage --out $(CI)/pcbf_top.bench
 
 mutants:
 	$(SIGNOFF) signoff/pcbf_part.toml --only mutants --out $(CI)/pcbf_part.mutants
@@ -51,7 +53,7 @@ early-top: flow-place
 
 # Flow, one call each, so that no two runs share a stage
 flow-place:
-	$(FLOW) pcbf_part-place pcbf_part-views pcbf_top-synth
+	$(FLOW) PART_VIEWS_FROM=place pcbf_part-place pcbf_part-views pcbf_top-ci-synth
 
 flow:
 	$(FLOW) pcbf_part-final pcbf_part-views pcbf_top-final
@@ -90,7 +92,8 @@ check-reset-xprop:
 expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the check passed a bad input"; exit 1; fi; \
 	grep -m 1 -e $(3) $(2) || { cat $(2); echo "FAIL: the check did not find $(3)"; exit 1; }
 
-faults: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
+faults: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width fault-scan-shift \
+	fault-clock-layers fault-flat-timing
 
 fault-floorplan: flow-place
 	mkdir -p $(FAULTS)
@@ -115,6 +118,25 @@ fault-channel-width:
 	$(OPENROAD_PYTHON) tests/cases/channel_width_wide.py $(FAULTS)/channel_width_wide.odb
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/channel_width.py $(FAULTS)/channel_width_wide.odb,$(FAULTS)/channel_width_wide.log,'is 20.00 um')
 
+# One database with a broken chain and two crossed chains, each with its finding
+fault-scan-shift: flow-place
+	mkdir -p $(FAULTS)
+	$(OPENROAD_PYTHON) tests/cases/scan_chain_faults.py $(PART_PLACED) $(FAULTS)/scan_chain_faults.odb
+	$(call expect_failure,THREADS=$(THREADS) scripts/scan_shift.sh $(FAULTS)/scan_shift $(FAULTS)/scan_chain_faults.odb,$(FAULTS)/scan_shift.log,'scan_out\[1\] returns no pattern')
+	grep -m 1 -e 'scan_out\[4\] returns the pattern of scan_in\[6\]' $(FAULTS)/scan_shift.log \
+	  || { echo "FAIL: the check did not find the crossed chains"; exit 1; }
+
+fault-clock-layers:
+	mkdir -p $(FAULTS)
+	$(OPENROAD_PYTHON) tests/cases/clock_layers_low.py $(FAULTS)/clock_layers_low.odb
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/clock_layers.py $(FAULTS)/clock_layers_low.odb,$(FAULTS)/clock_layers_low.log,'17.2% of the non-leaf clock wire')
+
+fault-flat-timing: case = $(FAULTS)/flat_timing_unannotated
+fault-flat-timing:
+	mkdir -p $(FAULTS)
+	python3 tests/cases/flat_timing_unannotated.py $(case)
+	$(call expect_failure,scripts/flat_timing.sh $(case) $(case)/pcbf_top.v $(case)/pcbf_top.spef $(case)/pcbf_part.v $(case)/pcbf_part.spef $(case)/pcbf_top.sdc,$(case).log,'4 drivers without parasitics')
+
 # Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
 # to its end. The top's run needs the partition's whole run in its default folder.
 signoff: flow
@@ -126,11 +148,32 @@ signoff-part:
 signoff-top: signoff-part
 	$(SIGNOFF) signoff/pcbf_top.toml
 
-final-checks:
+final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
+
+# SLVT share, channels and the four-state reset check, each run even when another check fails
+final-shares:
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PART_RESULTS)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_RESULTS)/6_final.odb
 	scripts/check_reset_xprop.sh build/reset_xprop $(TOP_RTL)
+
+# Scan shift, clock layers and flat timing on the final databases
+scan-shift-part:
+	THREADS=$(THREADS) scripts/scan_shift.sh build/scan_shift/pcbf_part $(PART_RESULTS)/6_final.odb
+
+scan-shift-top:
+	THREADS=$(THREADS) scripts/scan_shift.sh build/scan_shift/pcbf_top $(PART_RESULTS)/6_final.odb \
+	  $(TOP_RESULTS)/6_final.odb
+
+clock-layers-part:
+	$(OPENROAD_PYTHON) scripts/clock_layers.py $(PART_RESULTS)/6_final.odb
+
+clock-layers-top:
+	$(OPENROAD_PYTHON) scripts/clock_layers.py $(TOP_RESULTS)/6_final.odb
+
+flat-timing:
+	scripts/flat_timing.sh build/flat_timing $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
 
 # Hand-off views from the flow's outputs
 HANDOFF := build/handoff
