@@ -8,38 +8,46 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 ![Placed top](runs/pcbf_top-place.png)
 
-The picture is the placed top (run top-place-2 in runs/): the four partitions in a 2 x 2 array with 12 um
+The picture is the placed top (run top-place-3 in runs/): the four partitions in a 2 x 2 array with 12 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
 cells in the foot. The placed partition is in runs/pcbf_part-place.png.
 
-**The design is not signed off.** Both levels have been taken through placement at full size. The partition
-meets setup at SS after placement; the top misses it by 159 ps, mostly on paths from the `rst_n` pin, whose fixes are known (runs/
-10-top-placement.rst). No level has a clock tree, routing or GDS yet, so the sign-off command has judged only the
-RTL, the bench, the mutants and the constraints so far.
+**The design is not signed off.** Both levels meet setup at SS after placement (the partition +17.5 ps, the top
++7.0 ps). The partition has its clock tree, with setup and hold repaired in the flow, and is in detailed routing;
+the top has a first-pass tree without hold repair and is in detailed routing too. No level has GDS yet, so the
+sign-off command has judged only the RTL, the bench, coverage, the mutants and the constraints so far. What is
+open, and why, is in runs/ (records 11 to 14).
+
+## RTL freeze
+
+The RTL is frozen at commit cbc894c of 2026-12-21 ("Take the rst_n pin only into plain registers, and centre
+data into plain hub registers"). From here on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ## Targets
 
-Measured figures name the run in runs/ that made them (commit of this landing). Placement figures are the flow's
-own, with ideal clocks, and rest on the SRAMs' typical-only views, so they are estimates.
+Measured figures name the run in runs/ that made them. Placement and tree figures are the flow's own, with
+estimated wires, and rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed: WNS +11.4 ps (part-place-1b); top placed: WNS -159.2 ps (top-place-2) |
-| `s_axil_aclk` | 500 MHz, `clk` divided by two | timed with `clk` in the SDC; no routed figure |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | not repaired yet (placement before the tree: -17.0 ps at FF) |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), after its tree and repair +15.0 ps (part-cts-2); top placed +7.0 ps (top-place-3), after its first-pass tree -311.1 ps (top-cts-2) |
+| `s_axil_aclk` | 500 MHz, `clk` divided by two | the top's first trees leave it 370 to 790 ps ahead of `clk` (13-top-clock-tree.rst) |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition after its tree and repair +9.7 ps at both corners in the flow (part-cts-2); the top's first pass has no hold repair |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
 | Max transition | 60 ps clock, 100 ps data | in the SDC; no routed figure |
-| Partition size | about 26,000 cells | 53,383 placed at one beam lane (part-place-1b) |
-| Top's own size | about 14,000 cells | 13,809 synthesized, 17,775 placed (top-place-2) |
+| Partition size | about 26,000 cells | 53,447 placed, 62,452 after the tree and hold repair, at one beam lane (part-place-1c, part-cts-2) |
+| Top's own size | about 14,000 cells | 17,987 placed (top-place-3) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,646 cycles at one lane, 139,823 scaled to two lanes (bench `workload`) |
-| SLVT share | at most 25% of cells | 17.3% of the placed partition (part-place-1b) |
-| Partition utilization | 52% | 49.1% at placement, before the tree and hold repair (part-place-1b) |
-| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the placed top (top-place-2); no global-route overflow |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | set in the flow; not routed yet |
-| Non-leaf clock wire on its layers | at least 85% | not measured: no clock tree yet |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two lanes (bench `workload`) |
+| SLVT share | at most 25% of cells | 17.4% of the placed partition (part-place-1c), 15.3% of the placed top (top-place-3) |
+| Partition utilization | 52% | 49.1% at placement (part-place-1c); the tree's 7,976 hold buffers add 4.4% of cell area |
+| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py; no global-route overflow at placement (top-place-3) |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition globally routed on M2-M6 with no overflow (part-route-1); top on M2-M7 with no overflow (top-route-3) |
+| Non-leaf clock wire on its layers | at least 85% | not measured: no level is routed to its end |
 | Static IR drop | 0.5% partition, 2.0% top | partition estimate 0.47% at placement, default activity (04-part-power-grid.rst); sign-off's ir not run |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is not run yet |
+| Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels; the rest is not run yet |
 
 ## Verification
 
@@ -49,7 +57,7 @@ eleven runs, one for each finding of the design review and a sustained workload 
 on the RTL in about 29 s of simulation. The partitions are tested where they stand, by the top's bench.
 Mutants: 28 of 30 caught at the top and 29 of 30 at the partition. Each survivor changes nothing that the ports
 can show (for example a reset value that the first step after reset always overwrites). Line and branch coverage
-at the top is 98.6% and 97.0%.
+is 98.6% and 97.5% at the top and 100% and 100% at the partition, and CI holds both to 90%.
 
 ## Layout of the repository
 
@@ -59,8 +67,8 @@ at the top is 98.6% and 97.0%.
 | models/ | simulation models of the SRAM macros with their real ports and plain writes |
 | tb/ | testbench and reference model |
 | constraints/ | SDC for each level and mode, and the long-life derates |
-| flow/ | the ORFS driver (flow/Makefile) and our own Tcl hooks: floorplan, pins, macros, power grid, scan |
-| scripts/ | own checks (floorplan, reset X propagation, SLVT share, channel width) and generators |
+| flow/ | the ORFS driver (flow/Makefile) and our own Tcl hooks: floorplan, pins, macros, power grid, scan, clock tree |
+| scripts/ | own checks (floorplan, reset X propagation, SLVT share, channel width, scan shift, clock layers, flat timing) and generators |
 | signoff/ | sign-off configurations, locked limits and the open items (signoff/pending) |
 | doc/ | specification, interface, integration notes and the design review |
 | runs/ | table of runs, run records and pictures |
@@ -71,11 +79,13 @@ Tools: the `signoff` command (the project's sign-off, required), OpenROAD-flow-s
 ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog and OpenROAD, all as installed on
 the project's machines.
 
-- `make ci` is the test command, run by `.ci/run`: the benches at both levels, the mutants, the partition's flow
+- `make ci` is the test command, run by `.ci/run`: the benches and coverage at both levels, the mutants, the partition's flow
   through placement with sign-off's early, macro and grid checks, the top's early check, and the own checks with
   their fault cases.
-- `make flow-place` runs the partition through placement and the top through synthesis, as CI does, and
-  `make flow-pcbf_top-place` places the top, as recorded in runs/. `make flow`, `make signoff` and
-  `make views` go on through the clock tree, routing, the whole sign-off and the hand-off views, but those stages
-  still have the flow's stock settings and have not been run.
+- `make flow-place` runs the partition through placement and the top's synthesis on the placed partition's views,
+  as CI does. `make flow` runs both levels through the clock tree, routing and GDS, the top on the routed
+  partition's views; `make -f flow/Makefile PART_VIEWS_FROM=cts pcbf_top-final` starts the top on the views of the
+  partition's tree, as the runs of records 13 and 14 did. `make signoff` runs the whole sign-off and the own
+  checks on the final databases, and `make views` writes the hand-off views. Neither level has reached GDS yet, so
+  `make signoff` and `make views` have not been run.
 - build/ holds every result; link it to a folder under /var/cache on a machine of your own.
