@@ -18,14 +18,17 @@ with the platform's layer adjustment of 0.25.
    M6        394038    23330    5.92%  0
    global route: 367,422 um, 63,051 nets, no overflow
    repair at global route: setup +15.1 ps after 74 buffers; 399 hold endpoints, 563 hold buffers, hold +10.0 ps
-   detailed route, violations after each iteration: 17,413, 2,927, 2,042, 56, 7, 7, then stubborn-tile iterations
+   detailed route, violations after each iteration: 17,413, 2,927, 2,042, 56, 7, 7, then 0 after the
+   stubborn-tile iterations; 2 h 54 min, peak memory 22 GB
 
 Iteration 0 took 33 minutes and iteration 2 took 36; the violations of
 iteration 2 were on M2 and M3 (757 metal spacing on M3, 516 end-of-line
 keep-out on M2), where the cells and the 7,976 hold buffers of the tree step
-sit densest, around the banks' inputs. At the time of this record the router
-is still in its stubborn-tile iterations with 7 violations, so the partition
-has no routed database, GDS or sign-off run yet.
+sit densest, around the banks' inputs. The router ended with no violation. The flow's
+next step then stopped on moving the router's log, which the clean step below
+had removed, so the stage's last three steps (fill cells, and the copies to
+``5_route.odb`` and ``5_route.sdc``) were run by hand with the same settings,
+and the stage's stamp was set.
 
 Two faults of this run are known:
 

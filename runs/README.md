@@ -19,7 +19,8 @@ routing.
 | top-place-3 | top, `rst_n` pin into plain registers, hub arrival registers | global placement, repair, global route | +7.0 | 0 | -15.0 (FF) | 0 | | 17,987 own | 2,534 | 12-top-placement.rst |
 | top-place-4 | top, the partition's views of its tree | global placement, repair | not reported | | | | | | | 13-top-clock-tree.rst |
 | top-cts-1 | top, stock tree with the partitions' insertion delay | clock tree, repair (failed) | -568.9 after repair | | -632.9 when stopped | | | | | 13-top-clock-tree.rst |
-| part-route-1 | partition, global and detailed routing | global route, repair; detailed route unfinished | +15.1 (global route) | 0 | +10.0 (global route) | 0 | 7 after iteration 5 | | | 14-routing.rst |
+| part-route-1 | partition, global and detailed routing | detailed route | +15.1 (global route) | 0 | +10.0 (global route) | 0 | 0 | | | 14-routing.rst |
 | top-cts-2 | top, first pass: partitions as plain sinks, setup repair only | clock tree, repair | -311.1 | -2,337 | -294.4 (not repaired) | | | | | 14-routing.rst |
 | top-route-1, -2 | top, platform's layer adjustment | global route (failed) | | | | 2 | | | | 14-routing.rst |
 | top-route-3 | top, adjustment 0.15 ahead of global routing | global route; detailed route unfinished | | | | 0 | | | | 14-routing.rst |
+| part-final-1 | partition, fill, extraction, GDS | final (extracted) | +31.5 | 0 | +2.9 (both corners) | | 0 | 63,127 | 7,943 | 15-part-final.rst |
