@@ -14,10 +14,12 @@ cells in the foot. The placed partition is in runs/pcbf_part-place.png.
 
 **The design is not signed off.** Both levels meet setup at SS after placement (the partition +17.5 ps, the top
 +7.0 ps). The partition has been taken to GDS (run part-final-1: setup +31.5 ps and hold +2.9 ps at the flow's
-extraction, no detailed-route violation, 29 slew misses on clock nets), and sign-off's full run on it is recorded
-in runs/signoff.csv. The top has a first-pass clock tree without hold repair, with its partitions as plain sinks,
+extraction, no detailed-route violation, 29 slew misses on clock nets). Sign-off's first full run on it
+(part-signoff-1, runs/signoff.csv and record 16) passed setup and hold in both modes at every corner, equivalence,
+LVS, crossings, the bench and coverage, and failed slew, port skew and IR drop; its mutants, gate-level
+simulation, DRC and routing checks had not finished at this landing. The top has a first-pass clock tree without hold repair, with its partitions as plain sinks,
 and is in detailed routing; it has no GDS and no full sign-off run. What is open, and why, is in runs/ (records
-11 to 15) and signoff/pending.
+11 to 16) and signoff/pending.
 
 ## RTL freeze
 
@@ -34,9 +36,9 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 |---|---|---|
 | `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +31.5 ps at the flow's extraction (part-final-1); top placed +7.0 ps (top-place-3), after its first-pass tree -311.1 ps (top-cts-2) |
 | `s_axil_aclk` | 500 MHz, `clk` divided by two | the top's first trees leave it 370 to 790 ps ahead of `clk` (13-top-clock-tree.rst) |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition final +2.9 ps at both corners in the flow (part-final-1); the top's first pass has no hold repair |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition met in both modes at SS, TT and FF (part-signoff-1); the top's first pass has no hold repair |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
-| Max transition | 60 ps clock, 100 ps data | partition final: 29 pins over 100 ps, all on clock nets where the SRAMs hang (part-final-1) |
+| Max transition | 60 ps clock, 100 ps data | partition: 29 pins over 100 ps at SS, all on clock nets where the SRAMs hang (part-signoff-1) |
 | Partition size | about 26,000 cells | 53,447 placed, 63,127 in the final layout without taps, at one beam lane (part-place-1c, part-final-1) |
 | Top's own size | about 14,000 cells | 17,987 placed (top-place-3) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
@@ -46,10 +48,10 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 | Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py; no global-route overflow at placement (top-place-3) |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-1); top globally routed on M2-M7 with no overflow (top-route-3) |
 | Non-leaf clock wire on its layers | at least 85% | partition 45.2% on M5-M6, with 2,119 um on M4 (scripts/clock_layers.py on part-final-1): the clock layers were not set ahead of global routing (14-routing.rst); top not routed to its end |
-| Static IR drop | 0.5% partition, 2.0% top | partition estimate 0.47% at placement, default activity (04-part-power-grid.rst); sign-off's ir not run |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.698% in sign-off with the workload's activity (part-signoff-1); top not run |
 | Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern (scripts/scan_shift.sh on part-final-1); top after its first-pass tree (top-cts-2): chains 0-7 through the four partitions, 8-10 of 954-955 flops, 11 of 298, all intact |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels; the rest is not run yet |
+| Sign-off | SIGNOFF PASS at both levels | partition: 19 checks passed; electrical, clocks and ir failed, and size on a pending row listed ahead of the run; 8 checks unfinished (part-signoff-1); top: lock, design, bench, coverage, mutants and the early checks only |
 
 ## Verification
 

@@ -24,3 +24,4 @@ routing.
 | top-route-1, -2 | top, platform's layer adjustment | global route (failed) | | | | 2 | | | | 14-routing.rst |
 | top-route-3 | top, adjustment 0.15 ahead of global routing | global route; detailed route unfinished | | | | 0 | | | | 14-routing.rst |
 | part-final-1 | partition, fill, extraction, GDS | final (extracted) | +31.5 | 0 | +2.9 (both corners) | | 0 | 63,127 | 7,943 | 15-part-final.rst |
+| part-signoff-1 | partition, sign-off's full run on part-final-1 | sign-off (unfinished) | slack passed | | slack passed | | | | | 16-part-signoff.rst |
