@@ -2,18 +2,21 @@ Partition sign-off, first full run
 ==================================
 
 Run part-signoff-1 is ``signoff run signoff/pcbf_part.toml -j 6`` on the
-final layout of run part-final-1, started from commit 388186e. Its checks in
-the order they finished are in ``signoff.csv``, written by
-``scripts/signoff_csv.py`` from the run's console log. The run had not ended
-when this record was written: mutants, drc, levels, goals, faults and record
-were still running or waiting, so the run has no verdict yet, and those checks
-are neither passed nor failed here.
+final layout of run part-final-1, started from commit 388186e; it took 45
+minutes. Every item of every check is in ``16-part-signoff.csv``, and the
+run's main figures in ``signoff.csv``, both written by
+``scripts/signoff_csv.py`` from the run's report. The verdict is SIGNOFF
+FAIL: 22 checks passed and 6 failed.
 
 Passed: lock, placement, structure, design, grid, equiv, crossings, lvs,
 parasitics, slack (36 of 36: setup and hold in both modes at SS, TT and FF,
-with extracted parasitics and the long-life derates), corners, macros, rtl,
-bench, coverage, exceptions, constrained, sdc, power, routing. Not applicable: frozen,
-rebuilt, antenna (the kit has no antenna rules).
+with extracted parasitics and the long-life derates; SS setup +13.5 ps, SS
+hold +2.2 ps, FF hold +5.0 ps), corners, macros, rtl, bench, coverage,
+exceptions, constrained, sdc, power (95.4 mW in the workload), routing, drc
+(no violation in 58 of the die's 289 windows; 54,287 markers of the 15 rules
+that stock blocks break too are not judged) and mutants (29 of 30, 18 of 20
+in control). Not applicable: frozen, rebuilt, antenna (the kit has no antenna
+rules), levels, goals, faults.
 
 Failed:
 
@@ -34,8 +37,12 @@ Failed:
 * gatesim: all 22 runs (the bench's 11 on the synthesized and on the final
   netlist) fail when the netlist's registers start at ones. After reset the
   top's assertion "partial power without a channel step" fires in
-  ``pcbf_combine``: some register on the partition's partial-power path is
-  not cleared by ``rst_n``, which RTL simulation, starting from zeros, does not
-  show. The register is not found yet, and the fix is an RTL change.
+  ``pcbf_combine``. That points to a register of the partition's
+  partial-power path that ``rst_n`` does not clear, which RTL simulation,
+  starting from zeros, does not show. The register is not found yet.
 
-Each failure stands in signoff/pending with its figure and cause.
+* record: runs/signoff.csv was then a table of checks, and the record check
+  wants the run's figures as name, figure and value. It now holds them, and
+  the table of checks is ``16-part-signoff.csv``.
+
+Each other failure stands in signoff/pending with its figure and cause.

@@ -1,9 +1,12 @@
-# Rows of runs/signoff.csv from a sign-off run: one row for each item of each check
+# Records of a sign-off run
 #
-# usage: python3 scripts/signoff_csv.py RUN COMMIT REPORT.json|CONSOLE.log >> runs/signoff.csv
-# report.json gives every item. A run stopped before its end writes no report.json, and then its
-# console log gives each finished check and the items it printed as failing. The mode and corner
-# of an item are the parts of its name that name one (slew/func/SS).
+# usage: python3 scripts/signoff_csv.py --figures REPORT.json      rows of runs/signoff.csv
+#        python3 scripts/signoff_csv.py RUN COMMIT REPORT.json|CONSOLE.log   a row for each item
+# runs/signoff.csv holds the run's main figures (name, figure, value), which sign-off's record
+# check compares with its next run. The item rows go to a run's own record: report.json gives
+# every item, and for a run stopped before its end the console log gives each finished check and
+# the items it printed as failing. The mode and corner of an item are the parts of its name that
+# name one (slew/func/SS).
 import csv
 import json
 import os
@@ -13,8 +16,19 @@ import sys
 MODES = {"func", "shift"}
 CORNERS = {"SS", "TT", "FF", "slow", "typical", "fast"}
 
+if len(sys.argv) == 3 and sys.argv[1] == "--figures":
+    with open(sys.argv[2]) as handle:
+        report = json.load(handle)
+    figures = report.get("figures")
+    if not figures:
+        sys.exit(f"signoff_csv: {sys.argv[2]} holds no figures")
+    writer = csv.writer(sys.stdout, lineterminator="\n")
+    for figure, entry in figures.items():
+        value = entry["value"] if isinstance(entry, dict) else entry
+        writer.writerow([report["name"], figure, value])
+    sys.exit(0)
 if len(sys.argv) != 4:
-    sys.exit("usage: python3 scripts/signoff_csv.py RUN COMMIT REPORT.json")
+    sys.exit("usage: python3 scripts/signoff_csv.py --figures REPORT.json, or RUN COMMIT REPORT.json|CONSOLE.log")
 run, commit, path = sys.argv[1:4]
 if not os.path.isfile(path):
     sys.exit(f"signoff_csv: {path} does not exist")

@@ -15,10 +15,11 @@ cells in the foot. The placed partition is in runs/pcbf_part-place.png.
 **The design is not signed off.** Both levels meet setup at SS after placement (the partition +17.5 ps, the top
 +7.0 ps). The partition has been taken to GDS (run part-final-1: setup +31.5 ps and hold +2.9 ps at the flow's
 extraction, no detailed-route violation, 29 slew misses on clock nets). Sign-off's first full run on it
-(part-signoff-1, runs/signoff.csv and record 16) passed setup and hold in both modes at every corner, equivalence,
-LVS, crossings, routing, the bench and coverage, and failed slew, port skew, IR drop and the gate-level
-simulation, where a register of the partial-power path that rst_n does not clear shows when registers start at
-ones; its mutants and DRC had not finished at this landing. The top has a first-pass clock tree without hold repair, with its partitions as plain sinks,
+(part-signoff-1, record 16) ended in SIGNOFF FAIL with 22 checks passed, among them setup and hold in both modes at
+every corner, equivalence, LVS, DRC, routing, crossings, the bench, coverage and mutants; it failed slew, port skew,
+IR drop, the gate-level simulation (the top's assertion on partial powers fires after reset when the netlist's
+registers start at ones), size on a pending row listed ahead of the run, and the record's format. The top has a
+first-pass clock tree without hold repair, with its partitions as plain sinks,
 and is in detailed routing; it has no GDS and no full sign-off run. What is open, and why, is in runs/ (records
 11 to 16) and signoff/pending.
 
@@ -52,7 +53,7 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 | Static IR drop | 0.5% partition, 2.0% top | partition 0.698% in sign-off with the workload's activity (part-signoff-1); top not run |
 | Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern (scripts/scan_shift.sh on part-final-1); top after its first-pass tree (top-cts-2): chains 0-7 through the four partitions, 8-10 of 954-955 flops, 11 of 298, all intact |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
-| Sign-off | SIGNOFF PASS at both levels | partition: 20 checks passed; electrical, clocks, ir and gatesim failed, and size on a pending row listed ahead of the run; 6 checks unfinished (part-signoff-1); top: lock, design, bench, coverage, mutants and the early checks only |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 checks passed; electrical, clocks, ir and gatesim failed, and size and record on the project's own lists (part-signoff-1); top: lock, design, bench, coverage, mutants and the early checks only |
 
 ## Verification
 
