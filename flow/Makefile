@@ -19,7 +19,10 @@ export TMPDIR := /tmp
 # a change to the clock tree or routing does not redo synthesis. $(1) design, $(2) settings file
 orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(2).mk WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$($(1)_cores) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	NUM_CORES=$(call cores,$(1),$(3)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Threads of a stage: DESIGN_STAGE_cores where it is set, else DESIGN_cores. $(1) design, $(2) stage
+cores = $(or $($(1)_$(2)_cores),$($(1)_cores))
 
 # pcbf_part
 pcbf_part_cores := 6
@@ -42,11 +45,11 @@ $(BUILD)/$(1)/stamps/$(2).digest: $(if $(3),$(BUILD)/$(1)/stamps/$(3).done) FORC
 	@mkdir -p $$(@D)
 	@( $(if $(3),cat $(BUILD)/$(1)/stamps/$(3).digest &&) \
 	   cd $(ROOT) && sha256sum $$(patsubst $(ROOT)/%,%,$$($(1)_$(2))) && \
-	   echo "DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$$($(1)_cores)" ) > $$@.new
+	   echo "DONT_USE_CELLS=$(DONT_USE_CELLS) NUM_CORES=$(call cores,$(1),$(2))" ) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).digest
-	$$(call orfs,$(1),$(5)) $(4)
+	$$(call orfs,$(1),$(5),$(2)) $(4)
 	touch $$@
 
 .PHONY: $(1)-$(2)

@@ -6,26 +6,30 @@ export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export CLOCK_WIRE_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M6
 
-# First pass: the partitions count as plain sinks. Counting their views' insertion delay, the tree
-# builder delayed the top's registers by chains of up to 15 buffers (runs/13-top-clock-tree.rst).
-# The hand-built trunk that balances them is not written yet.
+# The tree builder serves the top's own registers. Counting the partitions' insertion delay, it
+# delayed them by chains of up to 15 buffers (runs/13-top-clock-tree.rst), so the partitions leave
+# the net before it runs and get a trunk of their own after it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
 
-# Clock gates of more than 32 registers split into clones, and the corner turn's SRAMs joined to the
-# register tree after it is built
-export PRE_CTS_TCL = $(SCRIPTS)/cts_prepare.tcl
+# Clock gates of more than 32 registers split into clones, the partitions' clock pins off the net,
+# and the corner turn's SRAMs joined to the register tree after it is built
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export CLOCK_GATE_GROUP = 32
+
+# Trunk up the vertical channel, a strong buffer every 60 um, and delay buffers at its root and at
+# the s_axil_aclk pin. The partition's port registers are clocked 331.5 ps after its clock pin on
+# average at SS (run part-signoff-1, check clocks).
+export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 60
+export PARTITION_PORT_LATENCY = 331.5
 
 # Repair after the constraints are read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 
-# First pass: no hold repair, by a margin that no path reaches. With the trees unbalanced, hold
-# repair ran into the resizer's buffer ceiling and stopped the stage, so hold is left for sign-off
-# to count.
-export HOLD_SLACK_MARGIN = -10000
-
-
+# Hold margin for the partitions' views, whose arcs flat timing reads a few ps worse
+export HOLD_SLACK_MARGIN = 5

@@ -1,6 +1,9 @@
 # pcbf_top, included by flow/Makefile after pcbf_part
 
 pcbf_top_cores := 4
+
+# Detailed routing took 35 min for its first pass at 4 threads
+pcbf_top_route_cores := 8
 pcbf_top_rtl := rtl/pcbf_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 pcbf_top_views := $(pcbf_part_results)/pcbf_part.lef $(pcbf_part_results)/pcbf_part_slow.lib \
 	$(pcbf_part_results)/pcbf_part_fast.lib
@@ -13,7 +16,8 @@ pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/sc
 	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl
 pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
-	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/pcbf_top/cts_prepare.tcl \
+	flow/pcbf_top/cts_repair.tcl flow/pcbf_top/clock_trunk.tcl flow/pcbf_top/geometry.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/fastroute.tcl
 pcbf_top_final := flow/pcbf_top/final.mk
 

@@ -1,0 +1,212 @@
+# Partitions' clock trunk, and the AXI4-Lite tree's delay (POST_CTS_TCL, ahead of repair)
+#
+# The trunk runs from the clk pin up the vertical channel to a root at the array's centre, whose
+# buffer drives the four partitions' clock pins. Delay buffers at the root make the partitions' port
+# registers, the partition's own insertion delay later, meet the top's registers that they talk to.
+# The s_axil_aclk tree is delayed at its root to the mean arrival of clk at the top's registers that
+# cross with it, since the two clocks are timed together.
+
+# Hooks are sourced inside a procedure, so what the procedures below share is global
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set block $::block
+set dbu $::dbu
+source $::env(TOP_FLOW)/geometry.tcl
+
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set trunk_step $::env(CLOCK_TRUNK_STEP)
+
+# A delay stage's delay at SS until the first one is measured
+set first_stage_delay 20.0
+
+# The partition's mean clock arrival at its port registers, at SS, from its views' source run
+set partition_latency $::env(PARTITION_PORT_LATENCY)
+
+proc trunk_place {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Mean clock arrival at a list of clock pins, in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_trunk: no clock arrival on [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# Clock pins of the registers at the start or end of a set of pins' paths
+proc register_clock_pins {pins direction} {
+  if {$direction eq "to"} {
+    set ends [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set ends [get_fanout -from $pins -endpoints_only -flat]
+  }
+  set clock_pins {}
+  foreach cell [get_cells -of_objects $ends] {
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+    if {$pin ne ""} {
+      lappend clock_pins {*}$pin
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+# Buffer inserted between a net and its loads, other than those of the instances named in keep, at
+# a place
+proc delay_stage {net master name x y {keep {}}} {
+  set inst [odb::dbInst_create $::block $master $name]
+  trunk_place $inst $x $y
+  set out [trunk_net ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $keep [[$iterm getInst] getName]] < 0} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  return $out
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Trunk from the clk pin to the centre, one buffer a step
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_y [expr {[$pin_box yMax] / double($dbu)}]
+set steps [expr {int(ceil(($centre_y - $pin_y) / $trunk_step))}]
+set net $clock_net
+for {set step 0} {$step < $steps} {incr step} {
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$step]
+  trunk_place $inst $centre_x [expr {$pin_y + 2.0 + $step * ($centre_y - $pin_y) / $steps}]
+  [$inst findITerm A] connect $net
+  set net [trunk_net clock_trunk_$step]
+  [$inst findITerm Y] connect $net
+}
+
+# Root buffer at the centre, driving the partitions' clock pins
+set root [odb::dbInst_create $block $trunk_master clock_root]
+trunk_place $root $centre_x $centre_y
+[$root findITerm A] connect $net
+set root_net [trunk_net clock_root]
+[$root findITerm Y] connect $root_net
+foreach entry $::partition_clock_pins {
+  [[$block findInst [lindex $entry 0]] findITerm clk] connect $root_net
+}
+estimate_parasitics -placement
+
+# The top's registers that talk to the partitions, and the partitions' clock pins
+set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
+set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+set partners [concat [register_clock_pins $partition_inputs to] [register_clock_pins $partition_outputs from]]
+set partition_pins [get_pins u_part*/clk]
+set target [expr {[mean_arrival $partners] - $partition_latency}]
+puts [format "clock_trunk: %d partner registers at %.1f ps, partitions' clock pins wanted at %.1f ps" \
+  [llength $partners] [mean_arrival $partners] $target]
+
+# The top's tree: delayed at its root, near the clk pin, while the trunk alone clocks the partitions
+# more than half a stage late
+set stage_delay $first_stage_delay
+set stage 0
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+while {[mean_arrival $partition_pins] - $stage_delay / 2 > [mean_arrival $partners] - $partition_latency} {
+  set before [mean_arrival $partners]
+  delay_stage $clock_net $delay_master clock_top_delay_$stage [expr {$pin_x + 1.0}] [expr {$pin_y + 1.0}] \
+    clock_trunk_0
+  estimate_parasitics -placement
+  set stage_delay [expr {[mean_arrival $partners] - $before}]
+  incr stage
+  if {$stage_delay <= 0} {
+    error "clock_trunk: a delay stage added no delay"
+  }
+}
+puts [format "clock_trunk: %d delay stages at the root of the top's tree, partner registers at %.1f ps" \
+  $stage [mean_arrival $partners]]
+
+# Delay at the trunk's root while the partitions' pins are more than half a stage early
+set target [expr {[mean_arrival $partners] - $partition_latency}]
+set stage_delay $first_stage_delay
+set stage 0
+while {[mean_arrival $partition_pins] + $stage_delay / 2 < $target} {
+  set before [mean_arrival $partition_pins]
+  delay_stage [[$root findITerm A] getNet] $delay_master clock_root_delay_$stage \
+    [expr {$centre_x + 1.0}] [expr {$centre_y + 0.3 * ($stage % 8)}]
+  estimate_parasitics -placement
+  set stage_delay [expr {[mean_arrival $partition_pins] - $before}]
+  incr stage
+  if {$stage_delay <= 0} {
+    error "clock_trunk: a delay stage added no delay"
+  }
+}
+puts [format "clock_trunk: %d trunk buffers, %d delay stages at the root, partitions' clock pins at %.1f ps" \
+  [expr {$steps + 1}] $stage [mean_arrival $partition_pins]]
+
+# Registers of each clock
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    foreach found [get_property $pin clocks] {
+      if {[get_full_name $found] eq $clock} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# s_axil_aclk delayed at its root, near its pin, until its registers are within half a stage of the
+# clk registers on their paths
+set axil_pins [clock_register_pins axil_clk]
+set axil_cells [get_cells -of_objects $axil_pins]
+set axil_inputs [get_pins -of_objects $axil_cells -filter "direction == input && is_clock == 0"]
+set axil_outputs [get_pins -of_objects $axil_cells -filter "direction == output"]
+set core_pins [clock_register_pins clk]
+set crossing {}
+foreach pin [concat [register_clock_pins $axil_inputs to] [register_clock_pins $axil_outputs from]] {
+  if {[lsearch -exact $core_pins $pin] >= 0} {
+    lappend crossing $pin
+  }
+}
+set axil_target [mean_arrival $crossing]
+puts [format "clock_trunk: %d clk registers cross with axil_clk at %.1f ps, axil_clk registers at %.1f ps" \
+  [llength $crossing] $axil_target [mean_arrival $axil_pins]]
+set axil_term [$block findBTerm s_axil_aclk]
+set axil_box [$axil_term getBBox]
+set axil_x [expr {([$axil_box xMin] + [$axil_box xMax]) / 2.0 / $dbu}]
+set axil_y [expr {([$axil_box yMin] + [$axil_box yMax]) / 2.0 / $dbu}]
+set stage_delay $first_stage_delay
+set stage 0
+while {[mean_arrival $axil_pins] + $stage_delay / 2 < $axil_target} {
+  set before [mean_arrival $axil_pins]
+  delay_stage [$axil_term getNet] $delay_master axil_clock_delay_$stage $axil_x $axil_y
+  estimate_parasitics -placement
+  set stage_delay [expr {[mean_arrival $axil_pins] - $before}]
+  incr stage
+  if {$stage_delay <= 0} {
+    error "clock_trunk: a delay stage added no delay"
+  }
+}
+puts [format "clock_trunk: %d delay stages at the s_axil_aclk pin, its registers at %.1f ps" \
+  $stage [mean_arrival $axil_pins]]
