@@ -107,6 +107,7 @@ fault-floorplan: flow-place
 fault-reset-xprop:
 	mkdir -p $(FAULTS)
 	$(call expect_failure,scripts/check_reset_xprop.sh $(FAULTS)/reset_xprop tests/cases/reset_xprop_unreset_valid.sv,$(FAULTS)/reset_xprop.log,'m_axis_tvalid is unknown')
+	$(call expect_failure,scripts/check_reset_xprop.sh $(FAULTS)/reset_xprop_ones tests/cases/reset_xprop_unreset_enable.sv,$(FAULTS)/reset_xprop_ones.log,'failed assertions of the RTL from a start of ones')
 
 fault-slvt-share:
 	mkdir -p $(FAULTS)
