@@ -71,11 +71,21 @@ module pcbf_bc_input (
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && vector_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && vector_valid) begin
       assert (!bc_valid) else $error("broadcast vectors in consecutive cycles");
     end
-    if (rst_n && vector_start && started) begin
+    if (rst_n && reset_seen && vector_start && started) begin
       assert (cycle_phase == start_phase) else $error("burst start not a multiple of 4 cycles after the previous one");
       assert (since_start >= 6'd32) else $error("burst start less than 32 cycles after the previous one");
     end

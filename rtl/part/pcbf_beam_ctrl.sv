@@ -271,12 +271,22 @@ module pcbf_beam_ctrl
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Top's rules for grants and reads
   always_ff @(posedge clk) begin
-    if (rst_n && grant_pin) begin
+    if (rst_n && reset_seen && grant_pin) begin
       assert (!step_busy) else $error("channel step granted less than 34 cycles after the previous one");
     end
-    if (rst_n && read_pin) begin
+    if (rst_n && reset_seen && read_pin) begin
       assert (!read_pending && !request_config && !answer_config && !cfg_rd_done)
         else $error("table read sent before the previous one was answered");
     end

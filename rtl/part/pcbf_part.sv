@@ -290,9 +290,19 @@ module pcbf_part
   assign bp_valid = chain_valid[0];
   assign bp_data = chain_partial[0];
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A dump marker must not arrive while a step reads the frozen half.
   always_ff @(posedge clk) begin
-    if (rst_n && vector_dump) begin
+    if (rst_n && reset_seen && vector_dump) begin
       assert (!step_running) else $error("dump marker during a channel step");
     end
   end

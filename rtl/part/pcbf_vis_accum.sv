@@ -203,9 +203,19 @@ module pcbf_vis_accum
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Drain starts must stay a multiple of 4 cycles apart.
   always_ff @(posedge clk) begin
-    if (rst_n && capture && draining) begin
+    if (rst_n && reset_seen && capture && draining) begin
       assert (drain_word[1:0] == 2'd3) else $error("drain restarted off a multiple of 4 cycles");
     end
   end

@@ -34,6 +34,16 @@ module pcbf_vis_banks (
   assign accum_write_hit = {BANKS{accum_write_valid}} & (BANKS'(1) << accum_write_bank);
   assign beam_read_hit = {BANKS{beam_read_valid}} & (BANKS'(1) << beam_read_bank);
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic        enable;
     logic        write;
@@ -84,7 +94,7 @@ module pcbf_vis_banks (
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (32'(accum_read_hit[bank]) + 32'(accum_write_hit[bank]) + 32'(beam_read_hit[bank]) <= 1)
           else $error("two accesses to one visibility bank in one cycle");
       end

@@ -286,9 +286,19 @@ module pcbf_combine
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // partials only for granted steps, and all four partitions in step
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((bp_valid == 4'b0000) || (bp_valid == 4'b1111)) else $error("partitions out of step");
       assert (!arrival_valid || ((tag_count != 4'd0) && !head_end)) else $error("partial power without a channel step");
       assert (!(tag_push && (tag_count == 4'(TAG_DEPTH)))) else $error("step tag queue overflow");

@@ -209,10 +209,20 @@ module pcbf_corner_turn (
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A read and a write never meet on one SRAM, because the reader stays
   // ahead of the writer that follows it into the same half.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((sram_write & sram_read) == 4'b0000) else $error("corner turn read and write on one SRAM");
       assert (!(write_valid && write_last && half_full[write_half])) else $error("corner turn half overwritten before it was read");
     end

@@ -110,8 +110,18 @@ module pcbf_out_stream (
     end
   end
 
+  // The checks start once core_reset_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_reset_n) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset_n && reset_seen) begin
       assert (!(push_valid && !pop && (count == 5'(DEPTH)))) else $error("output buffer overflow");
     end
   end

@@ -186,8 +186,18 @@ module pcbf_sweep_ctrl
     end
   end
 
+  // The checks start once rst_n has been sampled low, because the registered
+  // copy of the reset pin holds its power-up value until the first edge.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && grant) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && grant) begin
       assert (since_grant >= 6'(STEP_CYCLES)) else $error("channel steps granted less than 34 cycles apart");
       assert (!stop_window) else $error("channel step granted after the stop signal");
     end
