@@ -41,6 +41,18 @@ sdc = ["constraints/pcbf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/pcbf_top.shift.sdc"]
 
+# AXI4-Lite, as "Arnsberg-PCBF interface", "AXI4-Lite port" gives it: the response is OKAY or
+# SLVERR, so its low bit is always 0, and address bits 1..0 are ignored.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the response is OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1..0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
