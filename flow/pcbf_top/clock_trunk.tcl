@@ -13,6 +13,8 @@ set block $::block
 set dbu $::dbu
 source $::env(TOP_FLOW)/geometry.tcl
 
+source $::env(SCRIPTS)/clock_arrival.tcl
+
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set trunk_step $::env(CLOCK_TRUNK_STEP)
@@ -32,41 +34,6 @@ proc trunk_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   return $net
-}
-
-# Mean clock arrival at a list of clock pins, in ps
-proc mean_arrival {pins} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock_trunk: no clock arrival on [llength $pins] pins"
-  }
-  return [expr {$total / $count}]
-}
-
-# Clock pins of the registers at the start or end of a set of pins' paths
-proc register_clock_pins {pins direction} {
-  if {$direction eq "to"} {
-    set ends [get_fanin -to $pins -startpoints_only -flat]
-  } else {
-    set ends [get_fanout -from $pins -endpoints_only -flat]
-  }
-  set clock_pins {}
-  foreach cell [get_cells -of_objects $ends] {
-    set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
-    if {$pin ne ""} {
-      lappend clock_pins {*}$pin
-    }
-  }
-  return [lsort -unique $clock_pins]
 }
 
 # Buffer inserted between a net and its loads, other than those of the instances named in keep, at
@@ -161,20 +128,6 @@ while {[mean_arrival $partition_pins] + $stage_delay / 2 < $target} {
 }
 puts [format "clock_trunk: %d trunk buffers, %d delay stages at the root, partitions' clock pins at %.1f ps" \
   [expr {$steps + 1}] $stage [mean_arrival $partition_pins]]
-
-# Registers of each clock
-proc clock_register_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    foreach found [get_property $pin clocks] {
-      if {[get_full_name $found] eq $clock} {
-        lappend pins $pin
-        break
-      }
-    }
-  }
-  return $pins
-}
 
 # s_axil_aclk delayed at its root, near its pin, until its registers are within half a stage of the
 # clk registers on their paths

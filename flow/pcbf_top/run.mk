@@ -17,7 +17,8 @@ pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/sc
 pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/pcbf_top/cts_prepare.tcl \
-	flow/pcbf_top/cts_repair.tcl flow/pcbf_top/clock_trunk.tcl flow/pcbf_top/geometry.tcl
+	flow/pcbf_top/cts_repair.tcl flow/pcbf_top/clock_trunk.tcl flow/pcbf_top/geometry.tcl \
+	flow/scripts/clock_arrival.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/fastroute.tcl
 pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/net_names.tcl
 
@@ -62,3 +63,23 @@ pcbf_top-final-picture:
 pcbf_part-final-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_part_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_part-final.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
+
+# Slew and timing repair on the routed top (ECO), judged on the SPEF of the top's last sign-off run.
+# It writes a variant of its own, whose final report and GDS ORFS then makes. Its first run was
+# stopped in detailed routing (runs/18-top-layout.rst), so the recipe has not run to its end.
+pcbf_top_eco := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco
+
+.PHONY: pcbf_top-eco
+pcbf_top-eco:
+	mkdir -p $(pcbf_top_eco) $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco
+	cp $(pcbf_top_results)/5_route.sdc $(pcbf_top_eco)/
+	cd $(ROOT) && SCRIPTS=$(ROOT)/flow/scripts PARTITION_VIEWS=$(pcbf_part_results) \
+	  ECO_IN_ODB=$(pcbf_top_results)/6_final.odb ECO_IN_SDC=constraints/pcbf_top.func.sdc \
+	  ECO_SPEF_SLOW=$(BUILD)/signoff/pcbf_top/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(BUILD)/signoff/pcbf_top/parasitics/FF.spef ECO_OUT_ODB=$(pcbf_top_eco)/6_1_fill.odb \
+	  LAYER_PARASITICS_FILE=$(ROOT)/flow/scripts/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  CLOCK_WIRE_LAYER=M6 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
+	  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 PORT_SKEW_LIMIT=35 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  openroad -no_splash -threads $(pcbf_top_route_cores) -exit flow/scripts/top_eco.tcl \
+	  > $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco/top_eco.log 2>&1
+	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
