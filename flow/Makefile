@@ -96,6 +96,15 @@ $(pcbf_part_views)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).d
 .PHONY: pcbf_part-views
 pcbf_part-views: $(pcbf_part_views)/pcbf_part.lef
 
+# The VDD via stacks that pdngen left out, added to the routed partition (runs/19-part-misses.rst), in
+# a variant of its own. Its output has not been through sign-off.
+.PHONY: pcbf_part-stacks
+pcbf_part-stacks:
+	mkdir -p $(BUILD)/pcbf_part/results/asap7/pcbf_part/stacks
+	cd $(ROOT) && ECO_IN_ODB=$(pcbf_part_results)/6_final.odb \
+	  ECO_OUT_ODB=$(BUILD)/pcbf_part/results/asap7/pcbf_part/stacks/6_final.odb \
+	  openroad -no_splash -threads 1 -exit flow/scripts/supply_stacks.tcl
+
 # Placement report at SS with derates
 .PHONY: pcbf_part-report
 pcbf_part-report: $(BUILD)/pcbf_part/stamps/place.done

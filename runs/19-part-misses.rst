@@ -53,7 +53,8 @@ banks (y 46.17 um):
 OpenROAD's ``analyze_power_grid``, fed with the run's instance powers and every
 M6 pin node as a source, read 4.89 mV (0.70%) on the unchanged grid, as
 sign-off did, pin by pin within 1 uV. With 93 stacks added on the routed
-database (``flow/scripts/supply_stacks.tcl``: the VDD M5 straps extended over
+database (``flow/scripts/supply_stacks.tcl``, target ``pcbf_part-stacks`` of
+``flow/Makefile``: the VDD M5 straps extended over
 the two rails, a stack like the grid's own on each crossing; five crossings
 where M3 and M4 signal wires lie in the way are left out), it read 2.51 mV
 (0.36%) on VDD, set by the register file, and the router's checker found no

@@ -6,22 +6,31 @@ pair of inputs, integrates the visibilities over a dump, and steers a grid of up
 visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C) with a long-life set-up, as an L-shaped top with four copies of one hardened partition.
 
-![Placed top](runs/pcbf_top-place.png)
+![Final top](runs/pcbf_top-final.png)
 
-The picture is the placed top (run top-place-3 in runs/): the four partitions in a 2 x 2 array with 12 um
+The picture is the final top (run top-final-2 in runs/): the four partitions in a 2 x 2 array with 12 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
-cells in the foot. The placed partition is in runs/pcbf_part-place.png.
+cells, with fill, in the foot. The final partition is in runs/pcbf_part-final.png, the placed top in
+runs/pcbf_top-place.png.
 
-**The design is not signed off.** Both levels meet setup at SS after placement (the partition +17.5 ps, the top
-+7.0 ps). The partition has been taken to GDS (run part-final-1: setup +31.5 ps and hold +2.9 ps at the flow's
-extraction, no detailed-route violation, 29 slew misses on clock nets). Sign-off's first full run on it
-(part-signoff-1, record 16) ended in SIGNOFF FAIL with 22 checks passed, among them setup and hold in both modes at
-every corner, equivalence, LVS, DRC, routing, crossings, the bench, coverage and mutants; it failed slew, port skew,
-IR drop, the gate-level simulation (the top's assertion on partial powers fires after reset when the netlist's
-registers start at ones), size on a pending row listed ahead of the run, and the record's format. The top has a
-first-pass clock tree without hold repair, with its partitions as plain sinks,
-and is in detailed routing; it has no GDS and no full sign-off run. What is open, and why, is in runs/ (records
-11 to 16) and signoff/pending.
+**The design is not signed off.** Both levels have been taken to GDS and through a full sign-off run, and both
+end in SIGNOFF FAIL.
+
+- Partition (part-final-1, run part-signoff-1, record 16): 22 checks passed, among them setup and hold in both
+  modes at every corner. Open: clock slew where the SRAMs hang on the tree, port skew, and IR drop (0.698% against
+  0.5%; cause found, record 19). Its gate-level runs failed from a start of ones. The RTL's assertions judged the
+  first clock edge, before the registered copies of `rst_n` had loaded. They now wait for reset (commit 2614ba1),
+  and a run of gatesim on the same layout passes 22 of 22.
+- Top (top-final-2, run top-signoff-1, record 18): its clock tree has a trunk to the array's centre and is balanced
+  against the partitions' views (record 17). Passed are bench, gatesim, equivalence with synthesis, LVS, routing,
+  crossings, power, mutants and eleven more. Open: setup -92.7 ps and hold -22.8 ps (SS) and -29.4 ps (FF),
+  317 pins over the data slew limit on long wires across the hub, port skew at the partitions' `rst_n` copy, IR
+  drop (2.03% and 2.25% against 2.0%), and the comparison of the netlist with the RTL (unpaired registers of the
+  AXI4-Lite slave, the same before and after the assertion change). A routed-database repair
+  (flow/scripts/top_eco.tcl) reached +2.1 ps setup and +5.0 ps hold on sign-off's extraction before its
+  detailed routing, which was stopped unfinished.
+
+What is open, and why, is in runs/ (records 11 to 19) and signoff/pending.
 
 ## RTL freeze
 
@@ -36,24 +45,24 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +31.5 ps at the flow's extraction (part-final-1); top placed +7.0 ps (top-place-3), after its first-pass tree -311.1 ps (top-cts-2) |
-| `s_axil_aclk` | 500 MHz, `clk` divided by two | the top's first trees leave it 370 to 790 ps ahead of `clk` (13-top-clock-tree.rst) |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition met in both modes at SS, TT and FF (part-signoff-1); the top's first pass has no hold repair |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +31.5 ps at the flow's extraction (part-final-1); top placed +7.0 ps (top-place-3), after its tree +14.7 ps (top-cts-3, flow), final -92.7 ps in sign-off (top-signoff-1) on the `axil_clk` to `clk` path across the die |
+| `s_axil_aclk` | 500 MHz, `clk` divided by two | delayed at its pin to the `clk` registers it crosses with: its registers at 510 to 515 ps, `clk`'s at 457 to 631 ps (top-cts-3); crossings pass (top-signoff-1) |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition met in both modes at SS, TT and FF (part-signoff-1); top -22.8 ps at SS and -29.4 ps at FF (top-signoff-1) |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
-| Max transition | 60 ps clock, 100 ps data | partition: 29 pins over 100 ps at SS, all on clock nets where the SRAMs hang (part-signoff-1) |
+| Max transition | 60 ps clock, 100 ps data | partition: 29 pins over 100 ps at SS, all on clock nets where the SRAMs hang (part-signoff-1); top: 317 pins over 100 ps at SS on long data wires (top-signoff-1) |
 | Partition size | about 26,000 cells | 53,447 placed, 63,127 in the final layout without taps, at one beam lane (part-place-1c, part-final-1) |
-| Top's own size | about 14,000 cells | 17,987 placed (top-place-3) |
+| Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 23,017 in the final layout without taps and fill (top-final-2) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two lanes (bench `workload`) |
-| SLVT share | at most 25% of cells | 15.2% of the final partition (part-final-1), 15.3% of the placed top (top-place-3) |
+| SLVT share | at most 25% of cells | 15.2% of the final partition (part-final-1), 12.3% of the final top (top-final-2) |
 | Partition utilization | 52% | 49.1% at placement (part-place-1c), 52.6% in the final layout (part-final-1) |
-| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py; no global-route overflow at placement (top-place-3) |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-1); top globally routed on M2-M7 with no overflow (top-route-3) |
-| Non-leaf clock wire on its layers | at least 85% | partition 45.2% on M5-M6, with 2,119 um on M4 (scripts/clock_layers.py on part-final-1): the clock layers were not set ahead of global routing (14-routing.rst); top not routed to its end |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.698% in sign-off with the workload's activity (part-signoff-1); top not run |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern (scripts/scan_shift.sh on part-final-1); top after its first-pass tree (top-cts-2): chains 0-7 through the four partitions, 8-10 of 954-955 flops, 11 of 298, all intact |
+| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-2) |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-1); top routed on M2-M7 with no overflow and no detailed-route violation (top-route-4) |
+| Non-leaf clock wire on its layers | at least 85% | partition 45.2% on M5-M6, with 2,119 um on M4 (scripts/clock_layers.py on part-final-1): the clock layers were not set ahead of global routing (14-routing.rst); top 90.6% on M6-M7 (top-final-2) |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.698% in sign-off with the workload's activity (part-signoff-1), a missing row of via stacks (19-part-misses.rst); top 2.03% on VDD and 2.25% on VSS (top-signoff-1) |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern (scripts/scan_shift.sh on part-final-1); final top (top-final-2): chains 0-7 of 2,932 flops through the four partitions, 8-10 of 954-955, 11 of 298, all intact |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 checks passed; electrical, clocks, ir and gatesim failed, and size and record on the project's own lists (part-signoff-1); top: lock, design, bench, coverage, mutants and the early checks only |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 checks passed (part-signoff-1), gatesim passed since (record 19); top: SIGNOFF FAIL (top-signoff-1, record 18) |
 
 ## Verification
 
@@ -92,6 +101,7 @@ the project's machines.
   as CI does. `make flow` runs both levels through the clock tree, routing and GDS, the top on the routed
   partition's views; `make -f flow/Makefile PART_VIEWS_FROM=cts pcbf_top-final` starts the top on the views of the
   partition's tree, as the runs of records 13 and 14 did. `make signoff` runs the whole sign-off and the own
-  checks on the final databases, and `make views` writes the hand-off views. Neither level has reached GDS yet, so
-  `make signoff` and `make views` have not been run.
+  checks on the final databases, and `make views` writes the hand-off views. Both levels have reached GDS, and
+  their sign-off runs and own checks were run one command at a time (records 16, 18 and 19); `make signoff` and
+  `make views` have not been run as a whole.
 - build/ holds every result; link it to a folder under /var/cache on a machine of your own.

@@ -25,3 +25,10 @@ routing.
 | top-route-3 | top, adjustment 0.15 ahead of global routing | global route; detailed route unfinished | | | | 0 | | | | 14-routing.rst |
 | part-final-1 | partition, fill, extraction, GDS | final (extracted) | +31.5 | 0 | +2.9 (both corners) | | 0 | 63,127 | 7,943 | 15-part-final.rst |
 | part-signoff-1 | partition, sign-off's full run on part-final-1 | sign-off (unfinished) | slack passed | | slack passed | | | | | 16-part-signoff.rst |
+| top-cts-p3 | top, trunk and delayed roots, SRAMs hung on the net above a leaf | clock tree, repair | | | -361.0 when stopped | | | | | 17-top-clock-tree.rst |
+| top-cts-3 | top, SRAMs on clock buffers of their own | clock tree, repair (propagated clocks) | +14.7 (+16.9 with the SDC's derates) | 0 | +4.1 (+6.3) | | | | | 17-top-clock-tree.rst |
+| top-route-4 | top, repair at global route, detailed routing at 8 threads | detailed route | +5.2 (global route) | | +5.0 (global route) | 0 | 0 | | | 18-top-layout.rst |
+| top-final-2 | top, net names apart from instances, partition GDS merged | final (flow's extraction) | -58.7 | -1,228 | | | 0 | 23,017 own | | 18-top-layout.rst |
+| top-signoff-1 | top, sign-off's full run on top-final-2 | sign-off | -92.7 | | -22.8 (SS), -29.4 (FF) | | | | | 18-top-layout.rst |
+| top-eco-1 | top, slew and timing repair on sign-off's SPEF | repair; detailed route stopped | +2.1 (estimate) | | +5.0 (estimate) | | | | | 18-top-layout.rst |
+| part-gatesim-2 | partition final layout, RTL assertions waiting for reset | gatesim only | | | | | | | | 19-part-misses.rst |
