@@ -1,9 +1,9 @@
 # Routing of pcbf_top
 
-# Signals on M2-M7, set with the floorplan, and the supply straps on M8-M9
+# Signals on M2-M7, set with the floorplan, and the supply straps on M8-M9. Repair at global route
+# stays on: long data wires across the hub read over the 100 ps slew limit on the placement's
+# estimates (run top-cts-3).
 
-# Repair at global route: long data wires across the hub read over the 100 ps slew limit on the
-# placement's estimates (run top-cts-3)
 # Global routing layers and their adjustment, set again ahead of global routing: the platform's
 # FASTROUTE_TCL is read only with the floorplan, before the clock layers of cts.mk apply
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
