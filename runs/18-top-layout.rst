@@ -68,5 +68,44 @@ from ones and from random starts), routing, lvs, mutants. Failed:
   recoding of the state machine and its merged registers, which this check
   could not pair; not proved.
 
-The remaining checks (drc, levels, record) are given in the closing lines of
-this record when the run ends.
+* levels: the partition's run part-signoff-1 says FAIL, and the partition's
+  RTL has changed since (the assertion change).
+* record: runs/signoff.csv had no row for the top. Its rows now hold this
+  run's figures (``scripts/signoff_csv.py --figures``).
+
+drc passed: no marker in the 378 windows drawn of the die's 1,890, where
+340,932 markers of the 17 rules that stock blocks break too are not judged.
+The run took 1 h 48 min at 6 jobs, of which drc took 1 h 48 min from its start
+alongside the others. Verdict: SIGNOFF FAIL, 22 checks passed, 8 failed, 4 not
+applicable (frozen, antenna, rebuilt, faults). Every item is in
+``18-top-signoff.csv``.
+
+Own checks on top-final-2
+-------------------------
+
+* ``scripts/scan_shift.sh``: PASS, 12 chains in 3,060 cycles; chains 0 to 7 of
+  2,932 flops through the four partitions, 8 to 10 of 954 and 955, 11 of 298
+  on ``axil_clk``, every pattern intact.
+* ``scripts/clock_layers.py``: PASS, 90.6% of the non-leaf clock wire on M6-M7
+  (3,264.7 of 3,603.8 um).
+* ``scripts/slvt_share.py``: PASS, 12.3% (2,837 of 23,017 cells).
+* ``scripts/channel_width.py``: PASS, 11.93 um.
+* ``scripts/flat_timing.sh`` (both netlists, the flow's SPEF of each, the
+  partition's for each copy): FAIL, SS setup -92.7 ps, SS hold -22.8 ps, FF
+  hold -29.4 ps, no driver without parasitics. The same worst paths as
+  sign-off's run on the views: none inside a partition is worse.
+
+Run top-eco-1
+-------------
+
+``flow/scripts/top_eco.tcl`` on top-final-2 with sign-off's SS and FF SPEF of
+top-signoff-1, at 4 threads. Its own timing of the routed top matched
+sign-off's (setup -92.7 ps, hold -22.7 ps at SS; hold -38.1 ps at FF, where the
+session also carries the aged clock derate). It gave the partitions' ``rst_n``
+copy three delay stages on its clock pin (55 ps early by this session's mean),
+fixed 158 slew nets with 257 buffers, and left setup at +2.1 ps and hold at
++6.0 ps (SS) and +5.0 ps (FF) with 675 hold buffers, before routing; 1,209 cells
+were placed. A first try stopped in legalization, since resized cells had been
+held locked; resized cells now move. Detailed routing of the 2,289 nets was at
+90% of its first pass with 4,849 violations after 45 min on a loaded machine
+when it was stopped, to land. The repair is therefore not in the layout.
