@@ -75,8 +75,7 @@ from ones and from random starts), routing, lvs, mutants. Failed:
 
 drc passed: no marker in the 378 windows drawn of the die's 1,890, where
 340,932 markers of the 17 rules that stock blocks break too are not judged.
-The run took 1 h 48 min at 6 jobs, of which drc took 1 h 48 min from its start
-alongside the others. Verdict: SIGNOFF FAIL, 22 checks passed, 8 failed, 4 not
+The run took 1 h 48 min at 6 jobs, most of it in drc. Verdict: SIGNOFF FAIL, 22 checks passed, 8 failed, 4 not
 applicable (frozen, antenna, rebuilt, faults). Every item is in
 ``18-top-signoff.csv``.
 

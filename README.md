@@ -22,8 +22,8 @@ end in SIGNOFF FAIL.
   first clock edge, before the registered copies of `rst_n` had loaded. They now wait for reset (commit 2614ba1),
   and a run of gatesim on the same layout passes 22 of 22.
 - Top (top-final-2, run top-signoff-1, record 18): its clock tree has a trunk to the array's centre and is balanced
-  against the partitions' views (record 17). Passed are bench, gatesim, equivalence with synthesis, LVS, routing,
-  crossings, power, mutants and eleven more. Open: setup -92.7 ps and hold -22.8 ps (SS) and -29.4 ps (FF),
+  against the partitions' views (record 17). It passed 22 checks, among them bench, gatesim, equivalence with
+  synthesis, LVS, DRC, routing, crossings, power and mutants. Open: setup -92.7 ps and hold -22.8 ps (SS) and -29.4 ps (FF),
   317 pins over the data slew limit on long wires across the hub, port skew at the partitions' `rst_n` copy, IR
   drop (2.03% and 2.25% against 2.0%), and the comparison of the netlist with the RTL (unpaired registers of the
   AXI4-Lite slave, the same before and after the assertion change). A routed-database repair
