@@ -104,4 +104,7 @@ the project's machines.
   checks on the final databases, and `make views` writes the hand-off views. Both levels have reached GDS, and
   their sign-off runs and own checks were run one command at a time (records 16, 18 and 19); `make signoff` and
   `make views` have not been run as a whole.
+- `make -f flow/Makefile pcbf_top-eco` repairs slew and timing on the routed top against the SPEF of its last
+  sign-off run, into a variant of its own (not yet run to its end, record 18), and `make -f flow/Makefile
+  pcbf_part-stacks` adds the partition's missing VDD via stacks to a copy of its routed database (record 19).
 - build/ holds every result; link it to a folder under /var/cache on a machine of your own.
