@@ -1,8 +1,8 @@
 # Runs
 
 One row for each run that decided something. Figures are from the flow's own reports at the stage
-reached, at SS with the long-life derates and ideal clocks unless a record says otherwise; none is
-a sign-off figure yet. Overflow and DRC columns stay empty until a run reaches global and detailed
+reached, at SS with the long-life derates and ideal clocks unless a record says otherwise; the
+sign-off runs' rows give sign-off's own figures. Overflow and DRC columns stay empty until a run reaches global and detailed
 routing.
 
 | Run | Level | Stage reached | SS WNS (ps) | SS TNS (ps) | Hold WNS (ps) | Overflow | DRC | Cells | Cell area (um2) | Record |
