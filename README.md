@@ -26,9 +26,9 @@ end in SIGNOFF FAIL.
   synthesis, LVS, DRC, routing, crossings, power and mutants. Open: setup -92.7 ps and hold -22.8 ps (SS) and -29.4 ps (FF),
   317 pins over the data slew limit on long wires across the hub, port skew at the partitions' `rst_n` copy, IR
   drop (2.03% and 2.25% against 2.0%), and the comparison of the netlist with the RTL (unpaired registers of the
-  AXI4-Lite slave, the same before and after the assertion change). A routed-database repair
-  (flow/scripts/top_eco.tcl) reached +2.1 ps setup and +5.0 ps hold on sign-off's extraction before its
-  detailed routing, which was stopped unfinished.
+  AXI4-Lite slave, the same before and after the assertion change); levels waits for the partition. A
+  routed-database repair (flow/scripts/top_eco.tcl) estimated +2.1 ps setup and +5.0 ps hold on sign-off's
+  extraction, with its new wires unestimated, before its detailed routing, which was stopped unfinished.
 
 What is open, and why, is in runs/ (records 11 to 19) and signoff/pending.
 
