@@ -11,3 +11,7 @@ export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/vt_swap.tcl
 export VT_SWAP_SETUP_TARGET = 5
 export VT_SWAP_HOLD_TARGET = 5
 export VT_SWAP_BRANCH_HOLD = 5
+
+# Data pins over this slew (ps) on the extracted wires get an SLVT driver. Repair at global route
+# with a 20% margin left 4 pins at 106.1 ps in sign-off (part-signoff-4), in the banks' read path.
+export VT_SWAP_SLEW_TARGET = 85

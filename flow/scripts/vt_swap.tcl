@@ -81,6 +81,52 @@ proc vt_swap_twin {inst {clock 0} {slower 0}} {
 lassign [vt_swap_report "before"] setup hold
 set swapped {}
 set refused {}
+
+# Data pins over the slew target at the slow corner, on the extracted wires: the net's driver goes
+# from LVT to SLVT, whose output edges are faster on the same footprint. The target lies under the
+# limit by the difference between this extraction and sign-off's, which has not been measured on
+# these nets. These swaps stay, whatever the hold rounds below find; clock nets are left alone.
+if {[info exists ::env(VT_SWAP_SLEW_TARGET)]} {
+  set slew_target $::env(VT_SWAP_SLEW_TARGET)
+  vt_swap_derate slow
+  set slew_pins 0
+  set slew_drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $slew_target} {
+      continue
+    }
+    incr slew_pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                      -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {[dict exists $slew_drivers $name]} {
+        continue
+      }
+      set twin [vt_swap_twin $inst]
+      if {$twin ne ""} {
+        dict set slew_drivers $name [list [get_name [get_lib_cells -of_objects $inst]] $twin]
+      } else {
+        utl::report "vt_swap: slew [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps,\
+          driver $name has no faster twin"
+      }
+    }
+  }
+  dict for {name masters} $slew_drivers {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  set swapped [dict merge $swapped $slew_drivers]
+  set slew_left 0
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] > $slew_target} {
+      incr slew_left
+      utl::report "vt_swap: slew left [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
+    }
+  }
+  utl::report "vt_swap: $slew_pins input pins over $slew_target ps, [dict size $slew_drivers]\
+    drivers swapped, $slew_left pins still over"
+  lassign [vt_swap_report "slew drivers swapped"] setup hold
+}
 for {set round 1} {$round <= 10 && $setup < $target_setup} {incr round} {
   vt_swap_derate slow
   set candidates {}
