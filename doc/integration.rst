@@ -33,10 +33,12 @@ Pins
      - the notch's west and south edges
      - near the notch's inner corner, facing the filter bank
    * - ``m_axis_``, ``s_axil_`` (with ``s_axil_aclk`` and
-       ``s_axil_aresetn``)
+       ``s_axil_aresetn``), and ``scan_in[11]`` and ``scan_out[11]``
+       (the chain on ``s_axil_aclk``)
      - south
      - below the notch
-   * - ``clk``, ``rst_n``, ``scan_``
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[10:0]`` and
+       ``scan_out[10:0]``
      - south
      - at the middle of the partition array, about 148 um from the west
        edge

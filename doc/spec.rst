@@ -714,10 +714,11 @@ Pins
      - the notch's west and south edges
      - near the notch's inner corner
    * - ``m_axis_``, ``s_axil_`` (with ``s_axil_aclk`` and
-       ``s_axil_aresetn``)
+       ``s_axil_aresetn``), ``scan_in[11]`` and ``scan_out[11]``
      - south
      - in the foot
-   * - ``clk``, ``rst_n``, ``scan_``
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[10:0]`` and
+       ``scan_out[10:0]``
      - south
      - at the mouth of the vertical channel (x = 148 um)
 

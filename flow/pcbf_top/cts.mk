@@ -9,11 +9,17 @@ export MIN_CLK_ROUTING_LAYER = M6
 # The tree builder serves the top's own registers. Counting the partitions' insertion delay, it
 # delayed them by chains of up to 15 buffers (runs/13-top-clock-tree.rst), so the partitions leave
 # the net before it runs and get a trunk of their own after it.
-# A buffer every 60 um along the tree's branches. Without it one BUFx12 on the spine drove 16 leaf
-# buffers in the hub column over 216 um, at 125 to 203 ps of slew on global-route estimates.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay \
-  -distance_between_buffers 60
+  -sink_clustering_max_diameter 30 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+
+# One BUFx12 on the tree's spine drove 16 leaf buffers in the hub column over 216 um, at 125 to
+# 203 ps of slew on global-route estimates. With a buffer every 60 um along the branches as well
+# (-distance_between_buffers 60), the leaf buffers' inputs there still read 262 to 305 ps in sign-off
+# (top-signoff-2), so nets of the register trees whose farthest load lies more than this (um) from
+# the driver are now split after the tree instead (clock_split.tcl). On the placed partition's views,
+# 45 um left 5 clock pins over 60 ps on the tree stage's estimates, all on leaf nets into the output
+# buffer's clock gates, where 70 um left 16, mostly leaf buffers' inputs in the hub column.
+export CLOCK_SPLIT_LENGTH = 45
 
 # Clock gates of more than 32 registers split into clones, the partitions' clock pins off the net,
 # and the corner turn's SRAMs joined to the register tree after it is built

@@ -1,6 +1,7 @@
-# After the tree (POST_CTS_TCL): the partitions' trunk and the AXI4-Lite delay, the corner turn's
-# SRAMs on buffers of their own, then the common steps
+# After the tree (POST_CTS_TCL): long nets of the register trees split, the partitions' trunk and
+# the AXI4-Lite delay, the corner turn's SRAMs on buffers of their own, then the common steps
 
+source $::env(TOP_FLOW)/clock_split.tcl
 source $::env(TOP_FLOW)/clock_trunk.tcl
 
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the net above its nearest leaf.

@@ -1,4 +1,5 @@
-# Ahead of global routing (PRE_GLOBAL_ROUTE_TCL): layers, the partitions' clock load, no regions
+# Ahead of global routing (PRE_GLOBAL_ROUTE_TCL): layers, the partitions' clock load, no regions,
+# and the hold margin of the repair at global route
 
 source $::env(TOP_FLOW)/fastroute.tcl
 
@@ -16,4 +17,10 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# The global route stage's repair aims at its own hold margin, where the clock tree stage's aims at
+# HOLD_SLACK_MARGIN. Only this stage's session sees the change.
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }

@@ -54,15 +54,20 @@ set half [expr {[llength $samples] / 2}]
 place_pin_row [lrange $samples 0 [expr {$half - 1}]] M4 $notch_x [expr {$notch_y + 1.0}] 4 -$reach
 place_pin_row [lrange $samples $half end] M5 $notch_y [expr {$notch_x + 1.0}] 4 -$reach
 
-# Clock, reset and scan at the mouth of the vertical channel, clk in the middle
-set mouth [concat [ports scan_in*] [ports rst_n] [ports clk] [ports scan_en] [ports scan_out*]]
+# Clock, reset and the clk chains' scan pins at the mouth of the vertical channel, clk in the middle.
+# Chain 11, on s_axil_aclk, has its pins in the foot with the AXI4-Lite pins: from the mouth, its
+# scan_out[11] wire ran past u_part1, where no buffer can stand, at 173.6 ps of slew at SS
+# (top-signoff-2).
+set axil_scan {scan_in[11] scan_out[11]}
+set mouth [concat [lsearch -all -inline -exact -not [ports scan_in*] {scan_in[11]}] [ports rst_n] \
+  [ports clk] [ports scan_en] [lsearch -all -inline -exact -not [ports scan_out*] {scan_out[11]}]]
 set mouth_start [expr {$centre_x - [llength $mouth] * 6 * $track / 2}]
 place_pin_row $mouth M5 0 $mouth_start 6 $reach
 
 # Beam powers and AXI4-Lite in the foot, south of the hub
 set powers [ports m_axis_*]
 set control [concat [ports s_axil_aclk] [ports s_axil_aresetn] [ports s_axil_aw*] [ports s_axil_w*] \
-  [ports s_axil_b*] [ports {s_axil_ar[var]*}] [ports s_axil_r*]]
+  [ports s_axil_b*] [ports {s_axil_ar[var]*}] [ports s_axil_r*] $axil_scan]
 place_pin_row $powers M5 0 [expr {$array_east + 10.0}] 12 $reach
 place_pin_row $control M5 0 [expr {$array_east + 10.0 + [llength $powers] * 12 * $track + 10.0}] 12 $reach
 

@@ -219,3 +219,27 @@ set strip [expr {$sram_gap - $halo_y - $row_height}]
 set width [expr {[cell_area $ingest_cells] / $density / $strip}]
 add_region ingest [list [list [expr {$notch_x - $width / 2}] [expr {$notch_y - $sram_gap + $halo_y}] \
   [expr {$notch_x + $width / 2}] [expr {$notch_y - $row_height}]]] $ingest_cells
+
+# The slave's sample of rst_n on s_axil_aclk, at the foot's south-west corner beside u_part1. From
+# the pin at the vertical channel's mouth, its input wire runs past u_part1, where no buffer can
+# stand, and then on across the foot to the slave, and it missed setup by 25.9 ps at SS
+# (top-signoff-2): the pin's 500 ps input budget leaves it the half cycle of clk that the crossing
+# into s_axil_aclk gives, less 50 ps of uncertainty. Here the foot's part of that wire moves to the
+# register's outputs, whose loads, on s_axil_aclk only, have the whole 2 ns cycle.
+set reset_cells [cells_matching {u_axil_slave/local_reset_n*}]
+set reset_west [expr {[ord::dbu_to_microns [[[$block findInst u_part1] getBBox] xMax]] + $halo_x}]
+set reset_south [expr {$margin + $row_height}]
+set reset_box [list $reset_west $reset_south [expr {$reset_west + 5.4}] [expr {$reset_south + 20 * $row_height}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] \
+    x0 y0 x1 y1
+  if {$x0 < [lindex $reset_box 2] && $x1 > [lindex $reset_box 0] && $y0 < [lindex $reset_box 3]
+      && $y1 > [lindex $reset_box 1]} {
+    error "the rst_n sample's region overlaps [$inst getName]"
+  }
+}
+add_region reset_pin [list $reset_box] $reset_cells

@@ -11,3 +11,8 @@ export SLEW_MARGIN = 20
 # Global routing layers and their adjustment, set again ahead of global routing: the platform's
 # FASTROUTE_TCL is read only with the floorplan, before the clock layers of cts.mk apply
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_prepare.tcl
+
+# Hold margin of the repair at global route (ps). With the clock tree stage's 5 ps, hold on the
+# routed top read -14.3 ps at SS in sign-off (scan_in[10] into its chain's first flop, where sign-off
+# ages the whole capture clock) and -4.2 ps at FF (top-signoff-2).
+export GRT_HOLD_SLACK_MARGIN = 20

@@ -24,7 +24,12 @@ set ::flow_clock_derate 1.05
 # writes. The swaps change no wire, so the SPEF holds for every round.
 set spef $::env(RESULTS_DIR)/vt_swap.spef
 file delete $spef
-set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+# A hook ahead of this one that renames nets gives its database as VT_SWAP_SOURCE_ODB
+if {[info exists ::env(VT_SWAP_SOURCE_ODB)]} {
+  set ::env(EXTRACT_ODB) $::env(VT_SWAP_SOURCE_ODB)
+} else {
+  set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+}
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_splash -threads 1 -exit $::env(SCRIPTS)/extract_spef.tcl \
   >@ stdout 2>@ stderr
