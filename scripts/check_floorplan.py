@@ -146,6 +146,8 @@ def side_of(box):
     return "inside"
 
 
+# Pin places of the specification's floorplan ("Arnsberg-PCBF design specification", "Pins"). The scan pins of
+# chain 11, on s_axil_aclk, stand with the AXI4-Lite pins in the foot.
 def expected_place(name, box, side):
     if block.getName() == "pcbf_part":
         if side == "north":
@@ -153,7 +155,7 @@ def expected_place(name, box, side):
         return side == "east" and box.yMin() >= centre_y
     if name.startswith("s_axis_"):
         return side in ("notch_west", "notch_south")
-    if name.startswith(("m_axis_", "s_axil_")):
+    if name.startswith(("m_axis_", "s_axil_")) or name in ("scan_in[11]", "scan_out[11]"):
         return side == "south" and hub_x is not None and box.xMin() >= hub_x
     if channel_x is None:
         return False
