@@ -146,8 +146,8 @@ def side_of(box):
     return "inside"
 
 
-# Pin places of the specification's floorplan ("Arnsberg-PCBF design specification", "Pins"). The scan pins of
-# chain 11, on s_axil_aclk, stand with the AXI4-Lite pins in the foot.
+# Pin places of the specification's floorplan ("Arnsberg-PCBF design specification", "Pins"). The
+# scan pins of chain 11, on s_axil_aclk, stand with the AXI4-Lite pins in the foot.
 def expected_place(name, box, side):
     if block.getName() == "pcbf_part":
         if side == "north":
