@@ -2,12 +2,13 @@
 #
 # The tree builder's branches in the hub column drove up to 16 leaf buffers over 216 um of clock
 # wire, whose inputs read 262 to 305 ps of slew at SS in sign-off against the 60 ps limit (run
-# top-signoff-2). Each net of the clk and s_axil_aclk trees whose farthest load lies more than
-# CLOCK_SPLIT_LENGTH (um, Manhattan) from its driver is split here, by geometry alone:
+# top-signoff-2), and on top-final-4 the clk pin's net to the tree's root, buffered by repair with
+# 162 um between two buffers, read 124.6 ps at FF in the flow. Each net of the clk and s_axil_aclk
+# trees whose farthest load lies more than CLOCK_SPLIT_LENGTH (um, Manhattan) from its driver is
+# split here, by geometry alone:
 # - more than two loads that themselves span more than half the length are halved along their
 #   longer side, and each half gets a buffer at its centre;
-# - loads within half the length of each other get one repeater between them and their driver,
-#   at most half the length from their centre;
+# - loads within half the length of each other get one repeater between them and their driver;
 # - of two loads apart, each beyond the length gets a repeater of its own.
 # Each new net is then split in turn. Detailed placement, in the common steps, legalizes the new
 # buffers. This comes ahead of the trunk, whose delay stages follow the registers' arrivals. Nets
@@ -72,8 +73,10 @@ proc split_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# A repeater for some loads, from their driver towards their centre and at most half the length
-# short of it, so that its own net reaches at most the length when the loads lie within half of it
+# A repeater for some loads, on the way from their driver to their centre, first along the
+# vertical then along the horizontal, so that from the clk pin it follows the vertical channel and
+# then the spine, where rows stand. It stands as far back from the centre as keeps its own net
+# within the length, and at most halfway.
 proc split_repeater {net driver_point loads points length} {
   set cx 0.0
   set cy 0.0
@@ -83,11 +86,23 @@ proc split_repeater {net driver_point loads points length} {
   }
   set cx [expr {$cx / [llength $points]}]
   set cy [expr {$cy / [llength $points]}]
+  set radius 0.0
+  foreach point $points {
+    set radius [expr {max($radius, [split_distance [list $cx $cy] $point])}]
+  }
   lassign $driver_point dx dy
   set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-  set back [expr {min($length / 2.0, $distance / 2.0)}]
-  split_buffer $net $loads [expr {$cx + ($dx - $cx) * $back / $distance}] \
-    [expr {$cy + ($dy - $cy) * $back / $distance}]
+  set back [expr {min($length - $radius, $distance / 2.0)}]
+  set along [expr {$distance - $back}]
+  set rise [expr {abs($cy - $dy)}]
+  if {$along <= $rise} {
+    set x $dx
+    set y [expr {$dy + ($cy >= $dy ? $along : -$along)}]
+  } else {
+    set x [expr {$dx + ($cx >= $dx ? 1 : -1) * ($along - $rise)}]
+    set y $cy
+  }
+  split_buffer $net $loads $x $y
 }
 
 proc split_net {net length depth} {
@@ -103,10 +118,21 @@ proc split_net {net length depth} {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength $loads] == 0} {
+  if {[llength $loads] == 0} {
     return
   }
-  set driver_point [split_xy $driver]
+  if {$driver ne ""} {
+    set driver_point [split_xy $driver]
+  } else {
+    # A clock port's net
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+      return
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
   set load_points {}
   set reach 0.0
   foreach iterm $loads {
@@ -168,27 +194,40 @@ proc split_net {net length depth} {
   split_net $net $length [expr {$depth + 1}]
 }
 
-# Nets of the register trees: driven by the tree builder's buffers, or by a clock gate, and holding
-# no partition
+# Nets of the register trees: every net reached from the two clock ports through buffers,
+# inverters and clock gates, among them those of the buffers that repair put on the clk pin's net
+# at placement, and holding no partition or SRAM. The partitions' clock pins are off the net until
+# the trunk is built.
 set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+set todo {}
+foreach port {clk s_axil_aclk} {
+  lappend todo [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $todo] > 0} {
+  set todo [lassign $todo net]
+  if {[dict exists $seen [$net getName]]} {
     continue
   }
-  set tree_net 0
-  set partition 0
+  dict set seen [$net getName] 1
+  set macro 0
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      if {[string match clkbuf_* [$inst getName]] || [string match ICG* $master]} {
-        set tree_net 1
+    if {$master eq "pcbf_part" || [string match fake* $master]} {
+      set macro 1
+    } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
       }
-    } elseif {$master eq "pcbf_part" || [string match fake* $master]} {
-      set partition 1
     }
   }
-  if {$tree_net && !$partition} {
+  if {!$macro} {
     lappend candidates $net
   }
 }

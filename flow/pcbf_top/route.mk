@@ -4,9 +4,17 @@
 # stays on: long data wires across the hub read over the 100 ps slew limit on the placement's
 # estimates (run top-cts-3).
 
-# Repair at global route aims 20% under the slew limit. After it, nets of the centre's registers
-# still read 100 to 150 ps at sign-off (run top-signoff-1).
-export SLEW_MARGIN = 20
+# Non-leaf clock nets of both trees routed again on M6-M7 after global routing, as in the partition,
+# and the repair at global route then run from the saved guides at the start of the detailed
+# routing stage (flow/scripts/grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(SCRIPTS)/grt_repair.tcl
+
+# Repair at global route aims 35% under the slew limit. With 20%, nets of the centre's registers
+# read 100 to 150 ps at sign-off (run top-signoff-1), and on top-final-4 four data pins of the
+# centre and the spine read 107.3 to 114.4 ps (top-signoff-3).
+export SLEW_MARGIN = 35
 
 # Global routing layers and their adjustment, set again ahead of global routing: the platform's
 # FASTROUTE_TCL is read only with the floorplan, before the clock layers of cts.mk apply
