@@ -4,12 +4,11 @@
 # stays on: long data wires across the hub read over the 100 ps slew limit on the placement's
 # estimates (run top-cts-3).
 
-# Non-leaf clock nets of both trees routed again on M6-M7 after global routing, as in the partition,
-# and the repair at global route then run from the saved guides at the start of the detailed
-# routing stage (flow/scripts/grt_repair.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_layers.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(SCRIPTS)/grt_repair.tcl
+# The partition's pass that routes non-leaf clock nets again on the clock layers after global routing
+# was tried here for both trees, since 82.4% of top-final-4's non-leaf clock wire lay on M6-M7: on
+# this floorplan it left one gcell in the foot over capacity, where M7 straps leave no vertical
+# track beside a clock gate's branch, and the global router crashed when asked to route that net
+# again on every layer. The pass is left out.
 
 # Repair at global route aims 35% under the slew limit. With 20%, nets of the centre's registers
 # read 100 to 150 ps at sign-off (run top-signoff-1), and on top-final-4 four data pins of the
