@@ -47,4 +47,94 @@ Own checks on part-final-4: ``make scan-shift-part`` PASS (8 chains of 733 flops
 and inverted, 861 cycles), ``make clock-layers-part`` PASS (89.1%, 4,461.7 of 5,005.0 um
 on M5-M6), ``scripts/slvt_share.py`` PASS (14.9%, 9,559 of 64,094 cells).
 
-TOP
+Top (top-final-4)
+-----------------
+
+The top was laid again from synthesis on part-final-4's views (commit f50a9b9's flow), with a
+fix for each miss of top-signoff-2:
+
+* Long nets of the register trees are split after the tree (``flow/pcbf_top/clock_split.tcl``):
+  a net whose farthest load lies more than 45 um from its driver gets buffers at the centres of
+  its halves or repeaters towards its loads. ``-distance_between_buffers 60``, which had not
+  brought the hub column's leaf buffers under the limit, was taken out.
+* The scan pins of chain 11, on ``s_axil_aclk``, moved from the vertical channel's mouth to the
+  foot beside the AXI4-Lite pins (the specification's pin table, the integration notes and the
+  floorplan check follow). From the mouth, ``scan_out[11]`` had read 173.6 ps.
+* The slave's sample of ``rst_n`` on ``s_axil_aclk`` has a region at the foot's south-west
+  corner, so that the foot's part of its input wire moves to its outputs.
+* Repair at global route aims 20 ps over hold, where the tree stage aims 5 ps.
+* The final stage runs the partition's threshold-swap ECO after the net renaming
+  (``flow/pcbf_top/final.tcl``).
+
+Checked first on a scratch copy of the top placed on the placed partition's views: the floorplan
+check passed with the new pins, and with a split length of 70 um the tree stage's estimates left
+16 clock pins over 60 ps, mostly the hub column's leaf buffers, and with 45 um 5, all on leaf nets
+into the output buffer's clock gates.
+
+.. code-block:: text
+
+   clock tree: 22 nets split, 36 buffers; repair 1,744 hold buffers, then 86
+     setup +21.8 ps, hold +5.0 ps (flow's view)
+   global route: no overflow (4.5% of the tracks used); repair 930 buffers on 471 nets for
+     slew, hold repaired to the 20 ps margin; 27,209 cells; stage 17 min
+   detailed route: 6,609 violations after the first pass, 0 after the 25th; 23 min at 8 threads
+   final ECO on the flow's extraction: before setup -64.5 ps, hold +13.8 ps SS, -26.4 ps FF
+     slew step: 117 pins over 85 ps, 72 drivers swapped, 30 still over
+     setup swaps: -26.9 ps; hold swaps to LVT (159): -25.6 ps at FF
+     the capture branch of 12 clock cells to SLVT: setup +39.5 ps, hold -4.0 ps SS, -5.0 ps FF
+     346 cells swapped in all
+
+Sign-off of the top (top-signoff-3)
+-----------------------------------
+
+``signoff run signoff/pcbf_top.toml -j 8`` on top-final-4, 38 min: SIGNOFF FAIL, 24 checks
+passed, among them drc, lvs, routing, gatesim, bench, mutants, ir, power and crossings. Slack
+(setup +18.8 ps, hold +8.1 ps), clocks, rtl and levels passed and failed only on their pending
+rows, which we removed; ``rtl`` now proves every compare point but 16, which rest on 20,000
+random cycles. Record failed on the old figures of top-signoff-1. Open: electrical, 9 data pins
+over 100 ps at SS. On these pins sign-off's slews lie within 0.3 ps of the flow's extraction in
+the final ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS slew (ps)
+     - Cause
+   * - wire19987/A
+     - 150.9
+     - ``rst_n`` from the mouth to the foot, 177 um past u_part1
+   * - wire19088/A, wire19093/A, wire19096/A
+     - 147.1 to 147.9
+     - scan links between the centre (or the foot) and the foot's end of the south edge, about
+       175 um past u_part1
+   * - wire15173/A
+     - 141.5
+     - the clk pin's net to the register tree's root: repair's buffers at placement left 162 um
+       between two of them, from the vertical channel to the spine
+   * - u_combine/arrival_sum[8] D, u_cfg_bridge/place13150/A, u_cfg_bridge/_1281_/A,
+       place11173/A
+     - 107.3 to 114.4
+     - wires of 85 to 89 um (two of them measured) from the centre into the spine
+
+Own checks on top-final-4: ``make scan-shift-top`` PASS (12 chains in 3,060 cycles, every pattern
+intact); ``scripts/slvt_share.py`` PASS (12.5%, 3,389 of 27,209 cells);
+``scripts/channel_width.py`` PASS (11.93 um); the four-state reset check PASS (384 cycles, from
+zeros and from ones); ``make clock-layers-top`` FAIL, 82.4% of the non-leaf clock wire on M6-M7
+(3,014.3 of 3,656.3 um), most of the rest on the split's new nets and the output buffer's gated
+branches; ``make flat-timing`` FAIL, setup +6.3 ps, hold -17.6 ps at SS and -11.6 ps at FF, on
+``scan_in[8]`` to ``scan_in[10]`` into their chains' first flops. Sign-off reads the same path
+at +8.1 ps: the port's input delay counts from the register nearest the clock's mean arrival, and
+in flat timing that mean takes in the partitions' registers too.
+
+Top (top-final-5)
+-----------------
+
+From the tree on, with three more changes (commit 74a9611's flow): the split now follows every
+net from the clock ports down, repair's buffers on the clk pin's net included, and puts its
+repeaters along the vertical channel and then the spine; repair at global route aims 35% under
+the slew limit; and the top's clock layers are left to the global router, since the partition's
+clock-layer pass, tried here for both trees, left one gcell over capacity in the foot and the
+router crashed on a second try.
+
+TOP5

@@ -44,3 +44,9 @@ routing.
 | top-route-5 | top on part-final-3's views, new floorplan fixes | detailed route | +5.9 (global route) | 0 | | 0 | 0 | | | 22-part-relaid.rst |
 | top-final-3 | top, flow's extraction | final | -15.95 | -15.95 | | | 0 | | | 22-part-relaid.rst |
 | top-signoff-2 | top, sign-off's slack, electrical, clocks and ir on top-final-3 | sign-off (four checks) | -25.9 | | -14.3 (SS), -4.2 (FF) | | | | | 22-part-relaid.rst |
+| part-route-7 | partition, repair at global route with a 35% slew margin | detailed route | -28.25 (global route) | -73.97 | +14.76 (global route) | 0 | 0 | | | 23-part-pass-top-fixes.rst |
+| part-final-4 | partition, ECO with a slew step (24 cells swapped) | final (extracted, sign-off's derates) | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 23-part-pass-top-fixes.rst |
+| part-signoff-5, -6 | partition, sign-off's full run on part-final-4; -6 with --record after its electrical row was removed | sign-off, SIGNOFF PASS (-6) | +6.3 | | +3.8 | | | | 8,074.7 | 23-part-pass-top-fixes.rst |
+| top-cts-5 | top, long clock nets split, rst_n sample and chain 11's pins in the foot | clock tree, repair | +21.8 | 0 | +5.0 | | | | | 23-part-pass-top-fixes.rst |
+| top-final-4 | top on part-final-4's views, hold margin 20 ps at global route, threshold-swap ECO (346 cells) | final (flow's extraction) | +39.5 | | -4.0 (SS), -5.0 (FF) | 0 | 0 | 27,209 | | 23-part-pass-top-fixes.rst |
+| top-signoff-3 | top, sign-off's full run on top-final-4 | sign-off | +18.8 | | +8.1 | | | | 3,301 | 23-part-pass-top-fixes.rst |
