@@ -117,6 +117,10 @@ the final ECO.
      - 107.3 to 114.4
      - wires of 85 to 89 um (two of them measured) from the centre into the spine
 
+The run was repeated with ``--record`` on a copy of top-final-4's results after the pending rows
+were removed (top-signoff-4, ``-D results=build/pcbf_top_f4/...``): **SIGNOFF OPEN pcbf_top**, 28
+checks passed, electrical open.
+
 Own checks on top-final-4: ``make scan-shift-top`` PASS (12 chains in 3,060 cycles, every pattern
 intact); ``scripts/slvt_share.py`` PASS (12.5%, 3,389 of 27,209 cells);
 ``scripts/channel_width.py`` PASS (11.93 um); the four-state reset check PASS (384 cycles, from
@@ -137,4 +141,61 @@ the slew limit; and the top's clock layers are left to the global router, since 
 clock-layer pass, tried here for both trees, left one gcell over capacity in the foot and the
 router crashed on a second try.
 
-TOP5
+.. code-block:: text
+
+   clock tree: 23 nets split, 37 buffers, among them repeaters from the clk pin up the vertical
+     channel and along the spine to the tree's root; no delay stage needed at the root (partner
+     registers at 462.3 ps, partitions' clock pins at 171.9 ps against 174.8 ps wanted), 12 on
+     s_axil_aclk; repair 2,633 hold buffers, then 157; setup +6.3 ps, hold +5.0 ps (flow's view)
+   global route: no overflow; repair 2,779 buffers on 1,312 nets for slew (10 min), 434 hold
+     buffers (23 min); 28,451 cells; stage 37 min
+   detailed route: 6,667 violations after the first pass, 0 after the 24th; 24 min at 8 threads
+   final ECO on the flow's extraction: before setup +9.2 ps, hold -12.4 ps SS, -21.6 ps FF
+     slew step: 13 pins over 85 ps, 12 drivers swapped, 6 still over (4 of them over 100 ps)
+     hold swaps to LVT (82); capture branches of 12 and then 6 clock cells to SLVT:
+     setup +14.0 ps, hold +1.1 ps SS, -2.9 ps FF; 112 cells swapped in all
+
+Sign-off of top-final-5 (top-signoff-5)
+---------------------------------------
+
+A first run on top-final-5 was stopped after its timing checks, which showed the figures below,
+so that the new clocks miss could stand in signoff/pending; ``signoff run
+signoff/pcbf_top.toml -j 8 --record --out build/signoff/pcbf_top_f5`` then ran in full
+(top-signoff-5), 37 min: **SIGNOFF OPEN pcbf_top**, 27 checks passed, among them slack, drc,
+lvs, routing, rtl, gatesim, bench, mutants, ir and levels; open: electrical and clocks. Its
+figures replaced top-signoff-4's in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3 (top-final-4)
+     - top-signoff-5 (top-final-5)
+   * - SS setup / hold (ps)
+     - +18.8 / +8.1
+     - +14.0 / +4.4
+   * - Data pins over 100 ps at SS
+     - 9, worst 150.9 ps
+     - 4, worst 148.9 ps (wire21281/A; wire18588/A, wire18577/A, wire18591/A): the four wires
+       past u_part1
+   * - Port skew
+     - passes
+     - 54.1 ps against 50 ps at u_combine/centre_partial[0][36], the first flop of
+       ``scan_in[10]``'s chain, at 424.4 ps against a mean of 478.4 ps
+   * - Non-leaf clock wire on M6-M7 (own check)
+     - 82.4%, a miss
+     - 85.9% (3,160.5 of 3,681.0 um), passes
+   * - Flat timing (own check)
+     - hold -17.6 ps SS, -11.6 ps FF
+     - hold -3.2 ps SS (u_broadcast/bc_data[50] into u_part3's broadcast input copy),
+       +3.8 ps FF; setup +6.3 ps
+
+The port-skew miss comes from the final ECO: its capture-branch swaps move clock cells to SLVT
+to mend hold, and no step there holds the port registers to the 50 ps limit. The four slew pins
+need either scan links that follow the vertical channel and the spine, or wide wires on those
+nets; neither is in the flow yet.
+
+Own checks on top-final-5: ``make scan-shift-top`` PASS (12 chains in 3,060 cycles);
+``scripts/slvt_share.py`` PASS (12.2%, 3,460 of 28,451 cells); ``scripts/channel_width.py`` PASS
+(11.93 um); the four-state reset check PASS; ``make clock-layers-top`` PASS (85.9%);
+``make flat-timing`` FAIL at SS (hold -3.2 ps, one path), PASS at FF.

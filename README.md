@@ -8,32 +8,32 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 ![Final top](runs/pcbf_top-final.png)
 
-The picture is the final top (run top-final-2 in runs/): the four partitions in a 2 x 2 array with 12 um
+The picture is the final top (run top-final-4 in runs/): the four partitions in a 2 x 2 array with 12 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
-cells, with fill, in the foot. The final partition is in runs/pcbf_part-final.png, the placed top in
-runs/pcbf_top-place.png.
+cells, with fill, in the foot. The final partition (part-final-4) is in runs/pcbf_part-final.png, the placed top
+in runs/pcbf_top-place.png.
 
-**The design is not signed off.** Both levels have been taken to GDS. The partition's sign-off is OPEN on one
-check, and the top's last full run ends in SIGNOFF FAIL.
+**The partition is signed off; the top is not.** Both levels have been taken to GDS from the committed flow.
 
-- Partition (part-final-3, runs part-signoff-3 and -4, record 22): laid again from synthesis with more margin in
-  the repair at global route and the final stage's threshold-swap ECO on a SPEF from its own session. SIGNOFF OPEN:
-  26 checks passed, among them slack, routing, drc, lvs, clocks, ir, gatesim, bench, rtl, equiv and mutants. Open:
-  4 data pins at 106.1 ps of slew (limit 100 ps) in the banks' read path.
-- Top (top-final-2, run top-signoff-1, record 18): its clock tree has a trunk to the array's centre and is balanced
-  against the partitions' views (record 17). It passed 22 checks, among them bench, gatesim, equivalence with
-  synthesis, LVS, DRC, routing, crossings, power and mutants. Open: setup -92.7 ps and hold -22.8 ps (SS) and -29.4 ps (FF),
-  317 pins over the data slew limit on long wires across the hub, port skew at the partitions' `rst_n` copy, IR
-  drop (2.03% and 2.25% against 2.0%), and the comparison of the netlist with the RTL (unpaired registers of the
-  AXI4-Lite slave, the same before and after the assertion change); levels waits for the partition. A
-  routed-database repair (flow/scripts/top_eco.tcl) estimated +2.1 ps setup and +5.0 ps hold on sign-off's
-  extraction, with its new wires unestimated, before its detailed routing, which was stopped unfinished.
-- Top laid again on part-final-3's views (top-final-3, record 22) with its new floorplan fixes: routed with no
-  violation, IR drop now passes, and in sign-off's slack, electrical and clocks checks (top-signoff-2) setup is
-  -25.9 ps, hold -14.3 ps (SS) and -4.2 ps (FF), with 27 pins over the slew limit, mostly clk leaf inputs in the
-  hub column. Its full sign-off has not been run.
+- Partition (part-final-4, runs part-signoff-5 and -6, record 23): laid again with a 35% slew margin in the
+  repair at global route. **SIGNOFF PASS** in part-signoff-6: 27 checks passed, among them slack, electrical,
+  routing, drc, lvs, clocks, ir, gatesim, bench, rtl, equiv and mutants.
+- Top (top-final-4, runs top-signoff-3 and -4, record 23): laid again on part-final-4's views with its long clock
+  nets split, chain 11's scan pins and the slave's `rst_n` sample in the foot, a 20 ps hold margin at global
+  route and the threshold-swap ECO (commit f50a9b9's flow). SIGNOFF OPEN in top-signoff-4: 28 checks passed,
+  among them slack (setup +18.8 ps, hold +8.1 ps), clocks, drc, lvs, routing, rtl, gatesim and levels. Open: 9
+  data pins over the 100 ps slew limit, four of them on wires of about 175 um past u_part1, where no buffer can
+  stand. Of the own checks, the non-leaf clock wire on M6-M7 (82.4% against 85%) and flat timing (hold -17.6 ps
+  at SS on the scan inputs' first flops) miss.
+- Top (top-final-5, run top-signoff-5, record 23), which the committed flow now makes: the split also follows the
+  clk pin's net along the vertical channel and the spine, and repair at global route aims 35% under the slew
+  limit. SIGNOFF OPEN in top-signoff-5: 27 checks passed, among them slack (setup +14.0 ps, hold +4.4 ps),
+  drc, lvs, routing, rtl and levels. Open: 4 data pins over the slew limit, the wires past u_part1 (worst 148.9
+  ps), and port skew of 54.1 ps against 50 ps at one scan chain's first flop, which the final ECO's clock swaps
+  moved. Own checks: clock layers pass (85.9%); flat timing misses hold at SS by 3.2 ps on one path into a
+  partition.
 
-What is open, and why, is in runs/ (records 11 to 22) and signoff/pending.
+What is open, and why, is in runs/ (records 11 to 23) and signoff/pending.
 
 ## RTL freeze
 
@@ -48,24 +48,24 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +31.5 ps at the flow's extraction (part-final-1); top placed +7.0 ps (top-place-3), after its tree +14.7 ps (top-cts-3, flow), final -92.7 ps in sign-off (top-signoff-1) on the `axil_clk` to `clk` path across the die |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +6.3 ps in sign-off (part-signoff-6); top placed +7.0 ps (top-place-3), final +18.8 ps in sign-off (top-signoff-3) |
 | `s_axil_aclk` | 500 MHz, `clk` divided by two | delayed at its pin to the `clk` registers it crosses with: its registers at 510 to 515 ps, `clk`'s at 457 to 631 ps (top-cts-3); crossings pass (top-signoff-1) |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off (part-signoff-4); top -14.3 ps at SS and -4.2 ps at FF on top-final-3 (top-signoff-2), before that -22.8 ps at SS and -29.4 ps at FF (top-signoff-1) |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off, worst +3.8 ps (part-signoff-6); top passes in sign-off, worst +8.1 ps (top-signoff-3) |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
-| Max transition | 60 ps clock, 100 ps data | partition: 4 data pins over 100 ps at SS, worst 106.1 ps, none on clock nets (part-signoff-4); top: 317 pins over 100 ps at SS on long data wires (top-signoff-1) |
-| Partition size | about 26,000 cells | 53,447 placed, 63,127 in the final layout without taps, at one beam lane (part-place-1c, part-final-1) |
-| Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 23,017 in the final layout without taps and fill (top-final-2) |
+| Max transition | 60 ps clock, 100 ps data | partition: none over either limit (part-signoff-6); top: no clock pin over 60 ps, 9 data pins over 100 ps at SS, worst 150.9 ps on wires past u_part1 (top-signoff-3) |
+| Partition size | about 26,000 cells | 53,447 placed (part-place-1c), 64,094 in the final layout without taps, at one beam lane (part-final-4) |
+| Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 27,209 in the final layout without taps and fill (top-final-4) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two lanes (bench `workload`) |
-| SLVT share | at most 25% of cells | 15.2% of the final partition (part-final-1), 12.3% of the final top (top-final-2) |
+| SLVT share | at most 25% of cells | 14.9% of the final partition (part-final-4), 12.5% of the final top (top-final-4) |
 | Partition utilization | 52% | 49.1% at placement (part-place-1c), 52.6% in the final layout (part-final-1) |
-| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-2) |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-1); top routed on M2-M7 with no overflow and no detailed-route violation (top-route-4) |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.2% on M5-M6 (scripts/clock_layers.py on part-final-2); top 90.6% on M6-M7 (top-final-2) |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes in sign-off (part-signoff-4); top passes on top-final-3 (top-signoff-2), 2.03% and 2.25% before (top-signoff-1) |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern (scripts/scan_shift.sh on part-final-1); final top (top-final-2): chains 0-7 of 2,932 flops through the four partitions, 8-10 of 954-955, 11 of 298, all intact |
+| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-4) |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-7); top routed on M2-M7 with no overflow and no violation (top-final-4) |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6 (scripts/clock_layers.py on part-final-4); top 82.4% on M6-M7, a miss (top-final-4) |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes in sign-off (part-signoff-6); top passes in sign-off (top-signoff-3) |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern in 861 cycles (scripts/scan_shift.sh on part-final-4); final top: 12 chains in 3,060 cycles, every pattern intact, chains 0-7 of 2,932 flops through the four partitions (top-final-4) |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks passed, 4 slew pins open (part-signoff-4, record 22); top: SIGNOFF FAIL (top-signoff-1, record 18) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (part-signoff-6); top: SIGNOFF OPEN, 27 checks passed, electrical (4 slew pins) and clocks (port skew 54.1 ps) open (top-signoff-5, record 23); SIGNOFF OPEN with 28 checks passed on top-final-4 (top-signoff-4) |
 
 ## Verification
 

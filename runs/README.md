@@ -50,3 +50,7 @@ routing.
 | top-cts-5 | top, long clock nets split, rst_n sample and chain 11's pins in the foot | clock tree, repair | +21.8 | 0 | +5.0 | | | | | 23-part-pass-top-fixes.rst |
 | top-final-4 | top on part-final-4's views, hold margin 20 ps at global route, threshold-swap ECO (346 cells) | final (flow's extraction) | +39.5 | | -4.0 (SS), -5.0 (FF) | 0 | 0 | 27,209 | | 23-part-pass-top-fixes.rst |
 | top-signoff-3 | top, sign-off's full run on top-final-4 | sign-off | +18.8 | | +8.1 | | | | 3,301 | 23-part-pass-top-fixes.rst |
+| top-signoff-4 | top, sign-off's full run on a copy of top-final-4's results, with --record after the pending rows were removed | sign-off, SIGNOFF OPEN | +18.8 | | +8.1 | | | | 3,301 | 23-part-pass-top-fixes.rst |
+| top-cts-6 | top, split from the clock ports down, repeaters along the channel and the spine | clock tree, repair | +6.3 | 0 | +5.0 | | | | | 23-part-pass-top-fixes.rst |
+| top-final-5 | top, 35% slew margin at global route, threshold-swap ECO (112 cells) | final (flow's extraction) | +14.0 | | +1.1 (SS), -2.9 (FF) | 0 | 0 | 28,451 | | 23-part-pass-top-fixes.rst |
+| top-signoff-5 | top, sign-off's full run on top-final-5, with --record | sign-off, SIGNOFF OPEN | +14.0 | | +4.4 | | | | 3,432.3 | 23-part-pass-top-fixes.rst |
