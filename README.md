@@ -48,11 +48,11 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +6.3 ps in sign-off (part-signoff-6); top placed +7.0 ps (top-place-3), final +18.8 ps in sign-off (top-signoff-3) |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +6.3 ps in sign-off (part-signoff-6); top placed +7.0 ps (top-place-3), final +18.8 ps in sign-off (top-signoff-3), +14.0 ps on top-final-5 (top-signoff-5) |
 | `s_axil_aclk` | 500 MHz, `clk` divided by two | delayed at its pin to the `clk` registers it crosses with: its registers at 510 to 515 ps, `clk`'s at 457 to 631 ps (top-cts-3); crossings pass (top-signoff-1) |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off, worst +3.8 ps (part-signoff-6); top passes in sign-off, worst +8.1 ps (top-signoff-3) |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off, worst +3.8 ps (part-signoff-6); top passes in sign-off, worst +8.1 ps (top-signoff-3), +4.4 ps on top-final-5 (top-signoff-5) |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
-| Max transition | 60 ps clock, 100 ps data | partition: none over either limit (part-signoff-6); top: no clock pin over 60 ps, 9 data pins over 100 ps at SS, worst 150.9 ps on wires past u_part1 (top-signoff-3) |
+| Max transition | 60 ps clock, 100 ps data | partition: none over either limit (part-signoff-6); top: no clock pin over 60 ps, 9 data pins over 100 ps at SS, worst 150.9 ps on wires past u_part1 (top-signoff-3); 4 on top-final-5, worst 148.9 ps, on the same wires (top-signoff-5) |
 | Partition size | about 26,000 cells | 53,447 placed (part-place-1c), 64,094 in the final layout without taps, at one beam lane (part-final-4) |
 | Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 27,209 in the final layout without taps and fill (top-final-4) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
@@ -61,7 +61,7 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 | Partition utilization | 52% | 49.1% at placement (part-place-1c), 52.6% in the final layout (part-final-1) |
 | Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-4) |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-7); top routed on M2-M7 with no overflow and no violation (top-final-4) |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6 (scripts/clock_layers.py on part-final-4); top 82.4% on M6-M7, a miss (top-final-4) |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6 (scripts/clock_layers.py on part-final-4); top 82.4% on M6-M7, a miss (top-final-4), 85.9% (top-final-5) |
 | Static IR drop | 0.5% partition, 2.0% top | partition passes in sign-off (part-signoff-6); top passes in sign-off (top-signoff-3) |
 | Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern in 861 cycles (scripts/scan_shift.sh on part-final-4); final top: 12 chains in 3,060 cycles, every pattern intact, chains 0-7 of 2,932 flops through the four partitions (top-final-4) |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
