@@ -1,9 +1,10 @@
 Partition signed off, and the top laid again with its sign-off misses addressed
 ===============================================================================
 
-The build cache was empty again, so both levels were made from the committed flow
-(``make -f flow/Makefile pcbf_part-final pcbf_part-views pcbf_top-final`` in one call).
-Every change below answers a miss of part-signoff-4 or top-signoff-2 (record 22).
+The build cache was empty again, so both levels were made from the committed flow with
+``make -f flow/Makefile pcbf_part-final pcbf_part-views pcbf_top-final``, called again after each
+change below, so that only the stages whose inputs changed ran again. Every change answers a
+miss of part-signoff-4 or top-signoff-2 (record 22), or of a run of this record.
 
 Partition (part-route-7, part-final-4)
 --------------------------------------
@@ -34,8 +35,8 @@ Sign-off of the partition (part-signoff-5, part-signoff-6)
 
 ``signoff run signoff/pcbf_part.toml -j 6`` on part-final-4 (commit bcd2a30's flow), 20 min:
 SIGNOFF FAIL with 26 checks passed. Electrical passed, and failed only on its pending row,
-which we removed; record failed on the cell area of part-final-3 in ``runs/signoff.csv``
-(8,074.7 um2 against 7,870.4). The run was repeated with ``--record`` (part-signoff-6).
+which we removed; record failed on the cell area that part-signoff-4 had written to
+``runs/signoff.csv`` (8,074.7 um2 against 7,870.4). The run was repeated with ``--record`` (part-signoff-6).
 
 part-signoff-6, with ``--record``, 24 min: **SIGNOFF PASS pcbf_part**, 27 checks passed
 (among them slack 36 of 36, electrical 13 of 13, routing, drc, lvs, gatesim, rtl, bench,
