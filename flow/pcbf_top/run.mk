@@ -4,6 +4,8 @@ pcbf_top_cores := 4
 
 # Detailed routing took 35 min for its first pass at 4 threads
 pcbf_top_route_cores := 8
+# The final stage routes the long wires again (long_wires.tcl)
+pcbf_top_final_cores := 8
 pcbf_top_rtl := rtl/pcbf_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 pcbf_top_views := $(pcbf_part_results)/pcbf_part.lef $(pcbf_part_results)/pcbf_part_slow.lib \
 	$(pcbf_part_results)/pcbf_part_fast.lib
@@ -21,8 +23,9 @@ pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_
 	flow/scripts/clock_arrival.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/grt_prepare.tcl flow/pcbf_top/fastroute.tcl \
 	flow/pcbf_top/partition_view.tcl
-pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/net_names.tcl \
-	flow/scripts/vt_swap.tcl flow/scripts/extract_spef.tcl
+pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl \
+	flow/pcbf_top/net_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
+	flow/scripts/clock_arrival.tcl flow/scripts/extract_spef.tcl
 
 $(eval $(call design,pcbf_top))
 

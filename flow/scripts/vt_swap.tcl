@@ -254,6 +254,65 @@ proc vt_swap_branch {side corner path_delay target tried_name} {
   return $branch
 }
 
+# Port skew that a clock branch swap may leave (VT_SWAP_PORT_SKEW, ps, optional): the largest
+# distance of a register on a port path from its clock's mean over such registers, at the slow
+# corner. Sign-off holds those registers within 50 ps of the mean. On top-final-5 the capture
+# branches swapped here moved the clk mean 28 ps earlier and left the first flop of scan_in[10]'s
+# chain 48.2 ps early on this timing, which sign-off read as 54.1 ps (top-signoff-5), so the limit
+# lies some 10 ps under sign-off's. Scan enable is left out, since it reaches every scan flop, and
+# so are blocks' clock pins, whose registers lie inside.
+set ::port_clock_pins {}
+if {[info exists ::env(VT_SWAP_PORT_SKEW)]} {
+  source $::env(SCRIPTS)/clock_arrival.tcl
+  set port_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend port_inputs $port
+    }
+  }
+  foreach pin [lsort -unique [concat [register_clock_pins $port_inputs from] \
+                                [register_clock_pins [all_outputs] to]]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend ::port_clock_pins [get_full_name $clock] $pin
+    }
+  }
+  if {[dict size $::port_clock_pins] == 0} {
+    error "vt_swap: no register on a port path"
+  }
+}
+
+# Largest distance of a port register from its clock's mean (ps), 0 without VT_SWAP_PORT_SKEW
+proc vt_swap_port_skew {} {
+  vt_swap_derate slow
+  set worst 0.0
+  dict for {clock pins} $::port_clock_pins {
+    set mean [mean_arrival $pins]
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+    }
+  }
+  return $worst
+}
+
+# Whether a branch swap keeps the port registers within VT_SWAP_PORT_SKEW
+proc vt_swap_port_skew_kept {} {
+  if {![info exists ::env(VT_SWAP_PORT_SKEW)]} {
+    return 1
+  }
+  set skew [vt_swap_port_skew]
+  if {$skew > $::env(VT_SWAP_PORT_SKEW)} {
+    utl::report [format "vt_swap: port skew %.1f ps, over %s ps" $skew $::env(VT_SWAP_PORT_SKEW)]
+    return 0
+  }
+  return 1
+}
+if {[dict size $::port_clock_pins] > 0} {
+  utl::report [format "vt_swap: port skew before the clock branches %.1f ps" [vt_swap_port_skew]]
+}
+
 set branches 0
 set tried {}
 while {$setup < $target_setup && $branches < 8} {
@@ -266,7 +325,7 @@ while {$setup < $target_setup && $branches < 8} {
     replace_cell [get_cells $name] [lindex $masters 1]
   }
   lassign [vt_swap_report "launch clock branch of [dict size $branch] cells"] new_setup new_hold
-  if {$new_setup > $setup + 1.0 && $new_hold >= min($hold, $branch_hold)} {
+  if {$new_setup > $setup + 1.0 && $new_hold >= min($hold, $branch_hold) && [vt_swap_port_skew_kept]} {
     set swapped [dict merge $swapped $branch]
     set setup $new_setup
     set hold $new_hold
@@ -354,7 +413,7 @@ foreach corner {slow fast} {
       replace_cell [get_cells $name] [lindex $masters 1]
     }
     lassign [vt_swap_report "capture clock branch of [dict size $branch] cells"] new_setup new_hold
-    if {$new_hold > $hold + 1.0 && $new_setup >= min($setup, $target_setup)} {
+    if {$new_hold > $hold + 1.0 && $new_setup >= min($setup, $target_setup) && [vt_swap_port_skew_kept]} {
       set swapped [dict merge $swapped $branch]
       set setup $new_setup
       set hold $new_hold
@@ -368,6 +427,9 @@ foreach corner {slow fast} {
   }
 }
 
+if {[dict size $::port_clock_pins] > 0} {
+  utl::report [format "vt_swap: port skew at the end %.1f ps" [vt_swap_port_skew]]
+}
 utl::report "vt_swap: [dict size $swapped] cells swapped"
 dict for {name masters} $swapped {
   utl::report "vt_swap: $name [lindex $masters 0] -> [lindex $masters 1]"

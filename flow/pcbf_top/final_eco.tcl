@@ -1,0 +1,181 @@
+# Hold repair and wide M6 on the long wires, an ECO on the routed top (PRE_FINAL_REPORT_TCL)
+#
+# Hold. Before the final stage's threshold-swap ECO, the routed top of top-final-5 read hold
+# -12.4 ps at SS and -21.6 ps at FF on its extracted wires. The worst path at SS runs from
+# scan_in[10] into its chain's first flop, whose clock carries two delay stages for port skew. The
+# threshold swaps mended it there by moving a branch of 12 clock cells to SLVT, which left that
+# flop 54.1 ps early against the port registers' mean in sign-off (top-signoff-5). Those swaps now
+# keep port skew (VT_SWAP_PORT_SKEW), so hold is mended here with delay instead:
+#   1. repair_timing -hold to FINAL_ECO_HOLD_MARGIN on the flow's view (the aged data derate at
+#      both corners and the unaged clock derate, as at global route);
+#   2. then, with the aged clock derate of sign-off's slow corner, BUFx2 stages on the data pin of
+#      each endpoint still short of that margin at SS, as many as its setup slack at SS allows.
+#
+# Long wires. Repair at global route cuts long wires with buffers, but none can stand between the
+# vertical channel's mouth and the foot: u_part1 reaches down to the core's edge, and the 2.16 um
+# margin under it has no rows. Five nets cross there on M6, about 172 um from buffer to buffer
+# (rst_n into the foot, and scan links between the centre and the foot), and four of their repeater
+# inputs read 145.9 to 148.9 ps at SS against the 100 ps limit in run top-signoff-5. A wire 0.16 um
+# wide, the next width that the layer's width table allows after 0.032, has a fifth of the
+# resistance: on a copy of top-final-5's routed database these four pins then read 70.2 to 71.6 ps
+# on the flow's extraction, and detailed routing closed with no violation
+# (runs/24-top-final-eco.rst). Every signal net whose pins lie more than LONG_WIRE_SPAN um apart
+# along either axis takes the rule and is routed again.
+#
+# Only new cells are placed; the nets of placed cells and the long nets are routed again, and the
+# rest keep their wires.
+
+source $::env(SCRIPTS)/eco_route.tcl
+
+set block [ord::get_db_block]
+
+# Extracted wires of this session's database as written to FINAL_ECO_SOURCE_ODB after the net
+# renaming, from a session of its own (see vt_swap.tcl)
+set spef $::env(RESULTS_DIR)/final_eco.spef
+file delete $spef
+set ::env(EXTRACT_ODB) $::env(FINAL_ECO_SOURCE_ODB)
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_splash -threads 1 -exit $::env(SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "final_eco: extraction wrote no $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+
+set ::aged_clock_derate 1.124
+set ::flow_clock_derate 1.05
+proc final_eco_report {label} {
+  set_timing_derate -late -clock -cell_delay $::flow_clock_derate
+  set flow_slow [sta::worst_slack -corner slow -min]
+  set flow_fast [sta::worst_slack -corner fast -min]
+  set setup [sta::worst_slack -corner slow -max]
+  set_timing_derate -late -clock -cell_delay $::aged_clock_derate
+  set aged_slow [sta::worst_slack -corner slow -min]
+  set aged_setup [sta::worst_slack -corner slow -max]
+  set_timing_derate -late -clock -cell_delay $::flow_clock_derate
+  utl::report [format "final_eco: %s: hold %.1f ps slow, %.1f ps fast (flow's derates), %.1f ps slow\
+    (aged clock); setup %.1f ps (flow's), %.1f ps (aged clock)" $label $flow_slow $flow_fast \
+    $aged_slow $setup $aged_setup]
+}
+final_eco_report "routed"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![grt::have_routes]} {
+  error "final_eco: the routed database has no global routes"
+}
+remove_fillers
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst [$inst getMaster]
+  }
+}
+
+# 1. Hold on the flow's view
+set_dont_use $::env(DONT_USE_CELLS)
+set margin $::env(FINAL_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $margin -verbose
+final_eco_report "hold repaired"
+
+# 2. Endpoints short of the margin at SS with the aged clock derate
+set_timing_derate -late -clock -cell_delay $::aged_clock_derate
+set stage_master BUFx2_ASAP7_75t_L
+set stage_delay 19.0
+set stages_added 0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[dict exists $endpoints $name] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set hold [get_property $path slack]
+  set setup [get_property $pin slack_max]
+  set wanted [expr {int(ceil(($margin - $hold) / $stage_delay))}]
+  set allowed [expr {int(floor(($setup - $margin) / $stage_delay))}]
+  set stages [expr {min($wanted, $allowed)}]
+  dict set endpoints $name 1
+  utl::report [format "final_eco: %s hold %.1f ps, setup %.1f ps at SS: %d of %d stages" \
+    $name $hold $setup [expr {max($stages, 0)}] $wanted]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $stage_master -net $net -load_pins [list $name] -location $location \
+      -buffer_name final_eco_hold_${stages_added} -net_name final_eco_hold_${stages_added}_net
+    incr stages_added
+  }
+}
+set_timing_derate -late -clock -cell_delay $::flow_clock_derate
+utl::report "final_eco: $stages_added delay stages on [dict size $endpoints] endpoints short at SS"
+final_eco_report "delay stages added"
+
+# New cells are placed near their pins, the routed ones keep their places
+foreach {inst master} $locked {
+  if {[$inst getMaster] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+eco_route_placed final_eco
+foreach {inst master} $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Long wires
+set span [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]
+set long {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) > $span} {
+    lappend long $net
+    utl::report [format "final_eco: long wire %s, pins %.1f um by %.1f um apart" [$net getName] \
+      [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
+  }
+}
+if {[llength $long] > 0} {
+  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.032}
+  foreach net $long {
+    assign_ndr -ndr long_wire_m6 -net [$net getName]
+  }
+  eco_route_again $long
+}
+utl::report "final_eco: [llength $long] long nets on wide M6"
+
+global_route -end_incremental
+set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_drc.rpt final_eco]
+eco_fill
+if {$violations > 0} {
+  error "final_eco: $violations detailed routing violations remain"
+}
