@@ -83,32 +83,45 @@ set margin $::env(FINAL_ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $margin -verbose
 final_eco_report "hold repaired"
 
-# 2. Endpoints short of the margin at SS with the aged clock derate
+# 2. Endpoints short of the margin at SS with the aged clock derate. Paths from clk's input ports
+# aim for FINAL_ECO_PORT_HOLD_MARGIN instead (see final.mk).
 set_timing_derate -late -clock -cell_delay $::aged_clock_derate
+set port_margin $::env(FINAL_ECO_PORT_HOLD_MARGIN)
 set stage_master BUFx2_ASAP7_75t_L
 set stage_delay 19.0
 set stages_added 0
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max $margin] {
+foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 500 \
+                -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}]] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[dict exists $endpoints $name] || [get_property $pin direction] ne "input"} {
     continue
   }
+  set target $margin
+  if {[[get_property $path startpoint] is_top_level_port]
+      && [get_full_name [get_property $path startpoint_clock]] eq "clk"} {
+    set target $port_margin
+  }
   set hold [get_property $path slack]
+  if {$hold < $target} {
+    dict set endpoints $name [list $target $hold $pin]
+  }
+}
+# The paths found above lapse once the timer searches again, for setup slack or after a netlist
+# change, so they are read in full before either
+dict for {name figures} $endpoints {
+  lassign $figures target hold pin
   set setup [get_property $pin slack_max]
-  set wanted [expr {int(ceil(($margin - $hold) / $stage_delay))}]
+  set wanted [expr {int(ceil(($target - $hold) / $stage_delay))}]
   set allowed [expr {int(floor(($setup - $margin) / $stage_delay))}]
   set stages [expr {min($wanted, $allowed)}]
-  dict set endpoints $name 1
-  utl::report [format "final_eco: %s hold %.1f ps, setup %.1f ps at SS: %d of %d stages" \
-    $name $hold $setup [expr {max($stages, 0)}] $wanted]
+  utl::report [format "final_eco: %s hold %.1f ps against %.1f, setup %.1f ps at SS: %d of %d stages" \
+    $name $hold $target $setup [expr {max($stages, 0)}] $wanted]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell $stage_master -net $net -load_pins [list $name] -location $location \
+    insert_buffer -buffer_cell $stage_master -load_pins [list $pin] -location $location \
       -buffer_name final_eco_hold_${stages_added} -net_name final_eco_hold_${stages_added}_net
     incr stages_added
   }
