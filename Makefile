@@ -186,7 +186,8 @@ views: flow
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(HANDOFF)/pcbf_top \
-	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(HANDOFF)/pcbf_top/views_$$corner.log 2>&1; \
+	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(HANDOFF)/pcbf_top/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/pcbf_top/views_$$corner.log; exit 1; }; \
 	done
 	for level in pcbf_part pcbf_top; do \
 	  results=build/$$level/results/asap7/$$level/base; \
