@@ -204,7 +204,7 @@ put 1.63 W/mm2 on a partition.
 Scan
 ----
 
-The block has 12 scan chains, all inverting. Chains 0 to 7 run through the
+The block has 12 scan chains of inverting scan flops. Chains 0 to 7 run through the
 four partitions, chains 8 to 10 hold the top's ``clk`` registers and chain
 11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan, and
 *Arnsberg-PCBF design specification*, section Test, give the order, the
@@ -223,30 +223,36 @@ under ``build/handoff/`` from the flow's outputs.
      - Content
      - Exists now
    * - Partition abstract
-     - ``pcbf_part`` LEF, and Liberty for the slow, typical and fast corners
-     - no
+     - ``pcbf_part`` LEF, and Liberty for the slow, typical and fast corners,
+       each written in a session of its own
+     - yes
    * - Top GDS
      - ``pcbf_top`` with the partitions' layout merged
-     - no
+     - yes
    * - Top abstract
-     - ``pcbf_top`` LEF and Liberty, for placing and timing the block in the
-       chip
-     - no
+     - ``pcbf_top`` LEF and Liberty for the three corners, for placing and
+       timing the block in the chip
+     - yes
    * - Netlists
      - final Verilog of ``pcbf_top`` and ``pcbf_part``
-     - no
+     - yes
    * - SDC
      - ``constraints/pcbf_top.func.sdc``, ``constraints/pcbf_top.shift.sdc``,
        the partition's two files and ``constraints/longlife.tcl``
      - yes
    * - Parasitics
-     - SPEF of both levels for every corner
-     - no
+     - SPEF of both levels from the flow's extraction; the kit has one set of
+       extraction rules, so one file serves every corner
+     - yes
    * - Set-up scripts
      - the flow's configuration and hooks under ``flow/``, and the
        sign-off configuration under ``signoff/``
-     - in part
+     - yes
 
-No level has been placed or routed yet, so no layout view, netlist or
-parasitics file exists, and neither does the ``views`` target. The
-constraints exist but have not yet been through a sign-off run.
+Both levels have passed sign-off on these layouts (runs part-signoff-7 and
+top-signoff-7). The Liberty views carry none of the long-life derates of
+``constraints/longlife.tcl``: OpenSTA's ``write_timing_model`` leaves them
+out, so the delays inside the block are those of the unaged corner. Derates
+applied at the chip's level do not reach inside the block's views; flat
+timing of the block with its netlists and SPEF has them, and passes at both
+corners.

@@ -109,6 +109,7 @@ broadcast inputs no longer miss: the ECO's hold buffers cover them.
 Port margin (top-final-7)
 -------------------------
 
+top-final-7 is commit 7b82434's flow.
 Paths from ``clk``'s input ports now aim for 37 ps of hold in the ECO's second step, the 31.7 ps
 difference and the 5 ps margin (``flow/pcbf_top/final.mk``). Limited to ``clk``'s ports, since
 ``s_axil_`` paths read 3.4 ps better flat than on the views. At 40 ps the step also put one stage
@@ -145,10 +146,10 @@ applicable (frozen, antenna, rebuilt, faults, record), signoff/pending empty.
    * - Figure
      - top-signoff-5 (top-final-5)
      - top-signoff-7 (top-final-7)
-   * - SS setup / hold (ps)
+   * - Setup at SS / worst hold (ps)
      - +14.0 / +4.4
-     - +7.2 / +16.9 (worst hold at FF; SS +18.5 on the flow's view); setup on ``m_axis_tready``
-       into ``u_out_stream``
+     - +7.2 (``m_axis_tready`` into ``u_out_stream``) / +16.9 at FF; hold at SS +21.9
+       (``s_axil_wdata[9]``)
    * - Data pins over 100 ps
      - 4, worst 148.9 ps
      - none; worst 95.0 ps at SS (u_corner_turn/place12305/A)

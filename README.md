@@ -8,32 +8,26 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 ![Final top](runs/pcbf_top-final.png)
 
-The picture is the final top (run top-final-4 in runs/): the four partitions in a 2 x 2 array with 12 um
+The picture is the final top (run top-final-7 in runs/): the four partitions in a 2 x 2 array with 12 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
 cells, with fill, in the foot. The final partition (part-final-4) is in runs/pcbf_part-final.png, the placed top
 in runs/pcbf_top-place.png.
 
-**The partition is signed off; the top is not.** Both levels have been taken to GDS from the committed flow.
+**Both levels are signed off** (records 23 and 24), both made by the flow of commit 7b82434, which the current flow equals.
 
-- Partition (part-final-4, runs part-signoff-5 and -6, record 23): laid again with a 35% slew margin in the
-  repair at global route. **SIGNOFF PASS** in part-signoff-6: 27 checks passed, among them slack, electrical,
-  routing, drc, lvs, clocks, ir, gatesim, bench, rtl, equiv and mutants.
-- Top (top-final-4, runs top-signoff-3 and -4, record 23): laid again on part-final-4's views with its long clock
-  nets split, chain 11's scan pins and the slave's `rst_n` sample in the foot, a 20 ps hold margin at global
-  route and the threshold-swap ECO (commit f50a9b9's flow). SIGNOFF OPEN in top-signoff-4: 28 checks passed,
-  among them slack (setup +18.8 ps, hold +8.1 ps), clocks, drc, lvs, routing, rtl, gatesim and levels. Open: 9
-  data pins over the 100 ps slew limit, four of them on wires of about 175 um past u_part1, where no buffer can
-  stand. Of the own checks, the non-leaf clock wire on M6-M7 (82.4% against 85%) and flat timing (hold -17.6 ps
-  at SS on the scan inputs' first flops) miss.
-- Top (top-final-5, run top-signoff-5, record 23), which the committed flow now makes: the split also follows the
-  clk pin's net along the vertical channel and the spine, and repair at global route aims 35% under the slew
-  limit. SIGNOFF OPEN in top-signoff-5: 27 checks passed, among them slack (setup +14.0 ps, hold +4.4 ps),
-  drc, lvs, routing, rtl and levels. Open: 4 data pins over the slew limit, the wires past u_part1 (worst 148.9
-  ps), and port skew of 54.1 ps against 50 ps at one scan chain's first flop, which the final ECO's clock swaps
-  moved. Own checks: clock layers pass (85.9%); flat timing misses hold at SS by 3.2 ps on one path into a
-  partition.
+- Partition (part-final-4): **SIGNOFF PASS** in part-signoff-6 and again in part-signoff-7, after its final stage
+  ran again with the same result: 27 checks passed, among them slack (setup +6.3 ps, hold +3.8 ps), electrical,
+  clocks, routing, drc, lvs, ir, gatesim, bench, rtl, equiv and mutants.
+- Top (top-final-7): **SIGNOFF PASS** in top-signoff-7: 29 checks passed, among them slack (setup +7.2 ps at SS,
+  hold +16.9 ps at FF), electrical (worst data pin 95.0 ps), clocks (port skew 32.1 ps), drc, lvs, routing, ir
+  (1.72%), levels, rtl, gatesim, bench and mutants. The final stage now holds an ECO before the threshold swaps:
+  hold repair with buffers, delay stages on `clk`'s port paths, and the five long wires past u_part1, where no
+  buffer can stand, on 0.16 um M6; the swaps keep port skew within 40 ps.
+- Own checks on the final databases all pass: flat timing at both corners (SS hold +6.4 ps), scan shift through
+  all 12 chains, clock layers (85.9% at the top, 89.1% in the partition), SLVT share, channels and the four-state
+  reset check.
 
-What is open, and why, is in runs/ (records 11 to 23) and signoff/pending.
+Earlier layouts and their misses are in runs/ (records 11 to 24); signoff/pending is empty.
 
 ## RTL freeze
 
@@ -48,24 +42,24 @@ estimated wires, and rest on the SRAMs' typical-only views, so they are estimate
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +6.3 ps in sign-off (part-signoff-6); top placed +7.0 ps (top-place-3), final +18.8 ps in sign-off (top-signoff-3), +14.0 ps on top-final-5 (top-signoff-5) |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition placed +17.5 ps (part-place-1c), final +6.3 ps in sign-off (part-signoff-6, -7); top placed +7.0 ps (top-place-3), final +7.2 ps in sign-off (top-signoff-7) |
 | `s_axil_aclk` | 500 MHz, `clk` divided by two | delayed at its pin to the `clk` registers it crosses with: its registers at 510 to 515 ps, `clk`'s at 457 to 631 ps (top-cts-3); crossings pass (top-signoff-1) |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off, worst +3.8 ps (part-signoff-6); top passes in sign-off, worst +8.1 ps (top-signoff-3), +4.4 ps on top-final-5 (top-signoff-5) |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition passes in sign-off, worst +3.8 ps (part-signoff-7); top passes in sign-off, worst +16.9 ps at FF, +21.9 ps at SS (top-signoff-7) |
 | Port budgets | stream in 400 ps, beam powers out 550 ps, AXI4-Lite 900 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels |
-| Max transition | 60 ps clock, 100 ps data | partition: none over either limit (part-signoff-6); top: no clock pin over 60 ps, 9 data pins over 100 ps at SS, worst 150.9 ps on wires past u_part1 (top-signoff-3); 4 on top-final-5, worst 148.9 ps, on the same wires (top-signoff-5) |
+| Max transition | 60 ps clock, 100 ps data | partition: none over either limit (part-signoff-7); top: none over either limit, worst data pin 95.0 ps at SS, worst clock pin 47.3 ps at TT (top-signoff-7) |
 | Partition size | about 26,000 cells | 53,447 placed (part-place-1c), 64,094 in the final layout without taps, at one beam lane (part-final-4) |
-| Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 27,209 in the final layout without taps and fill (top-final-4) |
+| Top's own size | about 14,000 cells | 17,987 placed (top-place-3), 28,654 in the final layout without taps and fill (top-final-7) |
 | Beam lanes | 1 to 4, nearest 26,000 cells | 1: two lanes gave 66,152 placed cells (part-place-2) |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two lanes (bench `workload`) |
-| SLVT share | at most 25% of cells | 14.9% of the final partition (part-final-4), 12.5% of the final top (top-final-4) |
+| SLVT share | at most 25% of cells | 14.9% of the final partition (part-final-4), 12.3% of the final top (top-final-7) |
 | Partition utilization | 52% | 49.1% at placement (part-place-1c), 52.6% in the final layout (part-final-1) |
-| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-4) |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-7); top routed on M2-M7 with no overflow and no violation (top-final-4) |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6 (scripts/clock_layers.py on part-final-4); top 82.4% on M6-M7, a miss (top-final-4), 85.9% (top-final-5) |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes in sign-off (part-signoff-6); top passes in sign-off (top-signoff-3) |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern in 861 cycles (scripts/scan_shift.sh on part-final-4); final top: 12 chains in 3,060 cycles, every pattern intact, chains 0-7 of 2,932 flops through the four partitions (top-final-4) |
+| Channels between partitions | at most 12 um | 11.93 um by scripts/channel_width.py on the final top (top-final-7) |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 for power | partition routed on M2-M6 with no overflow and no detailed-route violation (part-route-7); top routed on M2-M7 with no overflow and no violation, five long wires on 0.16 um M6 (top-final-7) |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6 (scripts/clock_layers.py on part-final-4); top 85.9% on M6-M7 (top-final-7) |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.36% (part-signoff-7); top 1.72%, with the partitions' own power (top-signoff-7) |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | partition final: 8 chains of 733 flops shift an intact, inverted pattern in 861 cycles (scripts/scan_shift.sh on part-final-4); final top: 12 chains in 3,060 cycles, every pattern intact, chains 0-7 of 2,932 flops through the four partitions (top-final-7) |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100%; in CI |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (part-signoff-6); top: SIGNOFF OPEN, 27 checks passed, electrical (4 slew pins) and clocks (port skew 54.1 ps) open (top-signoff-5, record 23); SIGNOFF OPEN with 28 checks passed on top-final-4 (top-signoff-4) |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 27 checks passed (part-signoff-7); top: SIGNOFF PASS, 29 checks passed (top-signoff-7, record 24) |
 
 ## Verification
 
@@ -104,9 +98,8 @@ the project's machines.
   as CI does. `make flow` runs both levels through the clock tree, routing and GDS, the top on the routed
   partition's views; `make -f flow/Makefile PART_VIEWS_FROM=cts pcbf_top-final` starts the top on the views of the
   partition's tree, as the runs of records 13 and 14 did. `make signoff` runs the whole sign-off and the own
-  checks on the final databases, and `make views` writes the hand-off views. Both levels have reached GDS, and
-  their sign-off runs and own checks were run one command at a time (records 16, 18 and 19); `make signoff` and
-  `make views` have not been run as a whole.
+  checks on the final databases, and `make views` writes the hand-off views under build/handoff/. `make views`
+  has run as a whole (record 24); the sign-off runs and own checks of record 24 were run one command at a time.
 - `make -f flow/Makefile pcbf_top-eco` repairs slew and timing on the routed top against the SPEF of its last
   sign-off run, into a variant of its own (not yet run to its end, record 18), and `make -f flow/Makefile
   pcbf_part-stacks` adds the partition's missing VDD via stacks to a copy of its routed database (record 19).

@@ -54,3 +54,10 @@ routing.
 | top-cts-6 | top, split from the clock ports down, repeaters along the channel and the spine | clock tree, repair | +6.3 | 0 | +5.0 | | | | | 23-part-pass-top-fixes.rst |
 | top-final-5 | top, 35% slew margin at global route, threshold-swap ECO (112 cells) | final (flow's extraction) | +14.0 | | +1.1 (SS), -2.9 (FF) | 0 | 0 | 28,451 | | 23-part-pass-top-fixes.rst |
 | top-signoff-5 | top, sign-off's full run on top-final-5, with --record | sign-off, SIGNOFF OPEN | +14.0 | | +4.4 | | | | 3,432.3 | 23-part-pass-top-fixes.rst |
+| part-final-4 (again) | partition, final stage run again after vt_swap.tcl changed: the same 24 cells swapped, views equal byte for byte | final | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 24-top-final-eco.rst |
+| part-signoff-7 | partition, sign-off's full run on that final stage, with --record | sign-off, SIGNOFF PASS | +6.3 | | +3.8 | | | | 8,074.7 | 24-top-final-eco.rst |
+| top-final-6 | top, final-stage ECO: 198 hold buffers, five long wires on 0.16 um M6; swaps keep port skew (16 cells) | final (flow's extraction) | +9.2 | | +13.0 (SS), +5.3 (FF) | 0 | 0 | 28,649 | | 24-top-final-eco.rst |
+| top-signoff-6a | top, sign-off's slack, clocks and electrical on top-final-6 | sign-off (three checks) | +7.2 | | +14.6 | | | | | 24-top-final-eco.rst |
+| top-signoff-6 | top, sign-off's full run on top-final-6, with --record | sign-off, SIGNOFF FAIL (levels only) | +7.2 | | +14.6 | | 0 | 28,649 | 3,446.7 | 24-top-final-eco.rst |
+| top-final-7 | top, the ECO's delay stages on clk's port paths to 37 ps (5 stages) | final (flow's extraction) | +9.2 | | +18.5 (SS), +5.3 (FF) | 0 | 0 | 28,654 | | 24-top-final-eco.rst |
+| top-signoff-7 | top, sign-off's full run on top-final-7, with --record | sign-off, SIGNOFF PASS | +7.2 | | +16.9 | | 0 | 28,654 | 3,447.1 | 24-top-final-eco.rst |
