@@ -204,9 +204,9 @@ put 1.63 W/mm2 on a partition.
 Scan
 ----
 
-The block has 12 scan chains of inverting scan flops. Chains 0 to 7 run through the
-four partitions, chains 8 to 10 hold the top's ``clk`` registers and chain
-11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan, and
+The block has 12 scan chains of inverting scan flops. Chains 0 to 7 run
+through the four partitions, chains 8 to 10 hold the top's ``clk`` registers
+and chain 11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan, and
 *Arnsberg-PCBF design specification*, section Test, give the order, the
 lengths and the inversion.
 
