@@ -179,6 +179,13 @@ unknowns and from ones).
 top's LEF and three Liberty views (one corner a session), and both levels' GDS, netlist, SPEF and
 SDC under ``build/handoff/``. Its loop now stops on a corner that fails.
 
+``make signoff THREADS=7`` then ran as a whole for the first time, on the same layouts (62 min 41 s,
+exit 0): SIGNOFF PASS pcbf_part with 28 checks passed and SIGNOFF PASS pcbf_top with 30, the
+record check now comparing against the figures above and passing at both levels; the floorplan
+checks, SLVT shares, channels, four-state reset check, scan shift at both levels (8 chains in 861
+cycles, 12 chains in 3,060), clock layers at both levels and flat timing at both corners all
+passed.
+
 Left as found
 -------------
 

@@ -98,8 +98,9 @@ the project's machines.
   as CI does. `make flow` runs both levels through the clock tree, routing and GDS, the top on the routed
   partition's views; `make -f flow/Makefile PART_VIEWS_FROM=cts pcbf_top-final` starts the top on the views of the
   partition's tree, as the runs of records 13 and 14 did. `make signoff` runs the whole sign-off and the own
-  checks on the final databases, and `make views` writes the hand-off views under build/handoff/. `make views`
-  has run as a whole (record 24); the sign-off runs and own checks of record 24 were run one command at a time.
+  checks on the final databases, and `make views` writes the hand-off views under build/handoff/. Both have run
+  as a whole on the layouts of record 24: `make signoff THREADS=7` in 62 min 41 s, exit 0, with SIGNOFF PASS at
+  both levels (28 and 30 checks passed, the record check among them) and every own check passing.
 - `make -f flow/Makefile pcbf_top-eco` repairs slew and timing on the routed top against the SPEF of its last
   sign-off run, into a variant of its own (not yet run to its end, record 18), and `make -f flow/Makefile
   pcbf_part-stacks` adds the partition's missing VDD via stacks to a copy of its routed database (record 19).
