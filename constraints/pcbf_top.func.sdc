@@ -33,8 +33,16 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 }
 
 source /opt/signoff/sdc.tcl
-set at_clk [at_mean_arrival clk]
-set at_axil_clk [at_mean_arrival axil_clk]
+if {[info exists ::port_reference]} {
+  # Flat timing with the partitions' netlists (scripts/flat_timing.tcl) names the registers that
+  # the top's own timing chose, since the mean would otherwise take in the partitions' registers
+  # and move the port budgets' reference.
+  set at_clk [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set at_axil_clk [list -clock axil_clk -reference_pin [get_pins [dict get $::port_reference axil_clk]]]
+} else {
+  set at_clk [at_mean_arrival clk]
+  set at_axil_clk [at_mean_arrival axil_clk]
+}
 
 # Reset
 set_input_delay {*}$at_clk -max 500 [get_ports rst_n]

@@ -28,8 +28,16 @@ set_load 5 [all_outputs]
 set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
-set at_clk [at_mean_arrival clk]
-set at_axil_clk [at_mean_arrival axil_clk]
+if {[info exists ::port_reference]} {
+  # Flat timing with the partitions' netlists (scripts/flat_timing.tcl) names the registers that
+  # the top's own timing chose, since the mean would otherwise take in the partitions' registers
+  # and move the port budgets' reference.
+  set at_clk [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set at_axil_clk [list -clock axil_clk -reference_pin [get_pins [dict get $::port_reference axil_clk]]]
+} else {
+  set at_clk [at_mean_arrival clk]
+  set at_axil_clk [at_mean_arrival axil_clk]
+}
 
 # Scan, chain 11 on axil_clk
 set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]

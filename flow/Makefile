@@ -89,7 +89,8 @@ pcbf_part_view_source = $(if $(filter place,$(PART_VIEWS_FROM)),VIEW_ODB=$(pcbf_
 pcbf_part_views := $(if $(filter place,$(PART_VIEWS_FROM)),$(BUILD)/pcbf_part/views_place,$(pcbf_part_results))
 
 $(pcbf_part_views)/pcbf_part.lef: $(BUILD)/pcbf_part/stamps/$(PART_VIEWS_FROM).done \
-		$(ROOT)/flow/scripts/partition_views.tcl $(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
+		$(ROOT)/flow/scripts/partition_views.tcl $(ROOT)/flow/scripts/view_checks.py \
+		$(ROOT)/constraints/pcbf_part.func.sdc $(ROOT)/constraints/longlife.tcl
 	mkdir -p $(@D)
 	cd $(ROOT) && for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(pcbf_part_view_source) VIEWS=$(@D) \

@@ -5,7 +5,7 @@
 
 set corner $::env(FLAT_CORNER)
 set inputs {}
-foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF FLAT_SDC} {
+foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF FLAT_SDC FLAT_REFERENCE} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)] || [file size $::env($name)] == 0} {
     puts "flat_timing: FAIL at $corner, $name is missing or empty"
     exit 1
@@ -35,11 +35,15 @@ foreach copy {u_part0 u_part1 u_part2 u_part3} {
   read_spef -path $copy [dict get $inputs PART_SPEF]
 }
 
-# The top's constraints with the tree built, so that clocks propagate and the port budgets count from
-# the registers' mean arrival. They derate only the top's own SRAMs, so the partition's macros get
-# theirs from the same file afterwards.
+# The top's constraints with the tree built, so that clocks propagate. The port budgets count from
+# the registers that the top's own timing with the partitions' views chose (scripts/view_timing.tcl,
+# in FLAT_REFERENCE), since the mean taken here would take in the partitions' registers as well.
+# The constraints derate only the top's own SRAMs, so the partition's macros get theirs from the same
+# file afterwards.
 set ::clock_tree_built 1
+source [dict get $inputs FLAT_REFERENCE]
 read_sdc [dict get $inputs FLAT_SDC]
+set_propagated_clock [all_clocks]
 set typical_only_macros {fakeram_256x64 fakeregfile_64x64}
 source constraints/longlife.tcl
 
@@ -101,6 +105,55 @@ foreach {side check} {max setup min hold} {
   if {$slack < 0} {
     lappend findings [format "%s slack %.1f ps" $check $slack]
   }
+}
+
+# Worst setup (max) and hold (min) slack through each pin of each partition, for the comparison with
+# the views (scripts/view_vs_flat.py): an input's through the loads of its net inside the partition,
+# an output's through the loads of its net outside.
+if {[info exists ::env(FLAT_WORK)]} {
+  set table [open $::env(FLAT_WORK)/flat_pins_$corner.txt w]
+  set count 0
+  foreach copy {u_part0 u_part1 u_part2 u_part3} {
+    foreach pin [get_pins $copy/*] {
+      set name [get_full_name $pin]
+      set port [string range $name [string length $copy/] end]
+      if {$port eq "clk"} continue
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set net [get_nets -quiet $name]
+        set inside 1
+      } elseif {$direction eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        set inside 0
+      } else {
+        continue
+      }
+      set loads {}
+      if {$net ne ""} {
+        foreach load [get_pins -quiet -of_objects $net] {
+          if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+          set within [string match $copy/* [get_full_name $load]]
+          if {$within == $inside} { lappend loads $load }
+        }
+      }
+      foreach side {max min} {
+        set worst INF
+        foreach load $loads {
+          set slack [get_property $load slack_$side]
+          if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+        }
+        puts $table "$name $direction $side $worst"
+      }
+      incr count
+    }
+  }
+  close $table
+  set table [open $::env(FLAT_WORK)/flat_ports_$corner.txt w]
+  foreach port [get_ports * -filter "direction == input"] {
+    puts $table "[get_full_name $port] [get_property $port slack_min]"
+  }
+  close $table
+  puts "partition pins written $count"
 }
 
 if {[llength $findings]} {

@@ -9,13 +9,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 # Hold that the ECO's repair and delay stages aim for (ps), as the threshold swaps do
 export FINAL_ECO_HOLD_MARGIN = 5
 
-# Hold that paths from clk's input ports aim for (ps). Port budgets count from the register nearest
-# the clock's mean arrival, and in flat timing of the whole hierarchy, where the partitions'
-# registers count too, that register is clocked 31.7 ps earlier than on the partitions' views, as
-# the three paths from scan_in[8] to scan_in[10] read on top-final-6 (18.3, 21.7 and 13.0 ps on the
-# views, -13.4, -10.0 and -18.7 ps flat). 37 ps is that difference and the margin above.
-export FINAL_ECO_PORT_HOLD_MARGIN = 37
-
 # After repair at global route, the nets whose pins lie more than 120 um apart are those that
 # cross the margin under u_part1, where no buffer can stand (5 nets of about 172 um on top-final-5;
 # the next longest span is 88.5 um)

@@ -83,26 +83,22 @@ set margin $::env(FINAL_ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $margin -verbose
 final_eco_report "hold repaired"
 
-# 2. Endpoints short of the margin at SS with the aged clock derate. Paths from clk's input ports
-# aim for FINAL_ECO_PORT_HOLD_MARGIN instead (see final.mk).
+# 2. Endpoints short of the margin at SS with the aged clock derate. Input ports need no margin of
+# their own: flat timing counts their budgets from the same reference registers as this timing
+# does, so the two read the same port paths.
 set_timing_derate -late -clock -cell_delay $::aged_clock_derate
-set port_margin $::env(FINAL_ECO_PORT_HOLD_MARGIN)
 set stage_master BUFx2_ASAP7_75t_L
 set stage_delay 19.0
 set stages_added 0
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 500 \
-                -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}]] {
+                -endpoint_path_count 1 -slack_max $margin] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[dict exists $endpoints $name] || [get_property $pin direction] ne "input"} {
     continue
   }
   set target $margin
-  if {[[get_property $path startpoint] is_top_level_port]
-      && [get_full_name [get_property $path startpoint_clock]] eq "clk"} {
-    set target $port_margin
-  }
   set hold [get_property $path slack]
   if {$hold < $target} {
     dict set endpoints $name [list $target $hold $pin]
