@@ -22,11 +22,11 @@ CI := build/ci
 FAULTS := build/faults
 
 .PHONY: ci bench mutants early early-part early-top flow flow-place bumps views
-.PHONY: signoff signoff-part signoff-top final-checks checks faults
+.PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run final-checks checks faults
 .PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
-.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing
+.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -93,7 +93,7 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL: the check passe
 	grep -m 1 -e $(3) $(2) || { cat $(2); echo "FAIL: the check did not find $(3)"; exit 1; }
 
 faults: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width fault-scan-shift \
-	fault-clock-layers fault-flat-timing
+	fault-clock-layers fault-flat-timing fault-view-vs-flat
 
 fault-floorplan: flow-place
 	mkdir -p $(FAULTS)
@@ -138,15 +138,33 @@ fault-flat-timing:
 	python3 tests/cases/flat_timing_unannotated.py $(case)
 	$(call expect_failure,scripts/flat_timing.sh $(case) $(case)/pcbf_top.v $(case)/pcbf_top.spef $(case)/pcbf_part.v $(case)/pcbf_part.spef $(case)/pcbf_top.sdc,$(case).log,'4 drivers without parasitics')
 
-# Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
-# to its end. The top's run needs the partition's whole run in its default folder.
-signoff: flow
-	$(MAKE) -k signoff-part signoff-top check-floorplan-part check-floorplan-top final-checks
+fault-view-vs-flat: case = $(FAULTS)/view_vs_flat_optimistic
+fault-view-vs-flat:
+	mkdir -p $(FAULTS)
+	python3 tests/cases/view_vs_flat_optimistic.py $(case)
+	$(call expect_failure,python3 scripts/view_vs_flat.py $(case) slow,$(case).log,'u_part3/bc_data\[50\] hold 42.4 ps on the views')
+	grep -m 1 -e 'input scan_in hold 18.3 ps on the views and -13.4 ps flat' $(case).log \
+	  || { echo "FAIL: the check did not find the input ports' hold apart"; exit 1; }
 
-signoff-part:
+# Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
+# to its end. The partition's sign-off runs beside the top's flow. The top's run needs the
+# partition's whole run in its default folder.
+signoff:
+	$(FLOW) pcbf_part-final pcbf_part-views
+	status=0; $(MAKE) -j 2 -k signoff-part-run flow-pcbf_top-final || status=1; \
+	  $(MAKE) -k signoff-top-run check-floorplan-part check-floorplan-top final-checks || status=1; \
+	  exit $$status
+
+signoff-part: flow
 	$(SIGNOFF) signoff/pcbf_part.toml
 
 signoff-top: signoff-part
+	$(SIGNOFF) signoff/pcbf_top.toml
+
+signoff-part-run:
+	$(SIGNOFF) signoff/pcbf_part.toml
+
+signoff-top-run:
 	$(SIGNOFF) signoff/pcbf_top.toml
 
 final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
@@ -173,7 +191,8 @@ clock-layers-top:
 	$(OPENROAD_PYTHON) scripts/clock_layers.py $(TOP_RESULTS)/6_final.odb
 
 flat-timing:
-	scripts/flat_timing.sh build/flat_timing $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb PARTITION_VIEWS=$(PART_RESULTS) \
+	  scripts/flat_timing.sh build/flat_timing $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
 
 # Hand-off views from the flow's outputs

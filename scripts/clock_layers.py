@@ -71,6 +71,12 @@ if not non_leaf:
     sys.exit(f"clock_layers: FAIL, no non-leaf clock net in {path}")
 lengths = {}
 unrouted = []
+# Off the clock layers: each net's length, and pieces up to SHORT_UM (pin access and jogs) apart
+# from longer runs
+SHORT_UM = 2.0
+off_by_net = {}
+off_short = 0
+off_runs = 0
 for name in non_leaf:
     wire = block.findNet(name).getWire()
     if wire is None:
@@ -85,7 +91,14 @@ for name in non_leaf:
             if shape.shape.isVia():
                 continue
             layer = shape.layer.getName()
-            lengths[layer] = lengths.get(layer, 0) + shape.shape.getLength()
+            length = shape.shape.getLength()
+            lengths[layer] = lengths.get(layer, 0) + length
+            if layer not in level["layers"]:
+                off_by_net[name] = off_by_net.get(name, 0) + length
+                if length <= SHORT_UM * units:
+                    off_short += length
+                else:
+                    off_runs += length
 
 total = sum(lengths.values())
 wanted = sum(length for layer, length in lengths.items() if layer in level["layers"])
@@ -97,6 +110,14 @@ if unrouted:
     sys.exit(f"clock_layers: FAIL, {len(unrouted)} non-leaf clock nets have no routed wire, e.g. {unrouted[0]}")
 if total == 0:
     sys.exit(f"clock_layers: FAIL, the non-leaf clock nets have no wire in {path}")
+
+print(f"  off the clock layers: {(off_short + off_runs) / units:.1f} um, {off_short / units:.1f} um in pieces"
+      f" up to {SHORT_UM:.0f} um long and {off_runs / units:.1f} um in longer runs, on {len(off_by_net)} nets")
+for name, length in sorted(off_by_net.items(), key=lambda item: -item[1])[:8]:
+    net = block.findNet(name)
+    driver = next((f"{iterm.getInst().getName()} ({iterm.getInst().getMaster().getName()})"
+                   for iterm in net.getITerms() if iterm.isOutputSignal()), "a port")
+    print(f"    {name}: {length / units:.1f} um off, driven by {driver}, {net.getITermCount()} pins")
 
 share = 100.0 * wanted / total
 print(f"clock_layer_share_pct {share:.1f} ({wanted / units:.1f} of {total / units:.1f} um on {layer_names})")

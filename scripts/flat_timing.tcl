@@ -107,42 +107,30 @@ foreach {side check} {max setup min hold} {
   }
 }
 
-# Worst setup (max) and hold (min) slack through each pin of each partition, for the comparison with
-# the views (scripts/view_vs_flat.py): an input's through the loads of its net inside the partition,
-# an output's through the loads of its net outside.
+# Worst setup (max) and hold (min) slack through each pin of each partition, and hold from each
+# input port, for the comparison with the views (scripts/view_vs_flat.py). Paths are searched for
+# each pin, since a pin's slack property did not always match its worst path.
+proc worst_slack {paths} {
+  set worst INF
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc worst_through {pin side} {
+  return [worst_slack [find_timing_paths -through $pin -path_delay $side]]
+}
 if {[info exists ::env(FLAT_WORK)]} {
   set table [open $::env(FLAT_WORK)/flat_pins_$corner.txt w]
   set count 0
   foreach copy {u_part0 u_part1 u_part2 u_part3} {
     foreach pin [get_pins $copy/*] {
       set name [get_full_name $pin]
-      set port [string range $name [string length $copy/] end]
-      if {$port eq "clk"} continue
       set direction [get_property $pin direction]
-      if {$direction eq "input"} {
-        set net [get_nets -quiet $name]
-        set inside 1
-      } elseif {$direction eq "output"} {
-        set net [get_nets -quiet -of_objects $pin]
-        set inside 0
-      } else {
-        continue
-      }
-      set loads {}
-      if {$net ne ""} {
-        foreach load [get_pins -quiet -of_objects $net] {
-          if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
-          set within [string match $copy/* [get_full_name $load]]
-          if {$within == $inside} { lappend loads $load }
-        }
-      }
+      if {$name eq "$copy/clk" || $direction ni {input output}} continue
       foreach side {max min} {
-        set worst INF
-        foreach load $loads {
-          set slack [get_property $load slack_$side]
-          if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
-        }
-        puts $table "$name $direction $side $worst"
+        puts $table "$name $direction $side [worst_through $pin $side]"
       }
       incr count
     }
@@ -150,7 +138,7 @@ if {[info exists ::env(FLAT_WORK)]} {
   close $table
   set table [open $::env(FLAT_WORK)/flat_ports_$corner.txt w]
   foreach port [get_ports * -filter "direction == input"] {
-    puts $table "[get_full_name $port] [get_property $port slack_min]"
+    puts $table "[get_full_name $port] [worst_slack [find_timing_paths -from $port -path_delay min]]"
   }
   close $table
   puts "partition pins written $count"

@@ -42,7 +42,19 @@ puts $file "set ::port_reference [list $reference]"
 close $file
 puts "reference registers: $reference"
 
-# Partition pins
+# Partition pins. Paths are searched for each pin: an output's two clock-to-output arcs carry
+# conditions, and a pin's slack property then reads one of them only.
+proc worst_slack {paths} {
+  set worst INF
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc worst_through {pin side} {
+  return [worst_slack [find_timing_paths -through $pin -path_delay $side]]
+}
 set file [open $work/view_pins_$corner.txt w]
 set count 0
 foreach inst [get_cells -filter "ref_name == pcbf_part" *] {
@@ -52,7 +64,7 @@ foreach inst [get_cells -filter "ref_name == pcbf_part" *] {
     set direction [get_property $pin direction]
     if {$direction ni {input output}} continue
     foreach side {max min} {
-      puts $file "$name $direction $side [get_property $pin slack_$side]"
+      puts $file "$name $direction $side [worst_through $pin $side]"
     }
     incr count
   }
@@ -62,7 +74,7 @@ close $file
 # Input ports
 set file [open $work/view_ports_$corner.txt w]
 foreach port [get_ports * -filter "direction == input"] {
-  puts $file "[get_full_name $port] [get_property $port slack_min]"
+  puts $file "[get_full_name $port] [worst_slack [find_timing_paths -from $port -path_delay min]]"
 }
 close $file
 

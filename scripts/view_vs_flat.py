@@ -14,10 +14,10 @@ reference registers.
 
 TOLERANCE_PS: the views are written to be pessimistic (flow/scripts/partition_views.tcl): setup and
 hold constraints at the top's limits of data and clock transition, and both the latest and the
-earliest clock-to-output arcs. What remains is interpolation: each constraint is a scalar, and each
-clock-to-output arc a table over load that the top reads at its own load, with its own slew
-propagated out, against flat timing's delay calculation of the same wire. 2 ps is twice the largest
-optimism measured on top-final-7 with such views (runs/25-derated-views.rst).
+earliest clock-to-output arcs. What can still make a view optimistic is interpolation: each
+clock-to-output arc is a table over seven loads, doubling from 1.44 fF, which the top reads at its
+own load and wire. 2 ps allows for that. On top-final-7 with such views no pin came closer to the
+flat figure than 2.3 ps (runs/25-derated-views.rst).
 """
 import re
 import sys

@@ -70,6 +70,9 @@ files = {
     "pcbf_part.spef": spef("pcbf_part", [("clk", "I"), ("d", "I"), ("q", "O")], partition_nets),
     "pcbf_top.spef": spef("pcbf_top", [("clk", "I"), ("data_in", "I"), ("data_out", "O")], top_nets),
     "pcbf_top.sdc": constraints,
+    # The case's constraints name no reference register, so these are empty
+    "reference_slow.tcl": "set ::port_reference {}\n",
+    "reference_fast.tcl": "set ::port_reference {}\n",
 }
 for name, text in files.items():
     with open(os.path.join(folder, name), "w") as output:
