@@ -26,7 +26,7 @@ FAULTS := build/faults
 .PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
-.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat
+.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -138,6 +138,12 @@ fault-flat-timing:
 	python3 tests/cases/flat_timing_unannotated.py $(case)
 	$(call expect_failure,scripts/flat_timing.sh $(case) $(case)/pcbf_top.v $(case)/pcbf_top.spef $(case)/pcbf_part.v $(case)/pcbf_part.spef $(case)/pcbf_top.sdc,$(case).log,'4 drivers without parasitics')
 
+# The top's abstract with the notch covered, made from the hand-over package's LEF
+fault-notch-trial:
+	mkdir -p $(FAULTS)
+	python3 tests/cases/notch_covered_lef.py $(HANDOFF)/pcbf_top/pcbf_top.lef $(FAULTS)/notch_covered.lef
+	$(call expect_failure,scripts/notch_trial.sh $(FAULTS)/notch_covered.lef $(FAULTS)/notch_trial,$(FAULTS)/notch_trial.log,'u_relay overlaps u_pcbf_top')
+
 fault-view-vs-flat: case = $(FAULTS)/view_vs_flat_optimistic
 fault-view-vs-flat:
 	mkdir -p $(FAULTS)
@@ -201,13 +207,17 @@ HANDOFF := build/handoff
 views: flow
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pcbf_part $(HANDOFF)/pcbf_top
-	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_*.lib $(HANDOFF)/pcbf_part/
+	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_{slow,typical,fast}.lib $(HANDOFF)/pcbf_part/
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(HANDOFF)/pcbf_top \
 	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(HANDOFF)/pcbf_top/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/pcbf_top/views_$$corner.log; exit 1; }; \
 	done
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/pcbf_top/pcbf_top.lef \
+	  openroad -no_splash -threads 1 -exit scripts/top_abstract.tcl > $(HANDOFF)/pcbf_top/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/pcbf_top/abstract.log; exit 1; }
+	scripts/notch_trial.sh $(HANDOFF)/pcbf_top/pcbf_top.lef build/notch_trial
 	for level in pcbf_part pcbf_top; do \
 	  results=build/$$level/results/asap7/$$level/base; \
 	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc $(HANDOFF)/$$level/; \

@@ -12,9 +12,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(PARTITION_VIEWS)/pcbf_part_$corner.lib
 read_db $::env(FINAL_ODB)
 
-# Scan enable stays free, so that the view serves shift as well
+# Scan enable stays free, so that the view serves shift as well. The clocks are propagated, so
+# that the arcs carry the top's insertion delay.
 set ::env(SCAN_ENABLE_FREE) 1
+set ::clock_tree_built 1
 read_sdc constraints/pcbf_top.func.sdc
+set_propagated_clock [all_clocks]
 
 # The timing model would count the input driver into every arc
 set_drive 0 [all_inputs]
@@ -22,6 +25,3 @@ set_drive 0 [all_inputs]
 read_spef $::env(FINAL_SPEF)
 
 write_timing_model -library_name pcbf_top_$corner -cell_name pcbf_top $::env(VIEWS)/pcbf_top_$corner.lib
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/pcbf_top.lef
-}
