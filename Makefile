@@ -21,7 +21,7 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 CI := build/ci
 FAULTS := build/faults
 
-.PHONY: ci bench mutants early early-part early-top flow flow-place bumps views
+.PHONY: ci bench mutants early early-part early-top flow flow-place bumps views doc-tables
 .PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run final-checks checks faults
 .PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
@@ -200,6 +200,10 @@ flat-timing:
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb PARTITION_VIEWS=$(PART_RESULTS) \
 	  scripts/flat_timing.sh build/flat_timing $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
+
+# Outline, macro and pin tables of the integration notes, from the final top
+doc-tables:
+	$(OPENROAD_PYTHON) scripts/outline_table.py $(TOP_RESULTS)/6_final.odb doc/outline_table.inc
 
 # Hand-off views from the flow's outputs
 HANDOFF := build/handoff

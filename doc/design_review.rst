@@ -6,8 +6,10 @@ it, from the requirements and the plan alone. One pass covered ordinary
 operation, one limits, errors and mode changes, and one the budgets. Each
 finding below was shown with its failing case, and the plan and the
 specification carry its fix. R13 to R17 come from a second reading of the
-plan. Later changes to the architecture are reviewed the same way and added
-here. Testbench runs are named by their plusargs.
+plan. F1 to F4 and H1 to H4 come from a reading of the constraints, flow,
+records and hand-over views after the first signed-off layouts. Later
+changes to the architecture are reviewed the same way and added here.
+Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,65 @@ here. Testbench runs are named by their plusargs.
      - Bit 2 of ``m_axis_tuser`` marks the first word of every sweep, and the
        receiver discards an unfinished sweep when it sees it.
      - ``+test=cut``, whose last part pulses ``rst_n`` in mid-sweep
+   * - F1
+     - The partition's timing views leave out the long-life derates, because
+       ``write_timing_model`` sets the SDC's derates aside. They also time
+       the ports at zero transition and give only the latest clock-to-output
+       path. On top-final-5, ``bc_data[50]`` into u_part3 read +42.4 ps of
+       hold on the views and -3.2 ps flat. On top-final-7 the views read up
+       to 71.7 ps better than flat (``u_part0/rst_n`` setup at SS).
+     - serious
+     - Each setup and hold constraint is computed again with the derates and
+       at the top's transition limits, and each output gets a latest and an
+       earliest clock-to-output arc (record 25). The top is built again on
+       these views.
+     - ``scripts/view_vs_flat.py`` in ``make signoff``, which fails where a
+       partition pin reads more than 2 ps better on the views than flat. It
+       fails on record 24's views (2,250 pins) and passes on the new ones
+       (record 25), with a fault case in CI.
+   * - F2
+     - Flat timing picked its port reference register from all registers,
+       the partitions' among them, while sign-off sees the top's own. On
+       top-final-6, ``scan_in[8]`` to ``scan_in[10]`` failed hold flat by up
+       to 18.7 ps and passed on the views, and a fixed 37 ps port margin in
+       the final ECO stood in for the cause.
+     - moderate
+     - The top's SDCs take the reference registers from the timing on the
+       views, which names them for flat timing. The 37 ps margin is removed.
+     - ``scripts/flat_timing.sh`` prints the hold of every input port group
+       on the views and flat at both corners, and fails where they differ.
+       On top-final-7 every group is equal (record 25).
+   * - F3
+     - The signed-off layouts of record 24 were built stage by stage over
+       several flow versions, and a clean build had never run, so an input
+       missing from a stage's digest could leave a stale stage unseen.
+     - serious
+     - The hook scripts sourced by each stage were checked against the
+       stage lists, and ``make signoff`` ran from an empty build folder.
+     - The clean run of record 26.
+   * - F4
+     - The top's non-leaf clock wire is 85.9% on M6-M7, 0.9 points above the
+       limit (top-final-7).
+     - minor
+     - Of the 520.5 um off the clock layers, 250.4 um are pieces of up to
+       2 um at pins and vias. The longer runs lie on the clock split
+       buffers' nets and on one repair buffer's net of the trunk, which the
+       global router puts on the signal layers because they drive clock
+       gates. The pass that routes such nets again on the clock layers
+       crashed the global router on this floorplan (record 23), so it is
+       left out, and the margin stays.
+     - ``scripts/clock_layers.py`` prints the breakdown at each level.
+   * - H1
+     - The top's abstract, written with ``-bloat_occupied_layers``, covers
+       the whole bounding rectangle, so the chip can neither place cells in
+       the notch nor route over it.
+     - serious
+     - The abstract is written from the database, with the L as OVERLAP
+       geometry, obstructions over the L only, the pins' own shapes and the
+       supply pins on M9.
+     - ``scripts/notch_trial.sh`` in ``make views`` places two cells in the
+       notch and routes between them and into a notch-edge pin. It passes
+       on the new abstract and fails on a covered one (fault case).
 
 Smaller points were taken into the plan at the same time. Clock gates are
 forced open while their domain's reset is asserted, so the registers behind

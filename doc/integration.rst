@@ -12,13 +12,28 @@ registers in *Arnsberg-PCBF interface*.
 Outline and keep-out
 --------------------
 
-The block's database has the bounding rectangle of the L as its die, about
-459 x 306 um. The north-east corner of that rectangle, about 138 x 107 um, is
-the notch. It is kept free for the filter bank's output buffers on every
-layer. The block places no cell, wire, strap or pin there, so the chip may
-place and route over the notch on any layer. Over the rest of the L the block
-uses every layer from M1 to M9, signals up to M7 and its supply straps on M8
-and M9, so the chip routes nothing across it.
+The block's database has the bounding rectangle of the L as its die,
+533.52 x 349.11 um. The north-east corner of that rectangle, 160.056 x
+122.31 um from (373.464, 226.8), is the notch. It is kept free for the filter
+bank's output buffers on every layer. The block places no cell, wire, strap or
+pin there, so the chip may place and route over the notch on any layer. Over
+the rest of the L the block uses every layer from M1 to M9, signals up to M7
+and its supply straps on M8 and M9, so the chip routes nothing across it.
+
+The block's LEF gives the L as ``OVERLAP`` geometry, with obstructions over
+the L only. ASAP7's technology LEF has its ``OVERLAP`` layer commented out,
+so a chip flow must define it before it reads the block, or the placer takes
+the whole rectangle. In OpenROAD that is
+``odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP``.
+``scripts/notch_trial.sh`` shows this on the package. It places two cells in
+the notch and routes between them and into a notch-edge pin with no overlap
+and no routing violation.
+
+The tables below are written by ``scripts/outline_table.py`` from the top's
+final database (top-final-7). They give the outline, the macros' places and
+each group of pins with its edge, layer and span.
+
+.. include:: outline_table.inc
 
 Pins
 ----
@@ -40,8 +55,7 @@ Pins
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[10:0]`` and
        ``scan_out[10:0]``
      - south
-     - at the middle of the partition array, about 148 um from the west
-       edge
+     - at the middle of the partition array, 175.2 um from the west edge
 
 The pins on the notch's edges lie inside the bounding rectangle. The block's
 LEF gives every pin's position.

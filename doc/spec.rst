@@ -459,6 +459,14 @@ of which each lane is about 12,500. At one lane the placed partition has
 ``BEAM_LANES`` = 1. Its shortest dump is 320 us, and the workload measures
 279,647 cycles for a sweep, 139,823.5 when scaled to two lanes.
 
+The planned sizes at ``BEAM_LANES`` = 1 are therefore those of the built
+layouts, not the estimates. The partition holds 64,094 cells without taps and
+fill (part-final-4) against the 26,000 of the estimate, and the top 28,654 of
+its own (top-final-7) against 14,000. The partition's synthesis alone gave
+51,405 cells, and its clock tree and hold repair added about 10,600 after
+placement (53,447 placed). The top's repair after placement, mostly hold
+buffers, added about 10,700 to its 17,987 placed cells.
+
 A pass is 32 channel steps of 34 cycles, which is 1,088 cycles, and a sweep of
 256 beams with *L* lanes takes ceil(256 / L) passes. The sweep must fit the
 shortest dump interval, which is 160 us at two lanes and scales as 2 / L. What
@@ -537,7 +545,9 @@ in the database is the bounding rectangle, and the notch is a placement and
 routing blockage on every layer, supply layers included, with no pins.
 
 The outline follows from the partition, so the partition is sized first. The
-figures below are estimates, to be redone from the first synthesis.
+plan started from an estimate of 26,000 cells, which gave a 142 x 147 um core
+and a die of 459 x 306 um. The figures below are those of the built partition
+(part-final-4, one beam lane), and the die was drawn from them.
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +556,8 @@ figures below are estimates, to be redone from the first synthesis.
      - Size
      - Area (um2)
    * - Standard cells after scan, clock tree and repair
-     - 26,000 cells at about 0.19 um2
-     - 4,940
+     - 64,094 cells, without taps and fill
+     - 8,075
    * - Visibility banks (``fakeram_256x64``)
      - 8 x 16.72 x 42 um
      - 5,618
@@ -556,13 +566,14 @@ figures below are estimates, to be redone from the first synthesis.
      - 234
    * - Cells and macros
      -
-     - 10,792
+     - 13,927
    * - Core at 52% utilization
      -
-     - 20,754
+     - 26,782
 
-We take a core of 142 x 147 um (20,874 um2), which gives 51.7%, and count the
-partition's outline as its core below.
+The partition's core is 162.864 x 162.0 um (26,384 um2, 52.8%), on the site
+and row grid, and a ring of 2.16 um round it, where pdngen keeps the rails'
+vias, gives an outline of 167.184 x 166.32 um (27,806 um2).
 
 .. list-table::
    :header-rows: 1
@@ -571,39 +582,42 @@ partition's outline as its core below.
      - Derivation
      - um
    * - Array width
-     - 2 x 142 + 12
-     - 296
+     - 2 x 167.184 + 11.9
+     - 346.268
    * - Array height
-     - 2 x 147 + 12
-     - 306
-   * - Die height
-     - the array's height
-     - 306
+     - 2 x 166.32 + 11.9
+     - 344.54
    * - Die width
-     - 1.5 x 306
-     - 459
+     - (2.16 + 346.268 + 25) / 0.7, on the site grid
+     - 533.52
+   * - Die height
+     - 344.54 + 2 x 2.16, on the row grid
+     - 349.11
    * - Notch width
-     - 30% of 459
-     - 138
+     - 30% of 533.52, on the site grid
+     - 160.056
    * - Notch height
-     - 35% of 306
-     - 107
+     - 35% of 349.11, on the row grid
+     - 122.31
    * - Hub column width
-     - 459 - 138 - 296
-     - 25
+     - 533.52 - 160.056 - 2.16 - 346.268
+     - 25.036
 
-The bounding rectangle is then 140,454 um2. Less the notch (14,766 um2) the L
-covers 125,688 um2, of which the array takes 90,576 um2 and the hub the other
-35,112 um2.
+The channels are 11.9 um rather than 12 um, because ``place_macro`` moves a
+mirrored copy by up to one track to put its pins on the tracks. The bounding
+rectangle is then 186,257 um2. Less the notch (19,576 um2) the L covers
+166,681 um2, of which the four partitions take 111,224 um2. The integration
+notes give the built outline, the macros' places and the pins from the final
+database.
 
 Partition array
 ~~~~~~~~~~~~~~~
 
 The partitions form a 2 x 2 array over the whole height of the die's west
-part, with 12 um channels between them, which is the specification's ceiling.
-The channel between the rows is the *spine*, and the one between the columns
-is the *vertical channel*. Each copy is mirrored so that its pin corner (the
-north-east corner in its own R0 view) faces the array's centre.
+part, with 11.9 um channels between them, under the specification's 12 um
+ceiling. The channel between the rows is the *spine*, and the one between the
+columns is the *vertical channel*. Each copy is mirrored so that its pin corner
+(the north-east corner in its own R0 view) faces the array's centre.
 
 .. list-table::
    :header-rows: 1
@@ -615,39 +629,40 @@ north-east corner in its own R0 view) faces the array's centre.
    * - ``u_part0``
      - south-west
      - R0
-     - (0, 0)
+     - (2.16, 2.16)
    * - ``u_part1``
      - south-east
      - MY
-     - (154, 0)
+     - (181.272, 2.16)
    * - ``u_part2``
      - north-west
      - MX
-     - (0, 159)
+     - (2.16, 180.408)
    * - ``u_part3``
      - north-east
      - R180
-     - (154, 159)
+     - (181.272, 180.408)
 
-With the origin at the die's south-west corner, the spine spans y = 147 to 159
-and the vertical channel x = 142 to 154, and the array's centre lies at
-(148, 153). The notch spans x = 321 to 459 and y = 199 to 306, so its inner
-corner lies at (321, 199). The floorplan script places the real abstract the
-same way, found by instance name, and these coordinates move with its size.
+With the origin at the die's south-west corner, the spine spans y = 168.48 to
+180.408 and the vertical channel x = 169.344 to 181.272, and the array's centre
+lies at (175.3, 174.4). The notch spans x = 373.464 to 533.52 and y = 226.8 to
+349.11, so its inner corner lies at (373.464, 226.8). The floorplan script
+(``flow/pcbf_top/geometry.tcl``) derives every figure here from the
+partition's abstract.
 
 Hub and centre logic
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's own logic, the *hub*, fills the inner L round the notch. That is a
 column 25 um wide along the notch's west edge and the foot below the notch
-(163 x 199 um) down to the south edge. The four corner-turn SRAMs (16.72 x 84
+(185 x 227 um) down to the south edge. The four corner-turn SRAMs (16.72 x 84
 um each) and the input registers sit at the notch's inner corner, where the
 samples enter. The AXI4-Lite slave, the registers, the output buffer and the
 packer sit in the foot near their pins.
 
-The hub holds about 8,500 um2 of its own in its 35,100 um2. The SRAMs take
-5,618 um2, and the 14,000 cells with their hold buffers about 2,900 um2. The
-hub is therefore only about a quarter full. The low density follows from the
+The hub holds about 9,100 um2 of its own in about 47,000 um2. The SRAMs take
+5,618 um2, and the top's 28,654 cells with their hold buffers 3,447 um2
+(top-final-7). The hub is therefore only about a fifth full. The low density follows from the
 outline and the partitions' 52%, not from the hub's logic, and the spare area
 takes decap.
 

@@ -70,22 +70,25 @@ for bterm in block.getBTerms():
                  (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
 rows = []
 for name in sorted(groups):
-    shapes = groups[name]
-    edges = set()
-    for _, _, x, y in shapes:
-        distance = {"west": x - die.xMin(), "east": die.xMax() - x, "south": y - die.yMin(), "north": die.yMax() - y}
+    by_edge = defaultdict(list)
+    for shape in groups[name]:
+        _, _, x, y = shape
         if x >= notch.xMin() and y >= notch.yMin():
             sys.exit(f"outline_table: FAIL, a pin of {name} lies in the notch")
-        edges.add(min(distance, key=distance.get))
-    if len(edges) != 1:
-        sys.exit(f"outline_table: FAIL, the pins of {name} lie on several edges: {sorted(edges)}")
-    edge = edges.pop()
-    along = [x for _, _, x, _ in shapes] if edge in ("north", "south") else [y for _, _, _, y in shapes]
-    axis = "x" if edge in ("north", "south") else "y"
-    layers = "/".join(sorted({layer for _, layer, _, _ in shapes}))
-    bits = len({bit for bit, _, _, _ in shapes})
-    rows.append([f"``{name}``", str(bits), edge, layers,
-                 f"{axis} {um(min(along)):.3f} to {um(max(along)):.3f}"])
+        distance = {"west": x - die.xMin(), "east": die.xMax() - x, "south": y - die.yMin(), "north": die.yMax() - y}
+        if y >= notch.yMin():
+            distance["notch west"] = notch.xMin() - x
+        if x >= notch.xMin():
+            distance["notch south"] = notch.yMin() - y
+        by_edge[min(distance, key=distance.get)].append(shape)
+    for edge, shapes in sorted(by_edge.items()):
+        vertical = edge in ("west", "east", "notch west")
+        along = [y for _, _, _, y in shapes] if vertical else [x for _, _, x, _ in shapes]
+        axis = "y" if vertical else "x"
+        layers = "/".join(sorted({layer for _, layer, _, _ in shapes}))
+        bits = len({bit for bit, _, _, _ in shapes})
+        rows.append([f"``{name}``", str(bits), edge, layers,
+                     f"{axis} {um(min(along)):.3f} to {um(max(along)):.3f}"])
 out += table(["Port", "Bits", "Edge", "Layer", "Span (um)"], rows)
 
 with open(sys.argv[2], "w") as output:
