@@ -8,7 +8,9 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 THREADS ?= 2
-SIGNOFF := signoff run -j $(THREADS)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
+SIGNOFF := signoff run -j $(THREADS) $(SIGNOFF_ARGS)
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
