@@ -15,7 +15,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 define_corners $corner
 suppress_message STA 1212
+# The platform's lists name the 211120 libraries. The folder also holds a later copy of the RVT FF
+# one (250407), which the flow and sign-off do not read.
 foreach lib [glob $platform/asap7sc7p5t_*_{LVT,RVT,SLVT}_${lib_corner}_nldm_2*.lib*] {
+  if {[string match *_nldm_250407* $lib]} continue
   read_liberty $lib
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
