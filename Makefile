@@ -23,12 +23,12 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 CI := build/ci
 FAULTS := build/faults
 
-.PHONY: ci bench mutants early early-part early-top flow flow-place bumps views doc-tables
+.PHONY: ci bench mutants early early-part early-top flow flow-place bumps views doc-tables integration-sdc
 .PHONY: signoff signoff-part signoff-top signoff-part-run signoff-top-run final-checks checks faults
 .PHONY: check-floorplan-part check-floorplan-top check-reset-xprop slvt-share-part slvt-share-top channel-width
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
-.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial
+.PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -227,6 +227,32 @@ views: flow
 	for level in pcbf_part pcbf_top; do \
 	  results=build/$$level/results/asap7/$$level/base; \
 	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
+	cp constraints/pcbf_part.func.sdc constraints/pcbf_part.shift.sdc $(HANDOFF)/pcbf_part/
 	cp constraints/longlife.tcl $(HANDOFF)/
+	$(MAKE) --no-print-directory integration-sdc
+	cp $(PART_RESULTS)/pcbf_part_slow.lib $(PART_RESULTS)/pcbf_part_fast.lib scripts/icg_liberty.sh $(HANDOFF)/pcbf_top/
+	scripts/check_package.sh $(HANDOFF)/pcbf_top build/check_package
+
+# The top's SDCs for integration, with the reference registers of the top's timing on the views
+HANDOFF_WORK := build/handoff_work
+
+integration-sdc:
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner WORK=$(HANDOFF_WORK) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  TOP_SDC=constraints/pcbf_top.func.sdc PARTITION_VIEWS=$(PART_RESULTS) \
+	  openroad -no_splash -threads 1 -exit scripts/view_timing.tcl > $(HANDOFF_WORK)/view_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/view_timing_$$corner.log; exit 1; }; \
+	done
+	OUT=$(HANDOFF)/pcbf_top WORK=$(HANDOFF_WORK)/integration TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef PARTITION_VIEWS=$(PART_RESULTS) REFERENCE=$(HANDOFF_WORK) \
+	  sta -no_splash -threads 1 -exit scripts/integration_sdc.tcl
+
+# The package without its SPEF
+fault-check-package: case = $(FAULTS)/package_missing_spef
+fault-check-package:
+	mkdir -p $(FAULTS)
+	python3 tests/cases/package_missing_spef.py $(HANDOFF)/pcbf_top $(case)
+	$(call expect_failure,scripts/check_package.sh $(case) $(case).work,$(case).log,'check_package: FAIL, 6_final.spef is missing')
