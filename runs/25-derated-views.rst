@@ -65,7 +65,7 @@ Comparison on top-final-7
 -------------------------
 
 ``scripts/flat_timing.sh`` ran on top-final-7 and part-final-4 twice, once with the views of record
-24 and once with the new views written from the same partition. Flat timing itself is the same in
+24 (run top-flat-24) and once with the new views written from the same partition (top-flat-25). Flat timing itself is the same in
 both (SS setup +6.3 ps, hold +9.1 ps; FF hold +3.8 ps), now on sign-off's reference registers. The
 worst of views minus flat over the 2,280 partition pin checks of each corner:
 

@@ -61,3 +61,5 @@ routing.
 | top-signoff-6 | top, sign-off's full run on top-final-6, with --record | sign-off, SIGNOFF FAIL (levels only) | +7.2 | | +14.6 | | 0 | 28,649 | 3,446.7 | 24-top-final-eco.rst |
 | top-final-7 | top, the ECO's delay stages on clk's port paths to 37 ps (5 stages) | final (flow's extraction) | +9.2 | | +18.5 (SS), +5.3 (FF) | 0 | 0 | 28,654 | | 24-top-final-eco.rst |
 | top-signoff-7 | top, sign-off's full run on top-final-7, with --record | sign-off, SIGNOFF PASS | +7.2 | | +16.9 | | 0 | 28,654 | 3,447.1 | 24-top-final-eco.rst |
+| top-flat-24 | top-final-7 and part-final-4: flat timing on sign-off's reference registers, against the top on record 24's partition views | flat timing, views against flat | +6.3 flat | | +9.1 (SS), +3.8 (FF) flat | | | | | 25-derated-views.rst |
+| top-flat-25 | the same, against the top on the derated partition views | flat timing, views against flat | -8.4 on the views | | +12.6 (SS), +7.5 (FF) on the views | | | | | 25-derated-views.rst |
