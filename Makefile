@@ -29,6 +29,7 @@ FAULTS := build/faults
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 .PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
+.PHONY: fault-top-views fault-handoff
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -207,22 +208,28 @@ flat-timing:
 doc-tables:
 	$(OPENROAD_PYTHON) scripts/outline_table.py $(TOP_RESULTS)/6_final.odb doc/outline_table.inc
 
-# Hand-off views from the flow's outputs
+# Hand-off views from the flow's outputs. The top's views are written with their models and tables
+# beside them, and only the views go into the package.
 HANDOFF := build/handoff
+TOP_VIEWS := build/handoff_views
 
 views: flow
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pcbf_part $(HANDOFF)/pcbf_top
 	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_{slow,typical,fast}.lib $(HANDOFF)/pcbf_part/
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(HANDOFF)/pcbf_top \
-	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(HANDOFF)/pcbf_top/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/pcbf_top/views_$$corner.log; exit 1; }; \
+	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(TOP_VIEWS) \
+	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep "^top_view_checks: .* PASS" $(TOP_VIEWS)/views_$$corner.log; \
+	  cp $(TOP_VIEWS)/pcbf_top_$$corner.lib $(HANDOFF)/pcbf_top/; \
 	done
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/pcbf_top/pcbf_top.lef \
-	  openroad -no_splash -threads 1 -exit scripts/top_abstract.tcl > $(HANDOFF)/pcbf_top/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/pcbf_top/abstract.log; exit 1; }
+	  openroad -no_splash -threads 1 -exit scripts/top_abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
 	scripts/notch_trial.sh $(HANDOFF)/pcbf_top/pcbf_top.lef build/notch_trial
 	for level in pcbf_part pcbf_top; do \
 	  results=build/$$level/results/asap7/$$level/base; \
@@ -249,6 +256,16 @@ integration-sdc:
 	OUT=$(HANDOFF)/pcbf_top WORK=$(HANDOFF_WORK)/integration TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef PARTITION_VIEWS=$(PART_RESULTS) REFERENCE=$(HANDOFF_WORK) \
 	  sta -no_splash -threads 1 -exit scripts/integration_sdc.tcl
+
+# A top view's model with one constraint 5 ps more optimistic than the top's own timing
+fault-top-views: case = $(FAULTS)/top_view_optimistic
+fault-top-views:
+	mkdir -p $(FAULTS)
+	python3 tests/cases/top_view_optimistic.py $(TOP_VIEWS)/pcbf_top_slow_model.lib $(case)_model.lib
+	$(call expect_failure,python3 scripts/top_view_checks.py slow $(case)_model.lib $(TOP_VIEWS)/pcbf_top_slow_checks.txt $(case).lib,$(case).log,'s_axil_wdata\[0\] setup_rising rise to s_axil_aclk: the model gives')
+
+# The hand-over checks' fault cases, on the package that make views wrote
+fault-handoff: fault-notch-trial fault-top-views fault-check-package
 
 # The package without its SPEF
 fault-check-package: case = $(FAULTS)/package_missing_spef

@@ -4,8 +4,10 @@
 # constraints leave out the long-life derates inside the top, and it times the ports at a
 # transition of 0. Its clock-to-output arcs give the latest path only, which the chip then reads
 # for hold as well. This script therefore computes each constraint and each output's arrival
-# again, for each pair of port and clock, from the worst slack against port delays of 0 on that
-# clock, no clock uncertainty and no load, and scripts/top_view_checks.py puts them into the view:
+# again, from the worst slack against port delays of 0, no clock uncertainty and no load, and
+# scripts/top_view_checks.py puts them into the view. A constraint belongs to the clock of the
+# registers that capture the port (rst_n and scan_en have one to each clock), and an arc to the
+# clock that launches the output, so each port is timed against that clock alone:
 #   setup constraint  = period - setup slack, with the derates, data at 100 ps and the clocks at 0
 #   hold constraint   = -hold slack, with the derates, data at 0 and the clocks at 60 ps
 #   clock to output   = the model's latest arc, moved by the latest arrival with the clocks at
@@ -63,7 +65,7 @@ write_timing_model -library_name pcbf_top_$corner -cell_name pcbf_top $views/pcb
 
 # Clocks and ports
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-set clock_ports [lmap clock $clocks {get_property [get_clocks $clock] sources}]
+set clock_ports [get_ports [lmap clock $clocks {get_full_name [get_property [get_clocks $clock] sources]}]]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
@@ -78,28 +80,26 @@ foreach clock $clocks {
   set_output_delay 0 -clock $clock -add_delay $outputs
 }
 
-# Worst slack of each port, clock, side and data edge, by path search, since a pin's slack
-# property does not tell the clocks apart
-proc worst_slack {paths} {
-  set worst INF
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
+# Worst slack of each port, clock, side and data edge. The paths are searched for each port, since
+# a pin's slack property does not tell the clocks apart. A search returns the worst path of each
+# clock's group, and the capture clock of each path is also its launch clock.
 proc port_slacks {direction ports sides} {
   set found {}
   foreach port $ports {
-    foreach clock $::clocks {
-      foreach side $sides {
-        foreach edge {rise fall} {
-          if {$direction eq "input"} {
-            set paths [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
-          } else {
-            set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+    foreach side $sides {
+      foreach edge {rise fall} {
+        set end [expr {$direction eq "input" ? "from" : "to"}]
+        set worst {}
+        foreach path [find_timing_paths -${edge}_$end $port -path_delay $side] {
+          set clock [get_name [get_property $path endpoint_clock]]
+          set slack [get_property $path slack]
+          if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
           }
-          dict set found [get_full_name $port] $clock $side $edge [worst_slack $paths]
+        }
+        foreach clock $::clocks {
+          set slack [expr {[dict exists $worst $clock] ? [dict get $worst $clock] : "INF"}]
+          dict set found [get_full_name $port] $clock $side $edge $slack
         }
       }
     }
