@@ -220,6 +220,45 @@ Testbench runs are named by their plusargs.
      - ``scripts/notch_trial.sh`` in ``make views`` places two cells in the
        notch and routes between them and into a notch-edge pin. It passes
        on the new abstract and fails on a covered one (fault case).
+   * - H2
+     - The top's SDCs source the sign-off tool's helper to put the port
+       budgets against the mean clock arrival, which a chip team's STA
+       session does not have.
+     - serious
+     - ``scripts/integration_sdc.tcl`` writes an SDC for each mode that names
+       the reference registers that the top's timing chose at each corner,
+       with a set-up script for the derates whose role is set by one
+       variable. The package also holds ``icg_liberty.sh``, which writes the
+       kit's sequential Liberty with the clock gates' arc condition removed,
+       since OpenSTA passes no clock through a gate with SE held at 1.
+     - ``scripts/check_package.sh`` in ``make views`` times the package alone
+       in plain OpenSTA in both modes at SS and FF, with no unconstrained
+       endpoint and no warning. On top-final-7 it gave sign-off's figures
+       (setup +7.2 ps, hold +21.9 ps at SS and +16.9 ps at FF). It fails on a
+       package without its SPEF (fault case).
+   * - H3
+     - The integration notes and the specification gave the planned outline
+       (459 x 306 um, notch 138 x 107 um) where the built die is 533.52 x
+       349.11 um, so a chip floorplan would reserve a slot 74 um too narrow.
+     - serious
+     - The specification derives the outline again from part-final-4, and
+       the integration notes give the built outline, notch, macros and pins.
+     - ``scripts/outline_table.py`` writes the tables from the final
+       database (``make doc-tables``).
+   * - H4
+     - The top's hand-over views come from ``write_timing_model`` alone, so
+       they leave out the long-life derates, time the ports at zero
+       transition and give only the latest clock-to-output path.
+     - moderate
+     - The top's views are written as the partition's are, with each
+       constraint and arrival computed again per clock (record 25's
+       method). At SS the constraints moved by up to 137.6 ps
+       (``scan_en`` to ``axil_clk``), and the earliest output arcs lie up to
+       154.7 ps before the latest.
+     - ``scripts/top_view_checks.py`` in ``make views``, which fails where the
+       written view differs from the top's own timing by more than 0.01 ps,
+       or a port and clock pair has a slack without an arc. It fails on a
+       model with one constraint moved by 5 ps (fault case).
 
 Smaller points were taken into the plan at the same time. Clock gates are
 forced open while their domain's reset is asserted, so the registers behind
