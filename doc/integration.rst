@@ -227,46 +227,71 @@ lengths and the inversion.
 Hand-over package
 -----------------
 
-The block is handed over as the views below, which ``make views`` collects
-under ``build/handoff/`` from the flow's outputs.
+``make views`` writes the package under ``build/handoff/`` from the final
+databases and checks it. Each item comes from the flow's final stage of the
+run named in the README's status.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Content
-     - Exists now
+     - Files
+     - Checked by
    * - Partition abstract
-     - ``pcbf_part`` LEF, and Liberty for the slow, typical and fast corners,
-       each written in a session of its own
-     - yes
-   * - Top GDS
-     - ``pcbf_top`` with the partitions' layout merged
-     - yes
+     - ``pcbf_part/pcbf_part.lef``, and ``pcbf_part_slow.lib``,
+       ``_typical.lib`` and ``_fast.lib``, each written in a session of its
+       own
+     - ``flow/scripts/view_checks.py`` when written, and flat timing against
+       the views (``scripts/view_vs_flat.py``) in ``make signoff``
    * - Top abstract
-     - ``pcbf_top`` LEF and Liberty for the three corners, for placing and
-       timing the block in the chip
-     - yes
-   * - Netlists
-     - final Verilog of ``pcbf_top`` and ``pcbf_part``
-     - yes
-   * - SDC
-     - ``constraints/pcbf_top.func.sdc``, ``constraints/pcbf_top.shift.sdc``,
-       the partition's two files and ``constraints/longlife.tcl``
-     - yes
-   * - Parasitics
-     - SPEF of both levels from the flow's extraction; the kit has one set of
-       extraction rules, so one file serves every corner
-     - yes
+     - ``pcbf_top/pcbf_top.lef``, the L as ``OVERLAP`` geometry with
+       obstructions over the L only, and the supply pins on M9
+     - ``scripts/notch_trial.sh``, a chip-level trial that places and routes
+       in the notch
+   * - Top timing views
+     - ``pcbf_top/pcbf_top_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+     - ``scripts/top_view_checks.py`` when written
+   * - Layouts
+     - ``6_final.gds`` of both levels, the top's with the partitions merged
+     - sign-off's drc and lvs at both levels
+   * - Netlists and parasitics
+     - ``6_final.v`` and ``6_final.spef`` of both levels. The kit has one set
+       of extraction rules, so one SPEF serves every corner.
+     - sign-off, and ``scripts/check_package.sh``
+   * - Constraints for integration
+     - ``pcbf_top/pcbf_top.func.sdc`` and ``pcbf_top.shift.sdc``, with
+       ``pcbf_top/longlife.tcl`` for the derates and
+       ``pcbf_top/clock_insertion.txt``
+     - ``scripts/check_package.sh``, which times the package alone in plain
+       OpenSTA in both modes at SS and FF
    * - Set-up scripts
-     - the flow's configuration and hooks under ``flow/``, and the
-       sign-off configuration under ``signoff/``
-     - yes
+     - ``pcbf_top/icg_liberty.sh``, and the flow and sign-off configurations
+       under ``flow/`` and ``signoff/`` of this repository
+     - ``scripts/check_package.sh`` runs ``icg_liberty.sh``
 
-Both levels have passed sign-off on these layouts (runs part-signoff-7 and
-top-signoff-7). The Liberty views carry none of the long-life derates of
-``constraints/longlife.tcl``: OpenSTA's ``write_timing_model`` leaves them
-out, so the delays inside the block are those of the unaged corner. Derates
-applied at the chip's level do not reach inside the block's views; flat
-timing of the block with its netlists and SPEF has them, and passes at both
-corners.
+The project's own SDCs (``constraints/``) source the sign-off tool's helper,
+which finds the register nearest the mean clock arrival. The SDCs for
+integration name those registers instead, so they read in any OpenSTA
+session. The register differs between the corners, so set ``pcbf_role`` to
+``slow`` or ``fast`` before reading an SDC. The same variable selects the
+ageing derate in ``longlife.tcl``. ``clock_insertion.txt`` gives the clock's
+early and late arrival at each reference register, which is the insertion
+delay that the port budgets of the table above assume. The chip must time the
+block with propagated clocks, since the views' arcs hold the block's
+insertion delay.
+
+The timing views of both levels carry the long-life derates. Their setup and
+hold constraints are computed from the block's own timing with the derates in
+force, at the top's limits of 100 ps on data and 60 ps on clock transitions.
+Each output has a latest and an earliest clock-to-output arc without derates,
+which the chip derates with its own cell derate. The two arcs carry the
+conditions ``clk`` and ``!clk`` (or the output's own clock pin), because
+OpenSTA keeps only one arc of a kind between two pins. Other timers may read
+such conditions differently. The views serve the functional mode and, with
+scan enable free, shift as well.
+
+OpenSTA passes no clock through the kit's clock gates while their SE pin is
+held at 1, because of a condition on the gate's clock arc, so in shift mode
+the registers behind every gate would go untimed. ``icg_liberty.sh`` writes
+copies of the kit's sequential Liberty without that condition, which is what
+sign-off reads too.
