@@ -156,11 +156,15 @@ fault-view-vs-flat:
 	  || { echo "FAIL: the check did not find the input ports' hold apart"; exit 1; }
 
 # Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
-# to its end. The partition's sign-off runs beside the top's flow. The top's run needs the
+# to its end. The partition's sign-off runs beside the top's flow, started from the shell: a make -j
+# would reach ORFS, whose GDS step then ran ahead of the DEF it reads. The top's run needs the
 # partition's whole run in its default folder.
 signoff:
 	$(FLOW) pcbf_part-final pcbf_part-views
-	status=0; $(MAKE) -j 2 -k signoff-part-run flow-pcbf_top-final || status=1; \
+	status=0; \
+	  $(MAKE) signoff-part-run > build/signoff_part_run.log 2>&1 & part=$$!; \
+	  $(FLOW) pcbf_top-final || status=1; \
+	  wait $$part || status=1; cat build/signoff_part_run.log; \
 	  $(MAKE) -k signoff-top-run check-floorplan-part check-floorplan-top final-checks || status=1; \
 	  exit $$status
 
