@@ -195,8 +195,12 @@ Testbench runs are named by their plusargs.
        missing from a stage's digest could leave a stale stage unseen.
      - serious
      - The hook scripts sourced by each stage were checked against the
-       stage lists, and ``make signoff`` ran from an empty build folder.
-     - The clean run of record 26.
+       stage lists, and ``make signoff`` ran from an empty build folder. It
+       also showed that a ``make -j`` reached ORFS and ran the GDS step
+       ahead of its DEF, which ``make signoff`` no longer does.
+     - The clean run of record 26. The partition came out the same byte for
+       byte as the cached one. The top, built on the new views, misses
+       setup by 10.6 ps at SS (signoff/pending).
    * - F4
      - The top's non-leaf clock wire is 85.9% on M6-M7, 0.9 points above the
        limit (top-final-7).
@@ -207,7 +211,8 @@ Testbench runs are named by their plusargs.
        global router puts on the signal layers because they drive clock
        gates. The pass that routes such nets again on the clock layers
        crashed the global router on this floorplan (record 23), so it is
-       left out, and the margin stays.
+       left out. On the clean build of record 26 the share fell to 83.3%,
+       which stands in signoff/pending.
      - ``scripts/clock_layers.py`` prints the breakdown at each level.
    * - H1
      - The top's abstract, written with ``-bloat_occupied_layers``, covers

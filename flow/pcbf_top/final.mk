@@ -14,10 +14,11 @@ export FINAL_ECO_HOLD_MARGIN = 5
 # the next longest span is 88.5 um)
 export LONG_WIRE_SPAN = 120
 
-# The swaps aim 25 ps over setup. The port budgets here count from the reference registers that
-# write_sdc froze after the tree, and on the clean build of record 26 sign-off's own choice at SS
-# lay 19.9 ps later, so that m_axis_tready's paths read +5.4 ps here and -14.5 ps in sign-off
-# (top-signoff-8). This stands in for timing the final stage from sign-off's registers.
+# The swaps aim 25 ps over setup. The final stage times the port budgets from the reference
+# registers that write_sdc froze after the tree (u_out_stream/m_axis_tdata[0] for clk), and sign-off
+# chooses its own on the finished layout (u_ingest/input_data[113] at SS on the clean build of
+# record 26). There the swaps left +5.4 ps on the flow's timing and sign-off read -14.5 ps on
+# m_axis_tready's paths (top-signoff-8), so the target is 20 ps higher.
 export VT_SWAP_SETUP_TARGET = 25
 export VT_SWAP_HOLD_TARGET = 5
 export VT_SWAP_BRANCH_HOLD = 5

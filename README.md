@@ -9,36 +9,45 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 <img src="runs/pcbf_top-final.png" alt="Final top" width="480">
 
-The picture is the final top of run top-final-7: the four partitions in a 2 x 2 array with 11.9 um channels, the
+The picture is the final top of run top-final-7 (record 24): the four partitions in a 2 x 2 array with 11.9 um channels, the
 filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own cells in the
 foot.
 
 ## Status
 
-The layouts of record 24 (part-final-4, top-final-7) passed sign-off at both levels, with every own check. Since
-then the partition's timing views carry the long-life derates and the top's flat timing counts its port budgets
-from sign-off's registers (record 25), so the top is built again on the new views. That build, `make signoff` from
-an empty build folder, is record 26; until it lands, the figures below are record 24's.
+**Not signed off.** The partition's timing views now carry the long-life derates, and flat timing counts the
+top's port budgets from sign-off's registers (record 25). `make signoff` then ran from an empty build folder
+(record 26, commit 98c7881 for the top's final stage):
+
+- Partition (part-final-5, the same byte for byte as part-final-4): **SIGNOFF PASS**, 28 checks (part-signoff-9),
+  and `signoff run --release` passes, 29 checks (part-release-1).
+- Top (top-final-9, built on the derated views): **SIGNOFF FAIL** on slack alone, 28 checks passed
+  (top-signoff-9). Setup is -10.6 ps at SS on three paths from `scan_in` into u_part0, because the final stage
+  times the port budgets from other reference registers than sign-off does.
+- Own checks: all pass but the top's clock layers, 83.3% on M6-M7 against 85%.
+
+Both misses stand in signoff/pending. The layouts of record 24 (part-final-4, top-final-7) had passed sign-off on
+the views of that time, which left out the derates.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +7.2 ps | part-signoff-7, top-signoff-7 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +16.9 ps at FF, +21.9 ps at SS | part-signoff-7, top-signoff-7 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top -10.6 ps (3 endpoints) | part-signoff-9, top-signoff-9 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.3 ps at FF, +14.4 ps at SS | part-signoff-9, top-signoff-9 |
 | Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, hold +9.1 ps; FF hold +3.8 ps; views never better than flat | top-flat-25 |
-| Max transition | 60 ps clock, 100 ps data | top's worst data pin 95.0 ps, clock pin 47.3 ps at TT | top-signoff-7 |
-| SLVT share | at most 25% of cells | partition 14.9%, top 12.3% | part-final-4, top-final-7 |
-| Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-4 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-7, top-signoff-7 |
-| Channels between partitions | at most 12 um | 11.93 um | top-final-7 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 85.9% on M6-M7 | part-final-4, top-final-7 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-7, top-signoff-7 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns, chains 0-7 through the partitions | top-final-7 |
+| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 56.0 ps at TT | part-signoff-9, top-signoff-9 |
+| SLVT share | at most 25% of cells | partition 14.9%, top 12.7% | part-final-5, top-final-9 |
+| Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-5 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-9, top-signoff-9 |
+| Channels between partitions | at most 12 um | 11.93 um | top-final-9 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 83.3% on M6-M7 (open) | part-final-5, top-final-9 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-9, top-signoff-9 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | top-final-9 |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload` |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 28,654 cells without taps and fill | part-final-4, top-final-7 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,409 cells without taps and fill | part-final-5, top-final-9 |
 | Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, 27 and 29 checks | part-signoff-7, top-signoff-7 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, slack only (28 passed) | part-signoff-9, top-signoff-9 |
 
 Runs and their records are listed in runs/README.md.
 

@@ -63,3 +63,11 @@ routing.
 | top-signoff-7 | top, sign-off's full run on top-final-7, with --record | sign-off, SIGNOFF PASS | +7.2 | | +16.9 | | 0 | 28,654 | 3,447.1 | 24-top-final-eco.rst |
 | top-flat-24 | top-final-7 and part-final-4: flat timing on sign-off's reference registers, against the top on record 24's partition views | flat timing, views against flat | +6.3 flat | | +9.1 (SS), +3.8 (FF) flat | | | | | 25-derated-views.rst |
 | top-flat-25 | the same, against the top on the derated partition views | flat timing, views against flat | -8.4 on the views | | +12.6 (SS), +7.5 (FF) on the views | | | | | 25-derated-views.rst |
+| part-final-5 | partition, clean build from an empty build folder: netlist, DEF and SPEF equal to part-final-4's | final | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 26-clean-run.rst |
+| part-signoff-8 | partition, sign-off's full run on part-final-5, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 26-clean-run.rst |
+| part-release-1 | partition, signoff run --release on part-final-5 | sign-off, SIGNOFF PASS (29 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 26-clean-run.rst |
+| top-final-8 | top, clean build on the derated partition views; GDS merge failed (make -j reached ORFS) | final (flow's extraction) | +5.4 | | +12.0 (SS), +5.1 (FF) | 0 | 0 | 29,409 | | 26-clean-run.rst |
+| top-signoff-8 | top, sign-off's full run on top-final-8, with --record | sign-off, SIGNOFF FAIL (no GDS; slack) | -14.5 | -285.8 | +14.0 | | 0 | 29,409 | 3,503.5 | 26-clean-run.rst |
+| top-final-9 | top, final stage again, swaps aiming 25 ps over setup (221 cells) | final (flow's extraction) | +9.3 | | +12.0 (SS), +5.1 (FF) | 0 | 0 | 29,409 | | 26-clean-run.rst |
+| top-signoff-9 | top, sign-off's full run on top-final-9, with --record | sign-off, SIGNOFF FAIL (slack only) | -10.6 | -19.4 | +12.3 | | 0 | 29,409 | 3,503.5 | 26-clean-run.rst |
+| part-signoff-9 | partition, sign-off's full run beside top-final-9, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 26-clean-run.rst |
