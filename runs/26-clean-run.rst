@@ -172,9 +172,19 @@ The row stands in signoff/pending.
 The top's figures move because it was built on the new views, not because a digest missed an input:
 the partition, whose inputs did not change, came out the same byte for byte.
 
+Flat timing of top-final-9 with part-final-5 fails at SS on the same path, at -3.6 ps, and passes
+hold (+9.1 ps at SS, +3.8 ps at FF, both inside the partition) and FF setup. Against it, the views
+are never optimistic: ``scripts/view_vs_flat.py`` passes at both corners, the views reading between
+2.3 and 9.8 ps worse than flat at the pins where they come closest, and the hold from every group of
+input ports is the same on both (``scan_in`` 39.1 ps at SS). The flat miss stands in
+signoff/pending too.
+
 Own checks on the final databases: floorplan at both levels, SLVT share, channels, the four-state
 reset check from unknown and from ones, scan shift through the partition's 8 chains and the top's 12
 chains, and the partition's clock layers (89.1%) pass. The top's clock layers fail at 83.3%, with
 the breakdown above, and stand in signoff/pending.
 
-runs/signoff.csv holds the figures of part-signoff-9 and top-signoff-9 (``--record``).
+runs/signoff.csv holds the figures of part-signoff-9 and top-signoff-9 (``--record``). The commit
+after 98c7881 corrects the comment above ``VT_SWAP_SETUP_TARGET`` in ``flow/pcbf_top/final.mk`` and
+nothing else in the flow, so a build from it runs the top's final stage again with the same
+settings.

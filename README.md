@@ -24,7 +24,8 @@ top's port budgets from sign-off's registers (record 25). `make signoff` then ra
 - Top (top-final-9, built on the derated views): **SIGNOFF FAIL** on slack alone, 28 checks passed
   (top-signoff-9). Setup is -10.6 ps at SS on three paths from `scan_in` into u_part0, because the final stage
   times the port budgets from other reference registers than sign-off does.
-- Own checks: all pass but the top's clock layers, 83.3% on M6-M7 against 85%.
+- Own checks: all pass but the top's clock layers (83.3% on M6-M7 against 85%) and flat timing, which reads the
+  same scan path at -3.6 ps. The views never read better than flat.
 
 Both misses stand in signoff/pending. The layouts of record 24 (part-final-4, top-final-7) had passed sign-off on
 the views of that time, which left out the derates.
@@ -35,7 +36,7 @@ the views of that time, which left out the derates.
 |---|---|---|---|
 | `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top -10.6 ps (3 endpoints) | part-signoff-9, top-signoff-9 |
 | Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.3 ps at FF, +14.4 ps at SS | part-signoff-9, top-signoff-9 |
-| Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, hold +9.1 ps; FF hold +3.8 ps; views never better than flat | top-flat-25 |
+| Flat timing of the hierarchy | met at both corners | SS setup -3.6 ps (the same scan path), SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat | top-final-9, flat_timing.sh |
 | Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 56.0 ps at TT | part-signoff-9, top-signoff-9 |
 | SLVT share | at most 25% of cells | partition 14.9%, top 12.7% | part-final-5, top-final-9 |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-5 |
