@@ -276,4 +276,4 @@ fault-check-package: case = $(FAULTS)/package_missing_spef
 fault-check-package:
 	mkdir -p $(FAULTS)
 	python3 tests/cases/package_missing_spef.py $(HANDOFF)/pcbf_top $(case)
-	$(call expect_failure,scripts/check_package.sh $(case) $(case).work,$(case).log,'check_package: FAIL, 6_final.spef is missing')
+	$(call expect_failure,scripts/check_package.sh $(case) $(case).work,$(case).log,'6_final.spef is missing or empty')

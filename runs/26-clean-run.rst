@@ -188,3 +188,26 @@ runs/signoff.csv holds the figures of part-signoff-9 and top-signoff-9 (``--reco
 after 98c7881 corrects the comment above ``VT_SWAP_SETUP_TARGET`` in ``flow/pcbf_top/final.mk`` and
 nothing else in the flow, so a build from it runs the top's final stage again with the same
 settings.
+
+Hand-over package
+-----------------
+
+``make views`` then ran in the same clone on top-final-9 and part-final-5. The top's views passed
+``top_view_checks.py`` at all three corners (442 setup and 442 hold constraints, 240 latest and 240
+earliest clock-to-output arcs each), the new abstract passed the chip-level trial in the notch
+(0 routing violations, both nets joined), and the SDCs for integration were written. The last
+step, ``check_package.sh``, timed the package alone in plain OpenSTA and gave sign-off's figures,
+so it failed on the same setup miss:
+
+.. code-block:: text
+
+   mode   corner setup (ps)  hold (ps)
+   func   slow        -10.6       14.4
+   func   fast        209.2       12.3
+   shift  slow       6200.3       14.4
+   shift  fast       6570.0       12.3
+   check_package: FAIL, func at slow: setup slack -10.6
+
+``make fault-handoff`` on that package showed each hand-over check failing on its fault case: the
+covered notch (``u_relay overlaps u_pcbf_top``), a top view's constraint moved by 5 ps, and, after
+a quoting fault of its make target was mended, a package without its SPEF.
