@@ -9,7 +9,7 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 <img src="runs/pcbf_top-final.png" alt="Final top" width="480">
 
-The picture is the final top of run top-final-7 (record 24): the four partitions in a 2 x 2 array with 11.9 um channels, the
+The picture is the final top of run top-final-9 (record 26): the four partitions in a 2 x 2 array with 11.9 um channels, the
 filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own cells in the
 foot.
 
