@@ -90,7 +90,10 @@ set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "directio
 set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
 set partners [concat [register_clock_pins $partition_inputs to] [register_clock_pins $partition_outputs from]]
 set partition_pins [get_pins u_part*/clk]
-set target [expr {[mean_arrival $partners] - $partition_latency}]
+# The partitions' pins are wanted PARTITION_CLOCK_LATE ps after the point that balances them with
+# their partner registers (cts.mk)
+set partition_late $::env(PARTITION_CLOCK_LATE)
+set target [expr {[mean_arrival $partners] - $partition_latency + $partition_late}]
 puts [format "clock_trunk: %d partner registers at %.1f ps, partitions' clock pins wanted at %.1f ps" \
   [llength $partners] [mean_arrival $partners] $target]
 
@@ -99,7 +102,7 @@ puts [format "clock_trunk: %d partner registers at %.1f ps, partitions' clock pi
 set stage_delay $first_stage_delay
 set stage 0
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-while {[mean_arrival $partition_pins] - $stage_delay / 2 > [mean_arrival $partners] - $partition_latency} {
+while {[mean_arrival $partition_pins] - $stage_delay / 2 > [mean_arrival $partners] - $partition_latency + $partition_late} {
   set before [mean_arrival $partners]
   delay_stage $clock_net $delay_master clock_top_delay_$stage [expr {$pin_x + 1.0}] [expr {$pin_y + 1.0}] \
     clock_trunk_0
@@ -114,7 +117,7 @@ puts [format "clock_trunk: %d delay stages at the root of the top's tree, partne
   $stage [mean_arrival $partners]]
 
 # Delay at the trunk's root while the partitions' pins are more than half a stage early
-set target [expr {[mean_arrival $partners] - $partition_latency}]
+set target [expr {[mean_arrival $partners] - $partition_latency + $partition_late}]
 set stage_delay $first_stage_delay
 set stage 0
 while {[mean_arrival $partition_pins] + $stage_delay / 2 < $target} {

@@ -33,6 +33,15 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 60
 export PARTITION_SLOW_VIEW = $(PARTITION_VIEWS)/pcbf_part_slow.lib
 
+# The partitions' clock pins lie 20 ps after the point that balances them with the top's registers
+# that talk to them. The top's port budgets count from the mean clock arrival at all its registers,
+# about 445 ps after the partitions' pins at SS, and the scan links from the south edge into u_part0
+# (140 um up the channel) missed setup there by up to 10.6 ps in top-signoff-9, where the paths out
+# of the partitions had 133.7 ps of setup to spare and those into them 32.4 ps of hold at FF
+# (runs/27-port-reference.rst). Later pins give the links into the partitions that much more setup,
+# and those out of them that much more hold.
+export PARTITION_CLOCK_LATE = 20
+
 # Port registers more than this (ps) ahead of their clock's mean get delay stages. Sign-off allows
 # 50 ps on its own extraction, so the flow aims well inside that on its estimate. At 10 ps the 133
 # input registers of the sample stream, 11 to 13 ps early, each got a stage and ended as late.

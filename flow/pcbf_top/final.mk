@@ -1,10 +1,16 @@
 # Finishing of pcbf_top
 
-# Net names apart from instance names, an ECO for hold and for the long wires past u_part1
+# The non-leaf clock nets on the clock layers (clock_layers_eco.tcl), in the fill step's session
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW)/fill.tcl
+
+# Net names apart from instance names, an ECO for hold, setup and the long wires past u_part1
 # (final_eco.tcl), then the partition's threshold-swap ECO (vt_swap.tcl) on the extracted wires, for
-# the hold, setup and slew that sign-off read short on top-final-3 (top-signoff-2). Its targets are
-# the partition's.
+# the hold, setup and slew that sign-off read short on top-final-3 (top-signoff-2).
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+
+# Runs off M6-M7 longer than this (um) send a non-leaf clock net back to the router; shorter pieces
+# are the stacks down to the pins
+export CLOCK_ECO_RUN_UM = 2
 
 # Hold that the ECO's repair and delay stages aim for (ps), as the threshold swaps do
 export FINAL_ECO_HOLD_MARGIN = 5
@@ -14,11 +20,14 @@ export FINAL_ECO_HOLD_MARGIN = 5
 # the next longest span is 88.5 um)
 export LONG_WIRE_SPAN = 120
 
-# The swaps aim 25 ps over setup. The final stage times the port budgets from the reference
-# registers that write_sdc froze after the tree (u_out_stream/m_axis_tdata[0] for clk), and sign-off
-# chooses its own on the finished layout (u_ingest/input_data[113] at SS on the clean build of
-# record 26). There the swaps left +5.4 ps on the flow's timing and sign-off read -14.5 ps on
-# m_axis_tready's paths (top-signoff-8), so the target is 20 ps higher.
+# The ECO's setup repair aims 10 ps over setup at SS with the aged clock derate, and the threshold
+# swaps 25 ps, both on port budgets that count from the registers that sign-off's SDC helper chooses
+# on the stage's wires (port_reference.tcl). The helper takes one register for both corners loaded
+# here, where sign-off takes one a corner, and the extractions differ; the margins are for those
+# differences. The swaps' 25 ps was first set on record 26's clean build, before the reference was
+# taken again, when the final stage timed the ports from the registers that write_sdc froze after
+# the tree, about 20 ps earlier than sign-off's at SS.
+export FINAL_ECO_SETUP_MARGIN = 10
 export VT_SWAP_SETUP_TARGET = 25
 export VT_SWAP_HOLD_TARGET = 5
 export VT_SWAP_BRANCH_HOLD = 5

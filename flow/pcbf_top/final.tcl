@@ -1,6 +1,8 @@
-# Ahead of the final report (PRE_FINAL_REPORT_TCL): net names apart from instance names, the ECO
-# for hold and the long wires past u_part1 on the extracted wires of that renamed database, then the
-# threshold-swap ECO on the extracted wires of the result
+# Ahead of the final report (PRE_FINAL_REPORT_TCL), on the database whose non-leaf clock nets the
+# fill step routed again on the clock layers (fill.tcl): net names apart from instance names, the ECO
+# for hold, setup and the long wires past u_part1 on the extracted wires of that database, then the
+# threshold-swap ECO on the extracted wires of the result. The port budgets count from the registers
+# that sign-off would choose, taken again before the swaps.
 
 source $::env(TOP_FLOW)/net_names.tcl
 set ::env(FINAL_ECO_SOURCE_ODB) $::env(RESULTS_DIR)/6_1_named.odb
@@ -11,4 +13,5 @@ source $::env(TOP_FLOW)/final_eco.tcl
 source $::env(TOP_FLOW)/net_names.tcl
 set ::env(VT_SWAP_SOURCE_ODB) $::env(RESULTS_DIR)/6_1_eco.odb
 write_db $::env(VT_SWAP_SOURCE_ODB)
+port_reference_refresh "threshold swaps"
 source $::env(SCRIPTS)/vt_swap.tcl

@@ -1,4 +1,7 @@
-# Hold repair and wide M6 on the long wires, an ECO on the routed top (PRE_FINAL_REPORT_TCL)
+# Hold and setup repair and wide M6 on the long wires, an ECO on the routed top (PRE_FINAL_REPORT_TCL)
+#
+# Port budgets. The stage's SDC holds the reference registers that write_sdc froze after the tree;
+# they are first set to those that sign-off's SDC helper chooses on these wires (port_reference.tcl).
 #
 # Hold. Before the final stage's threshold-swap ECO, the routed top of top-final-5 read hold
 # -12.4 ps at SS and -21.6 ps at FF on its extracted wires. The worst path at SS runs from
@@ -10,6 +13,7 @@
 #      both corners and the unaged clock derate, as at global route);
 #   2. then, with the aged clock derate of sign-off's slow corner, BUFx2 stages on the data pin of
 #      each endpoint still short of that margin at SS, as many as its setup slack at SS allows.
+#   3. then setup at SS with that derate, by sizing and buffering (repair_timing -setup).
 #
 # Long wires. Repair at global route cuts long wires with buffers, but none can stand between the
 # vertical channel's mouth and the foot: u_part1 reaches down to the core's edge, and the 2.16 um
@@ -20,7 +24,10 @@
 # resistance: on a copy of top-final-5's routed database these four pins then read 70.2 to 71.6 ps
 # on the flow's extraction, and detailed routing closed with no violation
 # (runs/24-top-final-eco.rst). Every signal net whose pins lie more than LONG_WIRE_SPAN um apart
-# along either axis takes the rule and is routed again.
+# along either axis takes the rule and is routed again. The rule keeps twice the layer's spacing: at
+# its 0.032 um, two of these wires ran side by side on one build, their coupling rose from 4.6 to
+# 15.5 fF, and their far ends read 122 to 131 ps; at three times, one of them took a 111 um detour on
+# M7 and read 178 ps (runs/27-port-reference.rst).
 #
 # Only new cells are placed; the nets of placed cells and the long nets are routed again, and the
 # rest keep their wires.
@@ -46,6 +53,10 @@ set_propagated_clock [all_clocks]
 
 set ::aged_clock_derate 1.124
 set ::flow_clock_derate 1.05
+
+# Port budgets against the registers that sign-off would choose on these wires
+source $::env(TOP_FLOW)/port_reference.tcl
+port_reference_refresh "final ECO"
 proc final_eco_report {label} {
   set_timing_derate -late -clock -cell_delay $::flow_clock_derate
   set flow_slow [sta::worst_slack -corner slow -min]
@@ -126,6 +137,15 @@ set_timing_derate -late -clock -cell_delay $::flow_clock_derate
 utl::report "final_eco: $stages_added delay stages on [dict size $endpoints] endpoints short at SS"
 final_eco_report "delay stages added"
 
+# 3. Setup at SS with the aged clock derate, to FINAL_ECO_SETUP_MARGIN, by sizing and buffering.
+# With the port budgets against sign-off's registers, the paths from the scan inputs into u_part0
+# and from m_axis_tready read -23.2 to -13.0 ps on top-final-9's ECO database, and the threshold
+# swaps alone had left no LVT cell on the first (runs/27-port-reference.rst).
+set_timing_derate -late -clock -cell_delay $::aged_clock_derate
+repair_timing -setup -setup_margin $::env(FINAL_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
+set_timing_derate -late -clock -cell_delay $::flow_clock_derate
+final_eco_report "setup repaired"
+
 # New cells are placed near their pins, the routed ones keep their places
 foreach {inst master} $locked {
   if {[$inst getMaster] ne $master} {
@@ -174,7 +194,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $long] > 0} {
-  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.032}
+  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.064}
   foreach net $long {
     assign_ndr -ndr long_wire_m6 -net [$net getName]
   }
