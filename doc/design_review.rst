@@ -7,7 +7,8 @@ operation, one limits, errors and mode changes, and one the budgets. Each
 finding below was shown with its failing case, and the plan and the
 specification carry its fix. R13 to R17 come from a second reading of the
 plan. F1 to F4 and H1 to H4 come from a reading of the constraints, flow,
-records and hand-over views after the first signed-off layouts. Later
+records and hand-over views after the first signed-off layouts, and F5
+from the misses of the first clean build. Later
 changes to the architecture are reviewed the same way and added here.
 Testbench runs are named by their plusargs.
 
@@ -199,21 +200,41 @@ Testbench runs are named by their plusargs.
        also showed that a ``make -j`` reached ORFS and ran the GDS step
        ahead of its DEF, which ``make signoff`` no longer does.
      - The clean run of record 26. The partition came out the same byte for
-       byte as the cached one. The top, built on the new views, misses
-       setup by 10.6 ps at SS (signoff/pending).
+       byte as the cached one. The top, built on the new views, missed
+       setup by 10.6 ps at SS (F5). A second clean run (record 27) passed
+       sign-off at both levels and every own check, the partition again the
+       same byte for byte.
    * - F4
      - The top's non-leaf clock wire is 85.9% on M6-M7, 0.9 points above the
-       limit (top-final-7).
+       limit (top-final-7), and 83.3% on the clean build (top-final-9).
      - minor
-     - Of the 520.5 um off the clock layers, 250.4 um are pieces of up to
-       2 um at pins and vias. The longer runs lie on the clock split
-       buffers' nets and on one repair buffer's net of the trunk, which the
-       global router puts on the signal layers because they drive clock
-       gates. The pass that routes such nets again on the clock layers
-       crashed the global router on this floorplan (record 23), so it is
-       left out. On the clean build of record 26 the share fell to 83.3%,
-       which stands in signoff/pending.
-     - ``scripts/clock_layers.py`` prints the breakdown at each level.
+     - Of top-final-9's 642.7 um off the clock layers, 311.6 um are pieces
+       of up to 2 um at pins and vias. The longer runs are vertical legs on
+       M5 beside the vertical channel, where M7 is full: the global router
+       put most of them there, and the detailed router one. An incremental
+       route with the lower layers closed left them as they were; the fill
+       step now routes the nets with such runs again in a session of its
+       own, with every layer below M6 closed (record 27).
+     - ``scripts/clock_layers.py`` in ``make signoff``, which prints the
+       breakdown at each level: 90.7% on a trial of the fill step on
+       top-final-9, and 92.0% in the clean run (top-final-10, record 27).
+   * - F5
+     - The clean build's top missed setup at SS by 10.6 ps on three paths
+       from ``scan_in`` into u_part0 (top-signoff-9). The final stage timed
+       the port budgets from the registers that ``write_sdc`` froze after
+       the tree, which arrive about 20 ps before those that sign-off
+       chooses on the finished layout, so the flow read the paths at
+       +9.3 ps; and the links run 140 um on M3 from the south edge, so that
+       no swap or sizing could recover the 20 ps.
+     - serious
+     - The final stage asks sign-off's SDC helper for the reference
+       registers on its own extracted wires and sets every port budget
+       again against them, then repairs setup at SS to 10 ps. The tree puts
+       the partitions' clock pins 20 ps later, which the paths out of the
+       partitions (133.7 ps of setup, 7.8 ps of hold at FF) and into them
+       (32.4 ps of hold at FF) allowed (record 27).
+     - Sign-off's slack check: +5.4 ps at SS in the clean run
+       (top-signoff-10, record 27), and flat timing +5.4 ps.
    * - H1
      - The top's abstract, written with ``-bloat_occupied_layers``, covers
        the whole bounding rectangle, so the chip can neither place cells in
@@ -239,7 +260,9 @@ Testbench runs are named by their plusargs.
      - ``scripts/check_package.sh`` in ``make views`` times the package alone
        in plain OpenSTA in both modes at SS and FF, with no unconstrained
        endpoint and no warning. On top-final-7 it gave sign-off's figures
-       (setup +7.2 ps, hold +21.9 ps at SS and +16.9 ps at FF). It fails on a
+       (setup +7.2 ps, hold +21.9 ps at SS and +16.9 ps at FF), and on the
+       release layout top-final-10 it passed with them (setup +5.4 ps, hold
+       +10.0 ps at SS and +13.4 ps at FF, record 27). It fails on a
        package without its SPEF (fault case).
    * - H3
      - The integration notes and the specification gave the planned outline

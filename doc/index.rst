@@ -11,3 +11,4 @@ correlator chip, built on ASAP7 for 1.0 GHz with the long-life set-up.
    interface
    integration
    design_review
+   release

@@ -30,7 +30,7 @@ the notch and routes between them and into a notch-edge pin with no overlap
 and no routing violation.
 
 The tables below are written by ``scripts/outline_table.py`` from the top's
-final database (top-final-9). They give the outline, the macros' places and
+final database (top-final-10). They give the outline, the macros' places and
 each group of pins with its edge, layer and span.
 
 .. include:: outline_table.inc

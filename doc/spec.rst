@@ -461,8 +461,8 @@ of which each lane is about 12,500. At one lane the placed partition has
 
 The planned sizes at ``BEAM_LANES`` = 1 are therefore those of the built
 layouts, not the estimates. The partition holds 64,094 cells without taps and
-fill (part-final-4) against the 26,000 of the estimate, and the top 28,654 of
-its own (top-final-7) against 14,000. The partition's synthesis alone gave
+fill (part-final-4) against the 26,000 of the estimate, and the top 29,421 of
+its own (top-final-10) against 14,000. The partition's synthesis alone gave
 51,405 cells, and its clock tree and hold repair added about 10,600 after
 placement (53,447 placed). The top's repair after placement, mostly hold
 buffers, added about 10,700 to its 17,987 placed cells.
@@ -661,8 +661,8 @@ samples enter. The AXI4-Lite slave, the registers, the output buffer and the
 packer sit in the foot near their pins.
 
 The hub holds about 9,100 um2 of its own in about 47,000 um2. The SRAMs take
-5,618 um2, and the top's 28,654 cells with their hold buffers 3,447 um2
-(top-final-7). The hub is therefore only about a fifth full. The low density follows from the
+5,618 um2, and the top's 29,421 cells with their hold buffers 3,513 um2
+(top-final-10). The hub is therefore only about a fifth full. The low density follows from the
 outline and the partitions' 52%, not from the hub's logic, and the spare area
 takes decap.
 

@@ -1,0 +1,78 @@
+Arnsberg-PCBF release 1.0
+=========================
+
+Release 1.0 is the block as built by ``make signoff`` from an empty build
+folder (record 27), with the hand-over package that ``make views`` writes
+from those layouts. The layouts were built at commit fe70fe4; the release
+commit, named in the README, changes no layout input after it.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - ``pcbf_part``: GDS, final netlist and SPEF, LEF, and timing views at
+       SS, TT and FF, each written in a session of its own
+     - part-final-6
+   * - ``pcbf_top``: GDS with the four partitions merged, final netlist and
+       SPEF, LEF with the L as ``OVERLAP`` geometry, and timing views at SS,
+       TT and FF
+     - top-final-10
+   * - SDCs for integration of both modes, the long-life derates
+       (``longlife.tcl``), the clock insertion delays that the budgets
+       assume, and ``icg_liberty.sh``
+     - written by ``make views`` from top-final-10
+   * - RTL, testbench, constraints, flow and sign-off configurations
+     - this repository at the release commit
+
+*Arnsberg-PCBF integration notes*, section Hand-over package, lists each file
+and what checks it.
+
+How the figures were obtained
+-----------------------------
+
+Every figure of the README's targets table comes from one of these runs, all
+on the layouts above:
+
+* the machine's ``signoff`` command, the project's sign-off: part-signoff-10
+  in ``make signoff``, and top-signoff-10, the top's sign-off run again
+  alone after a stale pending row was removed (record 27), both with
+  ``--record``, which wrote runs/signoff.csv; and part-release-2 and
+  top-release-1 (``signoff run --release``);
+* the project's own checks in ``make signoff``: flat timing of the
+  hierarchy at SS and FF with the views compared against it, scan shift
+  through every chain at both levels, the four-state reset check, SLVT
+  share, partition utilization, channel widths and clock layers;
+* ``make views``: the top's views checked against its own timing, the
+  chip-level trial in the notch, and the package timed alone in plain
+  OpenSTA.
+
+The layouts are those of one clean build: a fresh clone with its build
+folder linked to an empty folder. Record 27 gives each stage's time and
+each figure against the earlier runs.
+
+Known limits
+------------
+
+* One beam lane (``BEAM_LANES`` = 1). A sweep of 256 beams takes 278,528
+  cycles, so the shortest dump is 320 us, twice the 160 us of two lanes;
+  *Arnsberg-PCBF specification*, section Sizes.
+* Sizes against the estimates: the partition holds 64,094 cells without taps
+  and fill against the estimate of 26,000, and the top 29,421 of its own
+  against 14,000. The partition's die is 27,806 um2 (goal at most 28,100)
+  and the top's 186,257 um2 (goal at most 188,000).
+* The timing views are scalar constraints at the top's transition limits,
+  so they are pessimistic; flat timing reads every partition pin at least as
+  well as the views.
+* The views' two clock-to-output arcs carry the conditions ``clk`` and
+  ``!clk``, which OpenSTA needs to keep both; another timer may read them
+  otherwise. The chip must time the block with propagated clocks.
+* The SDCs for integration contain Tcl (``if``, ``source``); the project's
+  own SDCs source the sign-off tool's helper.
+* Port skew at the top is 46.0 ps against sign-off's limit of 50 ps.
+* Hold inside the partition is the closest margin: +3.8 ps at FF, flat and
+  alone.
+* No item is open: signoff/pending holds no row.

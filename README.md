@@ -9,46 +9,46 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 <img src="runs/pcbf_top-final.png" alt="Final top" width="480">
 
-The picture is the final top of run top-final-9 (record 26): the four partitions in a 2 x 2 array with 11.9 um channels, the
-filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own cells in the
-foot.
+The picture is the final top of run top-final-10 (record 27): the four partitions in a 2 x 2 array with 11.9 um
+channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
+cells in the foot.
 
 ## Status
 
-**Not signed off.** The partition's timing views now carry the long-life derates, and flat timing counts the
-top's port budgets from sign-off's registers (record 25). `make signoff` then ran from an empty build folder
-(record 26, commit 98c7881 for the top's final stage):
+**Signed off: release 1.0.** `make signoff` ran from an empty build folder (record 27); the layouts were built
+at commit fe70fe4, and no layout input changed after it.
 
-- Partition (part-final-5, the same byte for byte as part-final-4): **SIGNOFF PASS**, 28 checks (part-signoff-9),
-  and `signoff run --release` passes, 29 checks (part-release-1).
-- Top (top-final-9, built on the derated views): **SIGNOFF FAIL** on slack alone, 28 checks passed
-  (top-signoff-9). Setup is -10.6 ps at SS on three paths from `scan_in` into u_part0, because the final stage
-  times the port budgets from other reference registers than sign-off does.
-- Own checks: all pass but the top's clock layers (83.3% on M6-M7 against 85%) and flat timing, which reads the
-  same scan path at -3.6 ps. The views never read better than flat.
+- Partition (part-final-6, the same byte for byte as part-final-5): **SIGNOFF PASS**, 28 checks
+  (part-signoff-10), and `signoff run --release` passes, 29 checks (part-release-2).
+- Top (top-final-10): **SIGNOFF PASS**, 29 checks (top-signoff-10), and `signoff run --release` passes, 30 checks
+  (top-release-1).
+- Own checks in `make signoff`: all pass, flat timing at both corners among them, with the views never reading
+  better than flat. `make views` writes and checks the whole hand-over package.
+- signoff/pending holds no row. The release note, doc/release.rst, gives the contents and the known limits.
 
-Both misses stand in signoff/pending. The layouts of record 24 (part-final-4, top-final-7) had passed sign-off on
-the views of that time, which left out the derates.
+The top's last misses of record 26 were closed at their causes: the final stage now counts the port budgets from
+the registers that sign-off chooses, the partitions' clock pins lie 20 ps later for the scan links into u_part0,
+and the fill step routes the clock nets that had legs on M5 again on M6-M7.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top -10.6 ps (3 endpoints) | part-signoff-9, top-signoff-9 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.3 ps at FF, +14.4 ps at SS | part-signoff-9, top-signoff-9 |
-| Flat timing of the hierarchy | met at both corners | SS setup -3.6 ps (the same scan path), SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat | top-final-9, flat_timing.sh |
-| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 56.0 ps at TT | part-signoff-9, top-signoff-9 |
-| SLVT share | at most 25% of cells | partition 14.9%, top 12.7% | part-final-5, top-final-9 |
-| Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-5 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-9, top-signoff-9 |
-| Channels between partitions | at most 12 um | 11.93 um | top-final-9 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 83.3% on M6-M7 (open) | part-final-5, top-final-9 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-9, top-signoff-9 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | top-final-9 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +5.4 ps | part-signoff-10, top-signoff-10 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.4 ps at FF, +10.0 ps at SS | part-signoff-10, top-signoff-10 |
+| Flat timing of the hierarchy | met at both corners | SS setup +5.4 ps, SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat | top-flat-27 |
+| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 52.1 ps | part-signoff-10, top-signoff-10 |
+| SLVT share | at most 25% of cells | partition 14.9%, top 12.7% | part-final-6, top-final-10 |
+| Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-10, top-signoff-10 |
+| Channels between partitions | at most 12 um | 11.93 um | top-final-10 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.0% on M6-M7 | part-final-6, top-final-10 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-10, top-signoff-10 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | top-final-10 |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload` |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,409 cells without taps and fill | part-final-5, top-final-9 |
-| Coverage | 90% of lines and branches | top 98.6% and 97.5%, partition 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL, slack only (28 passed) | part-signoff-9, top-signoff-9 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,421 cells without taps and fill | part-final-6, top-final-10 |
+| Coverage | 90% of lines and branches | top 98.6% and 97.6%, partition 100% and 100% | top-signoff-10, part-signoff-10 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | part-signoff-10, top-signoff-10, part-release-2, top-release-1 |
 
 Runs and their records are listed in runs/README.md.
 

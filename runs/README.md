@@ -71,3 +71,12 @@ routing.
 | top-final-9 | top, final stage again, swaps aiming 25 ps over setup (221 cells) | final (flow's extraction) | +9.3 | | +12.0 (SS), +5.1 (FF) | 0 | 0 | 29,409 | | 26-clean-run.rst |
 | top-signoff-9 | top, sign-off's full run on top-final-9, with --record | sign-off, SIGNOFF FAIL (slack only) | -10.6 | -19.4 | +12.3 | | 0 | 29,409 | 3,503.5 | 26-clean-run.rst |
 | part-signoff-9 | partition, sign-off's full run beside top-final-9, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 26-clean-run.rst |
+| top-trial-27a | top-final-9's route, final stage with the port budgets against sign-off's registers, setup repair, clock nets routed again incrementally | final (flow's extraction, aged clock derate) | -9.2 | | +9.5 (SS), +5.0 (FF) | | 0 | | | 27-port-reference.rst |
+| top-trial-27b | the same with the clock nets routed in the fill step, buffers at partition pins, long-wire spacing 0.096 um | final (flow's extraction, aged clock derate) | -19.8 | | +13.2 (SS), +4.6 (FF) | | 0 | | | 27-port-reference.rst |
+| part-final-6 | partition, clean build from an empty build folder: netlist, DEF and views equal to part-final-5's | final | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 27-port-reference.rst |
+| part-signoff-10 | partition, sign-off's full run on part-final-6, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 27-port-reference.rst |
+| part-release-2 | partition, signoff run --release on part-final-6 | sign-off, SIGNOFF PASS (29 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 27-port-reference.rst |
+| top-final-10 | top, clean build at fe70fe4: partitions' clock pins 20 ps later, clock nets on M6-M7 in the fill step, port budgets against sign-off's registers with a setup repair | final (flow's extraction, aged clock derate) | +5.6 | | +9.9 (SS), +3.9 (FF) | 0 | 0 | 29,421 | | 27-port-reference.rst |
+| top-signoff-10 | top, sign-off's full run on top-final-10, with --record | sign-off, SIGNOFF PASS (29 checks) | +5.4 | 0 | +10.0 | | 0 | 29,421 | 3,512.7 | 27-port-reference.rst |
+| top-release-1 | top, signoff run --release on top-final-10 | sign-off, SIGNOFF PASS (30 checks) | +5.4 | 0 | +10.0 | | 0 | 29,421 | 3,512.7 | 27-port-reference.rst |
+| top-flat-27 | top-final-10 and part-final-6: flat timing, views against flat | flat timing, views against flat | +5.4 flat | 0 | +9.1 (SS), +3.8 (FF) flat | | | | | 27-port-reference.rst |
