@@ -4,7 +4,7 @@ Arnsberg-PCBF release 1.0
 Release 1.0 is the block as built by ``make signoff`` from an empty build
 folder (record 27), with the hand-over package that ``make views`` writes
 from those layouts. The layouts were built at commit fe70fe4; the release
-commit, named in the README, changes no layout input after it.
+commit, 3051346, changes no layout input after it.
 
 Contents
 --------

@@ -15,8 +15,8 @@ cells in the foot.
 
 ## Status
 
-**Signed off: release 1.0.** `make signoff` ran from an empty build folder (record 27); the layouts were built
-at commit fe70fe4, and no layout input changed after it.
+**Signed off: release 1.0, commit 3051346.** `make signoff` ran from an empty build folder (record 27); the
+layouts were built at commit fe70fe4, and no layout input changed after it. Later commits change only documents.
 
 - Partition (part-final-6, the same byte for byte as part-final-5): **SIGNOFF PASS**, 28 checks
   (part-signoff-10), and `signoff run --release` passes, 29 checks (part-release-2).
