@@ -233,3 +233,9 @@ target in it passed. ``make views`` then ran in the same clone and passed whole:
 three corners, the abstract and the trial in the notch, the SDCs for integration, and
 ``check_package.sh``, which timed the package alone at +5.4 ps of setup at SS. signoff/pending now
 holds no row.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran again, whole, in the same clone at commit
+d54a4a3, which changes only documents after fe70fe4. No stage was built again, since no digest had
+changed. It ended with no error in 77 minutes: SIGNOFF PASS at both levels (28 checks for the
+partition, 29 for the top), every own check passing with the figures above, and runs/signoff.csv
+unchanged.

@@ -16,7 +16,8 @@ cells in the foot.
 ## Status
 
 **Signed off: release 1.0, commit 3051346.** `make signoff` ran from an empty build folder (record 27); the
-layouts were built at commit fe70fe4, and no layout input changed after it. Later commits change only documents.
+layouts were built at commit fe70fe4, and no layout input changed after it. Later commits change only documents;
+`make signoff` ran again whole at d54a4a3 on the same layouts and ended with no error.
 
 - Partition (part-final-6, the same byte for byte as part-final-5): **SIGNOFF PASS**, 28 checks
   (part-signoff-10), and `signoff run --release` passes, 29 checks (part-release-2).
