@@ -236,6 +236,6 @@ holds no row.
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran again, whole, in the same clone at commit
 d54a4a3, which changes only documents after fe70fe4. No stage was built again, since no digest had
-changed. It ended with no error in 77 minutes: SIGNOFF PASS at both levels (28 checks for the
+changed. It ended with no error in 68 minutes: SIGNOFF PASS at both levels (28 checks for the
 partition, 29 for the top), every own check passing with the figures above, and runs/signoff.csv
 unchanged.
