@@ -18,8 +18,12 @@ PART_RESULTS := build/pcbf_part/results/asap7/pcbf_part/base
 TOP_RESULTS := build/pcbf_top/results/asap7/pcbf_top/base
 PART_PLACED := $(PART_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+# The changed top of ECO 1, which release 1.1 hands over and the final checks judge
+ECO_RESULTS := build/pcbf_top/results/asap7/pcbf_top/eco1
+TOP_FINAL := $(ECO_RESULTS)
 TOP_SYNTH := build/pcbf_top_ci/results/asap7/pcbf_top/base/1_2_yosys.v
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top.json"))["files"]))')
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top_eco.json"))["files"]))')
 CI := build/ci
 FAULTS := build/faults
 
@@ -29,18 +33,21 @@ FAULTS := build/faults
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 .PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
-.PHONY: fault-top-views fault-handoff
+.PHONY: fault-top-views fault-handoff eco-src eco1 signoff-eco signoff-eco-run
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
 
-bench:
+# Release 1.0's RTL and the patched RTL of ECO 1
+bench: eco-src
 	$(SIGNOFF) signoff/pcbf_part.toml --only lock,design,bench,coverage --out $(CI)/pcbf_part.bench
 	$(SIGNOFF) signoff/pcbf_top.toml --only lock,design,bench,coverage --out $(CI)/pcbf_top.bench
+	$(SIGNOFF) signoff/pcbf_top_eco.toml --only lock,design,bench,coverage --out $(CI)/pcbf_top_eco.bench
 
-mutants:
+mutants: bench
 	$(SIGNOFF) signoff/pcbf_part.toml --only mutants --out $(CI)/pcbf_part.mutants
 	$(SIGNOFF) signoff/pcbf_top.toml --only mutants --out $(CI)/pcbf_top.mutants
+	$(SIGNOFF) signoff/pcbf_top_eco.toml --only mutants --out $(CI)/pcbf_top_eco.mutants
 
 early: early-part early-top
 
@@ -60,6 +67,10 @@ flow-place:
 
 flow:
 	$(FLOW) pcbf_part-final pcbf_part-views pcbf_top-final
+
+# ECO 1 on the released top, with the patched RTL's synthesis
+eco1: flow
+	$(FLOW) pcbf_top-eco1
 
 flow-%:
 	$(FLOW) $*
@@ -155,6 +166,10 @@ fault-view-vs-flat:
 	grep -m 1 -e 'input scan_in hold 18.3 ps on the views and -13.4 ps flat' $(case).log \
 	  || { echo "FAIL: the check did not find the input ports' hold apart"; exit 1; }
 
+# ECO 1: the patched RTL and testbench, a copy under build/eco/src
+eco-src:
+	$(FLOW) pcbf_top-eco-src
+
 # Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
 # to its end. The partition's sign-off runs beside the top's flow, started from the shell: a make -j
 # would reach ORFS, whose GDS step then ran ahead of the DEF it reads. The top's run needs the
@@ -163,16 +178,20 @@ signoff:
 	$(FLOW) pcbf_part-final pcbf_part-views
 	status=0; \
 	  $(MAKE) signoff-part-run > build/signoff_part_run.log 2>&1 & part=$$!; \
-	  $(FLOW) pcbf_top-final || status=1; \
+	  $(FLOW) pcbf_top-final pcbf_top-eco1 || status=1; \
 	  wait $$part || status=1; cat build/signoff_part_run.log; \
-	  $(MAKE) -k signoff-top-run check-floorplan-part check-floorplan-top final-checks || status=1; \
+	  $(MAKE) -k signoff-eco-run check-floorplan-part check-floorplan-top final-checks || status=1; \
 	  exit $$status
 
 signoff-part: flow
 	$(SIGNOFF) signoff/pcbf_part.toml
 
+# Release 1.0's top, signed off on its own
 signoff-top: signoff-part
 	$(SIGNOFF) signoff/pcbf_top.toml
+
+signoff-eco: signoff-part eco1
+	$(SIGNOFF) signoff/pcbf_top_eco.toml
 
 signoff-part-run:
 	$(SIGNOFF) signoff/pcbf_part.toml
@@ -180,14 +199,19 @@ signoff-part-run:
 signoff-top-run:
 	$(SIGNOFF) signoff/pcbf_top.toml
 
+signoff-eco-run:
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) signoff/pcbf_top_eco.toml
+
 final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 
 # SLVT share, channels and the four-state reset check, each run even when another check fails
 final-shares:
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PART_RESULTS)/6_final.odb
-	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb
-	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_RESULTS)/6_final.odb
-	scripts/check_reset_xprop.sh build/reset_xprop $(TOP_RTL)
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_FINAL)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory eco-src
+	scripts/check_reset_xprop.sh build/reset_xprop $(ECO_RTL)
 
 # Scan shift, clock layers and flat timing on the final databases
 scan-shift-part:
@@ -195,17 +219,17 @@ scan-shift-part:
 
 scan-shift-top:
 	THREADS=$(THREADS) scripts/scan_shift.sh build/scan_shift/pcbf_top $(PART_RESULTS)/6_final.odb \
-	  $(TOP_RESULTS)/6_final.odb
+	  $(TOP_FINAL)/6_final.odb
 
 clock-layers-part:
 	$(OPENROAD_PYTHON) scripts/clock_layers.py $(PART_RESULTS)/6_final.odb
 
 clock-layers-top:
-	$(OPENROAD_PYTHON) scripts/clock_layers.py $(TOP_RESULTS)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/clock_layers.py $(TOP_FINAL)/6_final.odb
 
 flat-timing:
-	TOP_ODB=$(TOP_RESULTS)/6_final.odb PARTITION_VIEWS=$(PART_RESULTS) \
-	  scripts/flat_timing.sh build/flat_timing $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	TOP_ODB=$(TOP_FINAL)/6_final.odb PARTITION_VIEWS=$(PART_RESULTS) \
+	  scripts/flat_timing.sh build/flat_timing $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
 	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef
 
 # Outline, macro and pin tables of the integration notes, from the final top
@@ -217,28 +241,26 @@ doc-tables:
 HANDOFF := build/handoff
 TOP_VIEWS := build/handoff_views
 
-views: flow
+views: eco1
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pcbf_part $(HANDOFF)/pcbf_top
 	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_{slow,typical,fast}.lib $(HANDOFF)/pcbf_part/
 	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_CORNER=$$corner FINAL_ODB=$(TOP_FINAL)/6_final.odb FINAL_SPEF=$(TOP_FINAL)/6_final.spef \
 	  PARTITION_VIEWS=$(PART_RESULTS) VIEWS=$(TOP_VIEWS) \
 	  openroad -no_splash -threads 1 -exit scripts/top_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	  grep "^top_view_checks: .* PASS" $(TOP_VIEWS)/views_$$corner.log; \
 	  cp $(TOP_VIEWS)/pcbf_top_$$corner.lib $(HANDOFF)/pcbf_top/; \
 	done
-	TOP_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/pcbf_top/pcbf_top.lef \
+	TOP_ODB=$(TOP_FINAL)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/pcbf_top/pcbf_top.lef \
 	  openroad -no_splash -threads 1 -exit scripts/top_abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
 	scripts/notch_trial.sh $(HANDOFF)/pcbf_top/pcbf_top.lef build/notch_trial
-	for level in pcbf_part pcbf_top; do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/6_final.sdc $(HANDOFF)/$$level/; \
-	done
+	cp $(PART_RESULTS)/6_final.{gds,v,spef,sdc} $(HANDOFF)/pcbf_part/
+	cp $(TOP_FINAL)/6_final.{gds,v,spef,sdc} $(HANDOFF)/pcbf_top/
 	cp constraints/pcbf_part.func.sdc constraints/pcbf_part.shift.sdc $(HANDOFF)/pcbf_part/
 	cp constraints/longlife.tcl $(HANDOFF)/
 	$(MAKE) --no-print-directory integration-sdc
@@ -252,13 +274,13 @@ integration-sdc:
 	rm -rf $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner WORK=$(HANDOFF_WORK) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_CORNER=$$corner WORK=$(HANDOFF_WORK) TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_SPEF=$(TOP_FINAL)/6_final.spef \
 	  TOP_SDC=constraints/pcbf_top.func.sdc PARTITION_VIEWS=$(PART_RESULTS) \
 	  openroad -no_splash -threads 1 -exit scripts/view_timing.tcl > $(HANDOFF_WORK)/view_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/view_timing_$$corner.log; exit 1; }; \
 	done
-	OUT=$(HANDOFF)/pcbf_top WORK=$(HANDOFF_WORK)/integration TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef PARTITION_VIEWS=$(PART_RESULTS) REFERENCE=$(HANDOFF_WORK) \
+	OUT=$(HANDOFF)/pcbf_top WORK=$(HANDOFF_WORK)/integration TOP_NETLIST=$(TOP_FINAL)/6_final.v \
+	  TOP_SPEF=$(TOP_FINAL)/6_final.spef PARTITION_VIEWS=$(PART_RESULTS) REFERENCE=$(HANDOFF_WORK) \
 	  sta -no_splash -threads 1 -exit scripts/integration_sdc.tcl
 
 # A top view's model with one constraint 5 ps more optimistic than the top's own timing

@@ -8,7 +8,9 @@ finding below was shown with its failing case, and the plan and the
 specification carry its fix. R13 to R17 come from a second reading of the
 plan. F1 to F4 and H1 to H4 come from a reading of the constraints, flow,
 records and hand-over views after the first signed-off layouts, and F5
-from the misses of the first clean build. Later
+from the misses of the first clean build. E1 to E4 come from the review of
+ECO 1 (the counter clears of release 1.1), given the requirements, the
+specification and the change. Later
 changes to the architecture are reviewed the same way and added here.
 Testbench runs are named by their plusargs.
 
@@ -294,3 +296,49 @@ them reset. The late cell derate at SS is 1.05 x 1.07 = 1.124. No bank is
 turned by 90 degrees, and the banks line two far edges of a partition. The
 stage-2 to stage-3 hop of the broadcast loses about 50 ps of hold at SS aged,
 which the top repairs.
+   * - E1
+     - A read of ``CHANNEL_ERRORS`` is waiting in the slave when ``rst_n``
+       falls, and is accepted at the first edge of ``s_axil_aclk`` at which
+       ``rst_n`` is low. It returns 9, the count from before the reset,
+       where the request says that a counter read during ``rst_n`` returns 0.
+       The counters' reset follows the pin through two registers.
+     - minor
+     - Not changed in the logic. Gating the three counters' read data with
+       the core reset gives 0 from that edge, but it changes the cones of 16
+       read data registers, about 146 cells of the ECO against its bar of
+       300. The interface gives the outcome at that edge instead: an access
+       accepted there is taken as if ``rst_n`` were still high, and the
+       counter reads 0 after it.
+     - ``+test=counter_clear``
+   * - E2
+     - A clear of ``CHANNEL_ERRORS`` has ``awready`` and ``wready`` high when
+       ``rst_n`` falls, and is accepted at the next edge of ``s_axil_aclk``
+       and answered OKAY, although the request says that a counter write is
+       not accepted while ``rst_n`` is low.
+     - minor
+     - Not avoidable within the port budgets. The ready signals are
+       registers that can follow ``rst_n`` only at the next edge, and a
+       path from the pin to ``awready`` would cross the die inside the 100 ps
+       that the 900 ps output budget leaves. Table writes have the same
+       window in release 1.0. The interface gives the outcome: OKAY, and the
+       counter reads 0 afterwards.
+     - ``+test=counter_clear``
+   * - E3
+     - A clear waits for ``rst_n``, ``rst_n`` rises, a channel error is
+       counted, and a read of ``CHANNEL_ERRORS`` taken ahead of the clear
+       returns 1. The interface said that such a read returns 0.
+     - minor
+     - The interface now says that a counter read returns 0 while ``rst_n``
+       is low, and the increments since the rise after it.
+     - ``+test=counter_clear``
+   * - E4
+     - The clear's decode runs from the slave at the south edge to the
+       counters in ``u_ingest``, about 250 um away, and some of its gates are
+       shared with the logic of ``s_axil_awready``. Gates placed only beside
+       their loads would lengthen the ready outputs' paths, and an unbuffered
+       net of that length breaks the 100 ps slew limit.
+     - minor
+     - The ECO places each new cell at the mean of its placed pins, repairs
+       slew and fanout on the new nets only, and is judged by sign-off's
+       timing and electrical checks on the changed top.
+     - top-eco1, eco-signoff-1

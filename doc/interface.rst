@@ -188,7 +188,7 @@ Register map
      - ``INFO``
      - RO
      - 
-     - 2..0 ``BEAM_LANES``, 15..8 version (1).
+     - 2..0 ``BEAM_LANES``, 15..8 version (2).
    * - 0x0008
      - ``CONTROL``
      - RW
@@ -228,17 +228,17 @@ Register map
      - 15..0 *dl*, 31..16 *dm*, each 16-bit two's complement.
    * - 0x0024
      - ``CHANNEL_ERRORS``
-     - RO
+     - RC
      - 0
      - 15..0 channel errors, saturating at 0xFFFF.
    * - 0x0028
      - ``OVERRUNS``
-     - RO
+     - RC
      - 0
      - 15..0 sweeps cut at a dump boundary, saturating.
    * - 0x002C
      - ``SKIPPED_SWEEPS``
-     - RO
+     - RC
      - 0
      - 15..0 sweeps not started because of ``PAUSE``, saturating.
    * - 0x0030
@@ -261,10 +261,41 @@ Register map
        A read answers SLVERR.
 
 Bytes of a register write are written where ``wstrb`` is set, and so are
-bytes of a steering table write. Unused register bits read 0 and ignore
+bytes of a steering table write. The three counters marked RC are the
+exception. A write to one of them with any bit of ``wstrb`` set clears all 16
+bits of that counter, whatever its data, and a write with no bit set changes
+nothing. Both are answered OKAY. Unused register bits read 0 and ignore
 writes. Counters are reset by ``rst_n``, and ``INFO``, ``ID`` and ``STATUS``
 by no reset. The other registers are reset by ``s_axil_aresetn``. The steering
 tables are reset by neither: software must write every entry after power-up.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+The counters count on ``clk``, and a write is taken on ``s_axil_aclk``, at
+half the rate. A clear holds its counter at 0 through both cycles of ``clk``
+that make up the cycle of ``s_axil_aclk`` in which the write is taken (the
+cycle that ends with ``awready``, ``wready``, ``awvalid`` and ``wvalid`` all
+high). An increment in either of those two ``clk`` cycles is lost, and an
+increment in the next ``clk`` cycle is the first to count. A read of the
+counter, which the slave takes after the write's response, therefore returns
+the number of increments since the clear. For example, a counter at 0xFFFF
+that is cleared, and incremented once in the first ``clk`` cycle after the
+write is taken, reads 1. Version 1 of the block had no clear, and its counters
+were read-only.
+
+Counted from the pins, a vector with a channel error reaches
+``CHANNEL_ERRORS`` one ``clk`` cycle after it is sampled, and the 448th vector
+of a block that cuts a sweep reaches ``OVERRUNS`` three cycles after it. A
+skipped sweep counts at its dump boundary, whose distance from the block's
+last vector depends on the block's phase in the corner turn.
+
+The clear is decoded from the slave's own registers, not from ``awvalid``,
+``wvalid`` or ``s_axil_aresetn``, so that it reaches the counters in a whole
+``clk`` cycle. Under the AXI4-Lite rule that a valid signal stays high until
+its handshake, this makes no difference, with one exception: a counter write
+that ``s_axil_aresetn`` abandons in the cycle in which it would have been
+taken still clears the counter.
 
 Configuration, commit and pause
 -------------------------------
@@ -348,8 +379,14 @@ buffer (words not yet taken are lost, and ``m_axis_tvalid`` falls in the next
 cycle) and the counters. The visibility memories and steering tables keep their
 contents, but the next dump is integrated from scratch, and no sweep starts
 until a complete dump has been integrated after the reset. While ``rst_n`` is
-low, register accesses over AXI4-Lite go on, but steering table accesses are
-not accepted (``awready`` and ``arready`` stay low for them). A table read or
+low, register accesses over AXI4-Lite go on, but steering table accesses and
+writes to the three counters are not accepted (``awready``, ``wready`` and
+``arready`` stay low for them). A read of a counter goes on and returns 0.
+The ready signals and the counters follow the pin through registers, so a
+counter access accepted at the first edge of ``s_axil_aclk`` at which
+``rst_n`` is low is taken as if ``rst_n`` were still high. A read then returns
+the value from before the reset, and a clear is answered OKAY. The counter
+reads 0 after that edge in either case. A table read or
 write that was accepted and not yet answered when ``rst_n`` falls completes
 with SLVERR. A write so answered may or may not have reached the table. An
 answer that is given at the very edge of ``clk`` at which ``rst_n`` is first
@@ -395,11 +432,36 @@ Where requests meet
      - Counted. The block is discarded and writing restarts at channel 0.
    * - ``rst_n`` during a table access
      - SLVERR, as above.
-   * - Table access waiting for ``rst_n`` to rise, and an access on the other
-       channel
-     - An access that needs no table is taken ahead of the waiting one, also
-       when it is presented in the first cycle of ``s_axil_aclk`` after
-       ``rst_n`` rises. Two table accesses are both taken after ``rst_n``
-       rises, the write first.
+   * - Table access or counter write waiting for ``rst_n`` to rise, and an
+       access on the other channel
+     - An access that needs no table and writes no counter is taken ahead of
+       the waiting one, also when it is presented in the first cycle of
+       ``s_axil_aclk`` after ``rst_n`` rises. A read of a counter so taken
+       returns 0 while ``rst_n`` is low, and the increments since ``rst_n``
+       rose when it is taken after the rise. Two waiting accesses are both
+       taken after ``rst_n`` rises, the write first.
    * - ``s_axil_aresetn`` during a table access
      - No response is delivered.
+   * - Counter clear and an increment of that counter in one ``clk`` cycle
+     - The increment is lost if the cycle is either of the two ``clk``
+       cycles of the ``s_axil_aclk`` cycle in which the write is taken, and
+       the counter reads 0 after the write. An increment in the next ``clk``
+       cycle counts.
+   * - Counter clear at 0xFFFF, and an increment in the first ``clk`` cycle
+       after the ``s_axil_aclk`` cycle in which the write is taken
+     - The counter reads 1.
+   * - Counter clear and a read of the same counter presented in one cycle
+     - The write is taken first, and the read returns the increments since
+       the clear (0 with none).
+   * - Counter clear presented while ``rst_n`` is low, with a read presented
+       beside it until ``rst_n`` rises
+     - The clear waits with ``awready`` and ``wready`` low, and each read is
+       taken ahead of it. A counter read returns 0 while ``rst_n`` is low, and
+       the increments since the rise after it. After ``rst_n`` rises, the
+       clear is taken and answered OKAY.
+   * - Counter clear presented in the first cycle of ``s_axil_aclk`` after
+       ``rst_n`` or ``s_axil_aresetn`` rises
+     - Taken as usual and answered OKAY, and the counter is cleared.
+   * - ``s_axil_aresetn`` in the cycle in which a counter clear would be
+       taken
+     - No response is delivered, and the counter is cleared.

@@ -70,22 +70,49 @@ pcbf_part-final-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_part_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_part-final.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
 
-# Slew and timing repair on the routed top (ECO), judged on the SPEF of the top's last sign-off run.
-# It writes a variant of its own, whose final report and GDS ORFS then makes. Its first run was
-# stopped in detailed routing (runs/18-top-layout.rst), so the recipe has not run to its end.
-pcbf_top_eco := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco
+# ECO 1: the error counters cleared by a write (eco/), on the released top's routed database.
+# The patched RTL is a copy under build/eco/src, synthesized alone as the ECO's reference; the ECO
+# runs in the final report's session of a variant of its own (eco1.tcl), which then writes the
+# final database, netlist, DEF and SPEF, and the GDS.
+pcbf_top_eco_cores := 4
+pcbf_top_eco_src := $(BUILD)/eco/src
+pcbf_top_eco_synth = $(sort $(wildcard $(pcbf_top_eco_src)/rtl/*.sv $(pcbf_top_eco_src)/rtl/lib/*.sv \
+	$(pcbf_top_eco_src)/rtl/top/*.sv)) $(pcbf_top_views) constraints/pcbf_top.func.sdc constraints/longlife.tcl \
+	flow/pcbf_top/config.mk flow/pcbf_top/synth.mk flow/pcbf_top/synth_keep_registers.tcl \
+	flow/pcbf_top_eco/config.mk eco/rtl.patch
 
-.PHONY: pcbf_top-eco
-pcbf_top-eco:
-	mkdir -p $(pcbf_top_eco) $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco
-	cp $(pcbf_top_results)/5_route.sdc $(pcbf_top_eco)/
-	cd $(ROOT) && SCRIPTS=$(ROOT)/flow/scripts PARTITION_VIEWS=$(pcbf_part_results) \
-	  ECO_IN_ODB=$(pcbf_top_results)/6_final.odb ECO_IN_SDC=constraints/pcbf_top.func.sdc \
-	  ECO_SPEF_SLOW=$(BUILD)/signoff/pcbf_top/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(BUILD)/signoff/pcbf_top/parasitics/FF.spef ECO_OUT_ODB=$(pcbf_top_eco)/6_1_fill.odb \
-	  LAYER_PARASITICS_FILE=$(ROOT)/flow/scripts/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  CLOCK_WIRE_LAYER=M6 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
-	  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 PORT_SKEW_LIMIT=35 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	  openroad -no_splash -threads $(pcbf_top_route_cores) -exit flow/scripts/top_eco.tcl \
-	  > $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco/top_eco.log 2>&1
-	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+.PHONY: pcbf_top-eco-src
+pcbf_top-eco-src:
+	rm -rf $(pcbf_top_eco_src) && mkdir -p $(pcbf_top_eco_src)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(pcbf_top_eco_src)/
+	patch -d $(pcbf_top_eco_src) -p1 -s --no-backup-if-mismatch < $(ROOT)/eco/rtl.patch
+	if [ -s $(ROOT)/eco/tb.patch ]; then \
+	  patch -d $(pcbf_top_eco_src) -p1 -s --no-backup-if-mismatch < $(ROOT)/eco/tb.patch; fi
+
+$(eval $(call stage,pcbf_top_eco,synth,,clean_synth synth,config))
+$(BUILD)/pcbf_top_eco/stamps/synth.digest: pcbf_top-eco-src $(pcbf_part_results)/pcbf_part.lef
+
+pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
+pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
+	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
+
+$(BUILD)/pcbf_top/stamps/eco1.digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
+	@( cat $(BUILD)/pcbf_top/stamps/final.digest $(BUILD)/pcbf_top_eco/stamps/synth.digest && \
+	   cd $(ROOT) && sha256sum $(pcbf_top_eco1_inputs) && \
+	   echo "NUM_CORES=$(pcbf_top_final_cores)" ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
+	rm -rf $(pcbf_top_eco1) $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco1 $(BUILD)/pcbf_top/reports/asap7/pcbf_top/eco1
+	mkdir -p $(pcbf_top_eco1)
+	cp $(pcbf_top_results)/6_final.odb $(pcbf_top_eco1)/6_1_fill.odb
+	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco1)/6_1_fill.sdc
+	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco1)/5_route.sdc
+	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 PRE_FINAL_REPORT_TCL=$(ROOT)/flow/pcbf_top/eco1.tcl \
+	  ECO_RELEASED_NETLIST=$(pcbf_top_results)/1_2_yosys.v ECO_RELEASED_SPEF=$(pcbf_top_results)/6_final.spef \
+	  ECO_PATCHED_NETLIST=$(BUILD)/pcbf_top_eco/results/asap7/pcbf_top/base/1_2_yosys.v \
+	  do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: pcbf_top-eco1
+pcbf_top-eco1: $(BUILD)/pcbf_top/stamps/eco1.done

@@ -1,0 +1,371 @@
+# ECO 1, the counter clears, on the released top's routed database (PRE_FINAL_REPORT_TCL of variant
+# eco1, whose 6_1_fill.odb is a copy of the released 6_final.odb)
+#
+# eco_patch.py compares the released and the patched synthesized netlists and gives the cones of the
+# patched netlist whose endpoints differ. Their cells are put in here under new names, the endpoints
+# are moved to them, and the cells that no longer drive anything are removed. Only the new cells are
+# placed, beside their pins, and only their nets and the nets whose pins changed are routed again.
+# Buffers for slew and delay stages for hold go only on the new nets.
+
+source $::env(SCRIPTS)/eco_route.tcl
+package require json
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Cells of the routed database
+set routed_cells $::env(RESULTS_DIR)/eco1_cells.tsv
+set out [open $routed_cells w]
+foreach inst [$block getInsts] {
+  puts $out "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $out
+
+# Patch
+set patch_file $::env(RESULTS_DIR)/eco1_patch.json
+file delete $patch_file
+exec python3 $::env(TOP_FLOW)/eco_patch.py $::env(ECO_RELEASED_NETLIST) $::env(ECO_PATCHED_NETLIST) \
+  $routed_cells $patch_file {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
+set handle [open $patch_file]
+set patch [json::json2dict [read $handle]]
+close $handle
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {![grt::have_routes]} {
+  error "eco1: the routed database has no global routes"
+}
+remove_fillers
+global_route -start_incremental
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# New cells
+set new_insts {}
+set new_nets {}
+set touched {}
+set tie_count 0
+
+# An input port's net reaches the released logic through its port buffer and the hold repair's
+# buffers. New loads go at the end of that chain, as far as it has a single load, so that they keep
+# its delay.
+proc eco1_buffered {net} {
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]] && ![string match "HB*" [[$inst getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+proc eco1_net {reference} {
+  global block db new_nets new_insts touched tie_count endpoint_nets
+  if {[dict exists $reference net]} {
+    set name [dict get $reference net]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      lappend new_nets $net
+    }
+    return $net
+  }
+  if {[dict exists $reference pin]} {
+    lassign [dict get $reference pin] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco1: no cell $inst_name in the routed database"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "eco1_net_[$inst getId]_$pin_name"]
+      $iterm connect $net
+      lappend new_nets $net
+    }
+    dict set touched [$net getName] 1
+    return $net
+  }
+  if {[dict exists $reference endpoint]} {
+    global endpoint_nets
+    set net [dict get $endpoint_nets [dict get $reference endpoint]]
+    dict set touched [$net getName] 1
+    return $net
+  }
+  if {[dict exists $reference port]} {
+    set net [[$block findBTerm [dict get $reference port]] getNet]
+    set net [eco1_buffered $net]
+    dict set touched [$net getName] 1
+    return $net
+  }
+  set value [dict get $reference const]
+  set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+  set inst [odb::dbInst_create $block $master "eco1_tie_$tie_count"]
+  set net [odb::dbNet_create $block "eco1_tie_${tie_count}_net"]
+  incr tie_count
+  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+  lappend new_insts $inst
+  lappend new_nets $net
+  return $net
+}
+
+# Endpoints. An output port's own buffer keeps its place, and its input moves. A gate that keeps a
+# released cone reads the endpoint's released net.
+proc eco1_endpoint_iterm {target} {
+  global block
+  if {[dict exists $target port]} {
+    set port_net [[$block findBTerm [dict get $target port]] getNet]
+    foreach candidate [$port_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        if {[string match "BUF*" [[$driver getMaster] getName]]} {
+          return [$driver findITerm A]
+        }
+      }
+    }
+    error "eco1: output [dict get $target port] has no buffer of its own"
+  }
+  lassign [dict get $target pin] inst_name pin_name
+  return [[$block findInst $inst_name] findITerm $pin_name]
+}
+set endpoint_nets {}
+foreach endpoint [dict get $patch endpoints] {
+  set iterm [eco1_endpoint_iterm $endpoint]
+  dict set endpoint_nets [dict remove $endpoint source] [$iterm getNet]
+}
+
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "eco1: no master [dict get $cell master]"
+  }
+  lappend new_insts [odb::dbInst_create $block $master [dict get $cell name]]
+}
+foreach cell [dict get $patch cells] {
+  set inst [$block findInst [dict get $cell name]]
+  dict for {pin reference} [dict get $cell pins] {
+    [$inst findITerm $pin] connect [eco1_net $reference]
+  }
+}
+
+set released_nets {}
+foreach endpoint [dict get $patch endpoints] {
+  set iterm [eco1_endpoint_iterm $endpoint]
+  set old [$iterm getNet]
+  set new [eco1_net [dict get $endpoint source]]
+  $iterm disconnect
+  $iterm connect $new
+  lappend released_nets $old
+  dict set touched [$new getName] 1
+  utl::report "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName]"
+}
+
+# Cells that drive nothing now, back through their inputs
+proc eco1_has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set queue $released_nets
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[eco1_has_loads $net]} {
+    dict set touched [$net getName] 1
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]
+      || [[$driver getMaster] getType] ne "CORE" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      lappend queue $input
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "SIGNAL"
+      && [string match "eco1_*" [$net getName]] == 0 && [dict exists $touched [$net getName]]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+utl::report "eco1: [llength $new_insts] cells added, [llength $removed] removed"
+set out [open $::env(RESULTS_DIR)/eco1_removed.txt w]
+puts $out [join [lsort $removed] "\n"]
+close $out
+
+# New cells beside their pins: the mean of the placed pins on their nets, three times over, so that
+# cells between new cells settle too
+proc eco1_pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return {}
+}
+set placed {}
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[lsearch -exact $new_insts $other_inst] >= 0 && ![dict exists $placed $other_inst]} {
+          continue
+        }
+        set point [eco1_pin_location $other]
+        if {[llength $point] == 2} {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $placed $inst]} {
+    error "eco1: [$inst getName] has no placed pin to stand beside"
+  }
+}
+
+# Slew, fanout, setup and hold on the new nets only: every other net and cell is held. The clock
+# derate of sign-off's aged slow corner applies, as in the final stage's ECO.
+estimate_parasitics -placement
+set free {}
+foreach net $new_nets {
+  dict set free [$net getName] 1
+}
+foreach inst $new_insts {
+  dict set free [$inst getName] 1
+}
+set kept_dont_touch {}
+foreach object [concat [$block getNets] [$block getInsts]] {
+  if {[$object isDoNotTouch]} {
+    lappend kept_dont_touch $object
+  } elseif {![dict exists $free [$object getName]] && ![dict exists $touched [$object getName]]} {
+    $object setDoNotTouch 1
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_timing_derate -late -clock -cell_delay $::env(ECO_AGED_CLOCK_DERATE)
+set before [llength [$block getInsts]]
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+utl::report "eco1: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+foreach object [concat [$block getNets] [$block getInsts]] {
+  $object setDoNotTouch 0
+}
+foreach object $kept_dont_touch {
+  $object setDoNotTouch 1
+}
+set_timing_derate -late -clock -cell_delay $::env(ECO_FLOW_CLOCK_DERATE)
+
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing of the new nets and of those whose pins changed
+set reroute {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set reroute $net 1
+    }
+  }
+}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set reroute $net 1
+  }
+}
+eco_route_again [dict keys $reroute]
+utl::report "eco1: [llength $new_insts] cells placed, [dict size $reroute] nets routed again"
+set out [open $::env(RESULTS_DIR)/eco1_nets.txt w]
+foreach net [dict keys $reroute] {
+  puts $out [$net getName]
+}
+close $out
+
+global_route -end_incremental
+set violations [eco_detailed_route $::env(REPORTS_DIR)/eco1_drc.rpt eco1]
+if {$violations > 0} {
+  error "eco1: $violations detailed routing violations remain"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco1_antenna.rpt
+eco_fill
