@@ -33,7 +33,7 @@ FAULTS := build/faults
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 .PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
-.PHONY: fault-top-views fault-handoff eco-src eco1 signoff-eco signoff-eco-run
+.PHONY: fault-top-views fault-handoff eco-src eco1 eco-frozen signoff-eco signoff-eco-run
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -169,6 +169,10 @@ fault-view-vs-flat:
 # ECO 1: the patched RTL and testbench, a copy under build/eco/src
 eco-src:
 	$(FLOW) pcbf_top-eco-src
+
+# The ECO's removed cells, as the frozen exceptions of its sign-off configuration
+eco-frozen: eco1
+	cp $(ECO_RESULTS)/eco1_frozen.toml signoff/pcbf_top_eco.frozen.toml
 
 # Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
 # to its end. The partition's sign-off runs beside the top's flow, started from the shell: a make -j

@@ -57,8 +57,13 @@ each figure against the earlier runs.
 Known limits
 ------------
 
-* One beam lane (``BEAM_LANES`` = 1). A sweep of 256 beams takes 278,528
-  cycles, so the shortest dump is 320 us, twice the 160 us of two lanes;
+* One beam lane (``BEAM_LANES`` = 1). The channel steps of a sweep of 256
+  beams take 278,528 cycles (256 passes of 1,088), so the shortest dump is
+  320 us, twice the 160 us of two lanes. The 279,647 cycles of the README are
+  the testbench's ``workload`` figure, counted from the last vector of a
+  dump to the sweep's last word on ``m_axis``. That adds the block that
+  carries the dump marker (1,024 cycles), the 64 cycles before the first
+  step, and 31 cycles through the lanes, the combine and the output buffer;
   *Arnsberg-PCBF specification*, section Sizes.
 * Sizes against the estimates: the partition holds 64,094 cells without taps
   and fill against the estimate of 26,000, and the top 29,421 of its own

@@ -93,13 +93,17 @@ $(eval $(call stage,pcbf_top_eco,synth,,clean_synth synth,config))
 $(BUILD)/pcbf_top_eco/stamps/synth.digest: pcbf_top-eco-src $(pcbf_part_results)/pcbf_part.lef
 
 pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
+# The ECO's repair on its new nets aims as the final stage's ECO does, 10 ps over setup at SS with
+# the aged clock derate, and 5 ps over hold
+pcbf_top_eco1_setup_margin := 10
+pcbf_top_eco1_hold_margin := 5
 pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
 	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
 
 $(BUILD)/pcbf_top/stamps/eco1.digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
 	@( cat $(BUILD)/pcbf_top/stamps/final.digest $(BUILD)/pcbf_top_eco/stamps/synth.digest && \
 	   cd $(ROOT) && sha256sum $(pcbf_top_eco1_inputs) && \
-	   echo "NUM_CORES=$(pcbf_top_final_cores)" ) > $@.new
+	   echo "NUM_CORES=$(pcbf_top_final_cores) margins $(pcbf_top_eco1_setup_margin) $(pcbf_top_eco1_hold_margin)" ) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
@@ -111,6 +115,8 @@ $(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
 	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 PRE_FINAL_REPORT_TCL=$(ROOT)/flow/pcbf_top/eco1.tcl \
 	  ECO_RELEASED_NETLIST=$(pcbf_top_results)/1_2_yosys.v ECO_RELEASED_SPEF=$(pcbf_top_results)/6_final.spef \
 	  ECO_PATCHED_NETLIST=$(BUILD)/pcbf_top_eco/results/asap7/pcbf_top/base/1_2_yosys.v \
+	  ECO_AGED_CLOCK_DERATE=1.124 ECO_FLOW_CLOCK_DERATE=1.05 ECO_SETUP_MARGIN=$(pcbf_top_eco1_setup_margin) \
+	  ECO_HOLD_MARGIN=$(pcbf_top_eco1_hold_margin) \
 	  do-6_final.sdc do-6_report do-gds
 	touch $@
 
