@@ -38,6 +38,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {![grt::have_routes]} {
   error "eco1: the routed database has no global routes"
 }
+remove_fillers
 global_route -start_incremental
 
 set held {}
@@ -349,42 +350,6 @@ foreach inst [$block getInsts] {
 }
 set_timing_derate -late -clock -cell_delay $::env(ECO_FLOW_CLOCK_DERATE)
 
-# Fillers make way only around the new cells, and fill_holes puts them back in the gaps that are
-# left, so that the fill elsewhere keeps its cells. A fill of the whole top takes over 20 minutes.
-set window_x [ord::microns_to_dbu 2.0]
-set window_y [ord::microns_to_dbu 0.54]
-set filler_rows {}
-foreach filler [$block getInsts] {
-  if {[[$filler getMaster] getType] eq "CORE_SPACER"} {
-    set box [$filler getBBox]
-    dict lappend filler_rows [$box yMin] [list $filler [$box xMin] [$box xMax] [$box yMax]]
-  }
-}
-set fillers_removed 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $window_x}]
-  set x_high [expr {[$box xMax] + $window_x}]
-  set y_low [expr {[$box yMin] - $window_y}]
-  set y_high [expr {[$box yMax] + $window_y}]
-  dict for {row fillers} $filler_rows {
-    if {$row >= $y_high || $row < $y_low - $window_y} {
-      continue
-    }
-    set kept {}
-    foreach entry $fillers {
-      lassign $entry filler x_min x_max y_max
-      if {$x_max > $x_low && $x_min < $x_high && $y_max > $y_low} {
-        odb::dbInst_destroy $filler
-        incr fillers_removed
-      } else {
-        lappend kept $entry
-      }
-    }
-    dict set filler_rows $row $kept
-  }
-}
-utl::report "eco1: $fillers_removed fillers removed around the new cells"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -421,7 +386,10 @@ if {$violations > 0} {
   error "eco1: $violations detailed routing violations remain"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antenna.rpt
-eco_fill
+
+# The fill follows in a session of its own (eco1_fill.tcl)
+global_connect
+check_placement
 
 # Timing of the changed paths on extracted wires, from a session of its own (see final_eco.tcl)
 set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_1_eco1.odb
