@@ -341,4 +341,4 @@ which the top repairs.
      - The ECO places each new cell at the mean of its placed pins, repairs
        slew and fanout on the new nets only, and is judged by sign-off's
        timing and electrical checks on the changed top.
-     - top-eco1, eco-signoff-1
+     - top-eco1 (the changed paths on extracted wires); sign-off of the changed top not yet run

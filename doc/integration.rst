@@ -224,6 +224,22 @@ and chain 11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan
 *Arnsberg-PCBF design specification*, section Test, give the order, the
 lengths and the inversion.
 
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1, which is not yet released, is release 1.0's top with ECO 1 (record 28) and the same
+partition. Its changes are seen only at the AXI4-Lite port:
+
+* A write to ``CHANNEL_ERRORS``, ``OVERRUNS`` or ``SKIPPED_SWEEPS`` with any byte strobe set
+  clears that counter, and such writes wait while ``rst_n`` is low. *Arnsberg-PCBF interface*,
+  sections Register map, Counter clears and Resets, gives the behaviour.
+* ``INFO`` bits 15..8 read 2, so that software can tell the two releases apart.
+
+The ECO keeps the ports, pins, pin order, outline, clock tree and scan chains of release 1.0,
+and places only its own cells. Sign-off's frozen check is to hold the changed top to release
+1.0's database on all of these, and ``make views`` is to write the package from the changed top.
+Neither has run yet, so the package described below is release 1.0's.
+
 Hand-over package
 -----------------
 

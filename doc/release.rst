@@ -1,5 +1,21 @@
-Arnsberg-PCBF release 1.0
-=========================
+Arnsberg-PCBF releases
+======================
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 is to be release 1.0's partition with the top of ECO 1, which lets software clear
+the error counters by a write and reads version 2 in ``INFO``. It is built by ``make eco1`` on
+release 1.0's routed top, with the RTL and testbench changes as patches in ``eco/``. Record 28
+gives the change, its review, the patch and the runs so far.
+
+It is not released. The ECO's database is routed with no violation and its changed paths time
+with margin on extracted wires, but its fill step did not end, so no GDS was written, and the
+changed top has not been through sign-off, its own checks or ``make views``. Until it has, the
+hand-over package and every figure of the README are release 1.0's.
+
+Release 1.0
+-----------
 
 Release 1.0 is the block as built by ``make signoff`` from an empty build
 folder (record 27), with the hand-over package that ``make views`` writes
@@ -7,7 +23,7 @@ from those layouts. The layouts were built at commit fe70fe4; the release
 commit, 3051346, changes no layout input after it.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +48,7 @@ Contents
 and what checks it.
 
 How the figures were obtained
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure of the README's targets table comes from one of these runs, all
 on the layouts above:
@@ -55,7 +71,7 @@ folder linked to an empty folder. Record 27 gives each stage's time and
 each figure against the earlier runs.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * One beam lane (``BEAM_LANES`` = 1). The channel steps of a sweep of 256
   beams take 278,528 cycles (256 passes of 1,088), so the shortest dump is

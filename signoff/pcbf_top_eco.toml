@@ -1,5 +1,7 @@
 # Arnsberg-PCBF top after ECO 1 (counter clears), against the released top
-include = ["signoff/pcbf_top.limits.toml", "signoff/pcbf_top.bumps.toml"]
+# The cells that the ECO removed, with their reason, as frozen exceptions (make eco-frozen)
+include = ["signoff/pcbf_top.limits.toml", "signoff/pcbf_top.bumps.toml",
+           "signoff/pcbf_top_eco.frozen.toml"]
 design = "designs/pcbf_top_eco.json"
 
 # the bench and the mutants simulate all four partitions with the top
@@ -8,7 +10,7 @@ patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
 [vars]
-results = "build/pcbf_top/results/asap7/pcbf_top/eco"
+results = "build/pcbf_top/results/asap7/pcbf_top/eco1"
 released = "build/pcbf_top/results/asap7/pcbf_top/base"
 part = "build/pcbf_part/results/asap7/pcbf_part/base"
 

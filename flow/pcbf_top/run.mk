@@ -97,7 +97,7 @@ pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
 # the aged clock derate, and 5 ps over hold
 pcbf_top_eco1_setup_margin := 10
 pcbf_top_eco1_hold_margin := 5
-pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco1_fill.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
+pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco1_fill.tcl flow/pcbf_top/eco1_fillers.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
 	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
 
 $(BUILD)/pcbf_top/stamps/eco1.digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
@@ -118,9 +118,11 @@ $(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
 	  ECO_AGED_CLOCK_DERATE=1.124 ECO_FLOW_CLOCK_DERATE=1.05 ECO_SETUP_MARGIN=$(pcbf_top_eco1_setup_margin) \
 	  ECO_HOLD_MARGIN=$(pcbf_top_eco1_hold_margin) \
 	  do-6_final.sdc do-6_report
+	cd $(ROOT) && RELEASED_ODB=$(pcbf_top_results)/6_final.odb RELEASED_FILLERS=$(pcbf_top_eco1)/released_fillers.tsv \
+	  openroad -no_splash -threads 1 -exit flow/pcbf_top/eco1_fillers.tcl
 	cd $(ROOT) && ECO1_ODB=$(pcbf_top_eco1)/6_final.odb ECO1_DEF=$(pcbf_top_eco1)/6_final.def \
-	  SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_splash -threads 1 -exit flow/pcbf_top/eco1_fill.tcl \
-	  > $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco1/6_fill.log 2>&1
+	  RELEASED_FILLERS=$(pcbf_top_eco1)/released_fillers.tsv SCRIPTS_DIR=$(FLOW_HOME)/scripts \
+	  openroad -no_splash -threads 1 -exit flow/pcbf_top/eco1_fill.tcl > $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco1/6_fill.log 2>&1
 	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 do-gds
 	touch $@
 

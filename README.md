@@ -27,6 +27,14 @@ layouts were built at commit fe70fe4, and no layout input changed after it. Late
   better than flat. `make views` writes and checks the whole hand-over package.
 - signoff/pending holds no row. The release note, doc/release.rst, gives the contents and the known limits.
 
+**In progress: release 1.1 (ECO 1, counter clears by a write).** The RTL and testbench patches, the
+interface, the review rows E1 to E4 and the ECO's stage (`make eco1`) have landed, and the bench,
+coverage and mutants pass on the patched RTL in CI. The changed top is routed with no violation,
+but its fill step did not end, and it misses setup by 5.7 ps on the clears into `CHANNEL_ERRORS`
+on its own extraction (top-eco1-4). It has not been through sign-off, so every figure below is
+release 1.0's. Record 28 gives the state and the open items. Release 1.0 was built again from an
+empty build folder on a new machine, and its figures came out equal (part-signoff-11: SIGNOFF PASS).
+
 The top's last misses of record 26 were closed at their causes: the final stage now counts the port budgets from
 the registers that sign-off chooses, the partitions' clock pins lie 20 ps later for the scan links into u_part0,
 and the fill step routes the clock nets that had legs on M5 again on M6-M7.
@@ -67,7 +75,10 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
   shift, the four-state reset check, flat timing with the views compared against it, clock layers, SLVT share,
   channels, floorplan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 - `make views` writes the hand-over package under build/handoff/ and checks it: the top's abstract by a chip-level
-  trial in the notch, its SDCs for integration by timing the package alone in plain OpenSTA.
+  trial in the notch, its SDCs for integration by timing the package alone in plain OpenSTA. It now writes the
+  package from ECO 1's top, which has not yet been completed.
+- `make eco1` applies ECO 1 to the routed top (eco/ holds its patches); `make signoff-top` signs off release 1.0's
+  top on its own, and `make signoff` the partition and the changed top.
 
 ## Repository
 

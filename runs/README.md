@@ -80,3 +80,7 @@ routing.
 | top-signoff-10 | top, sign-off's full run on top-final-10, with --record | sign-off, SIGNOFF PASS (29 checks) | +5.4 | 0 | +10.0 | | 0 | 29,421 | 3,512.7 | 27-port-reference.rst |
 | top-release-1 | top, signoff run --release on top-final-10 | sign-off, SIGNOFF PASS (30 checks) | +5.4 | 0 | +10.0 | | 0 | 29,421 | 3,512.7 | 27-port-reference.rst |
 | top-flat-27 | top-final-10 and part-final-6: flat timing, views against flat | flat timing, views against flat | +5.4 flat | 0 | +9.1 (SS), +3.8 (FF) flat | | | | | 27-port-reference.rst |
+| part-final-7 | partition, release 1.0 built again from an empty build folder on a new machine | final | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 28-eco1.rst |
+| part-signoff-11 | partition, sign-off's full run on part-final-7, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 28-eco1.rst |
+| top-final-11 | top, release 1.0 built again from an empty build folder on a new machine | final (flow's extraction, aged clock derate) | +5.6 | | +9.9 (SS), +3.9 (FF) | 0 | 0 | | | 28-eco1.rst |
+| top-eco1-4 | top-final-11 with ECO 1: 232 cells from the patch, 8 for slew, 7 delay stages, 106 removed, 505 nets routed again | detailed route and extraction; fill unfinished | -5.7 (changed paths, aged clock derate) | | +17.1 (SS), +0.1 (FF, aged clock derate) | | 0 | | | 28-eco1.rst |
