@@ -5,13 +5,20 @@
 # patched netlist whose endpoints differ. Their cells are put in here under new names, the endpoints
 # are moved to them, and the cells that no longer drive anything are removed. Only the new cells are
 # placed, beside their pins, and only their nets and the nets whose pins changed are routed again.
-# Buffers for slew and delay stages for hold go only on the new nets.
+# Buffers for slew, threshold swaps for setup and delay stages for hold go only on the new cells and
+# nets.
+#
+# The released fillers stay, but for those in the new cells' way, and the sites left free are filled
+# again before detailed routing. Removing all 145,426 fillers first, as run top-eco1-4 did, left the
+# database's table of cell names in a state where the fill that followed never ended: creating cells
+# stopped after some 42,000, inside the name table's lookup, in the ECO's session and in a session of
+# its own, while the released top, with its fillers, took 150,000 in under a second.
 
 source $::env(SCRIPTS)/eco_route.tcl
 package require json
 
 # ORFS sources this inside a procedure, and the procedures below share these
-global block db new_nets new_insts touched tie_count endpoint_nets
+global block db new_nets new_insts touched tie_count endpoint_nets filler_masters
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,14 +45,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {![grt::have_routes]} {
   error "eco1: the routed database has no global routes"
 }
-remove_fillers
 global_route -start_incremental
+
+# The released fillers' masters, for the fill of the sites that the ECO leaves free
+set filler_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set filler_masters [[$inst getMaster] getName] 1
+  }
+}
+set filler_masters [lsort [dict keys $filler_masters]]
 
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    lappend held [$inst getName]
   }
 }
 
@@ -305,6 +320,45 @@ foreach inst $new_insts {
   }
 }
 
+# Fillers in the new cells' way: those within a micrometre of each new cell, in its row and in the
+# rows beside it, go before legalization
+proc eco1_is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+proc eco1_filler_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco1_is_filler $inst]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  return $rows
+}
+# Removes the fillers that overlap any of the boxes, each {x0 y0 x1 y1}; returns how many
+proc eco1_remove_fillers {boxes} {
+  set rows [eco1_filler_rows]
+  set removed {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    dict for {y fillers} $rows {
+      if {$y + 270 <= $y0 || $y >= $y1} {
+        continue
+      }
+      foreach filler $fillers {
+        lassign $filler low high inst
+        if {$high > $x0 && $low < $x1 && ![dict exists $removed $inst]} {
+          dict set removed $inst 1
+        }
+      }
+    }
+  }
+  foreach inst [dict keys $removed] {
+    odb::dbInst_destroy $inst
+  }
+  return [dict size $removed]
+}
+
 # Slew and fanout on the new nets, one net at a time, since repair_design would take every net and
 # resize released cells. Hold at the changed endpoints by delay stages on their data pins, as
 # many as each one's setup allows, so that no released path changes. The clock derate of
@@ -320,40 +374,115 @@ foreach net $new_nets {
   }
 }
 utl::report "eco1: slew repair on the new nets added [expr {[llength [$block getInsts]] - $before}] cells"
+proc eco1_collect_new {} {
+  global block new_insts
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+      lappend new_insts $inst
+    }
+  }
+}
+eco1_collect_new
 
+# Setup: a new cell on a path with less than the margin takes its SLVT twin, from the worst path
+# on, as the final stage's threshold swap does for released cells
+proc eco1_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set swapped 0
+foreach inst $new_insts {
+  set slack [eco1_setup_slack $inst]
+  set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] {_SL}]]
+  if {$slack < $setup_margin && $twin ne "NULL" && [[$inst getMaster] getName] ne [$twin getName]} {
+    utl::report [format "eco1: %s (%s) setup %.1f ps: %s" [$inst getName] [[$inst getMaster] getName] \
+      $slack [$twin getName]]
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+utl::report "eco1: $swapped new cells swapped to SLVT for setup"
+
+# Hold at the changed endpoints: a delay stage at a time on the data pin, timed again after each,
+# until hold has its margin at every corner or setup would lose its own
 set margin $::env(ECO_HOLD_MARGIN)
-set stage_delay 19.0
 set stages_added 0
 foreach endpoint [dict get $patch endpoints] {
   set iterm [eco1_endpoint_iterm $endpoint]
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set hold [expr {min([get_property $pin slack_min_fall], [get_property $pin slack_min_rise])}]
-  if {$hold >= $margin} {
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  set stages [expr {min(int(ceil(($margin - $hold) / $stage_delay)), int(floor(($setup - $margin) / $stage_delay)))}]
-  utl::report [format "eco1: %s hold %.1f ps, setup %.1f ps: %d delay stages" [get_full_name $pin] $hold $setup $stages]
   lassign [$iterm getAvgXY] found x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set stage 0} {$stage < 6} {incr stage} {
+    set hold [expr {min([get_property $pin slack_min_fall], [get_property $pin slack_min_rise])}]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $margin || $setup < $setup_margin + 40} {
+      break
+    }
+    utl::report [format "eco1: %s hold %.1f ps, setup %.1f ps: delay stage %d" [get_full_name $pin] \
+      $hold $setup [expr {$stage + 1}]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco1_hold_$stages_added -net_name eco1_hold_${stages_added}_net
     incr stages_added
+    estimate_parasitics -placement
+  }
+  if {$hold < $margin} {
+    utl::warn FLW 1 [format "eco1: %s keeps hold %.1f ps under the margin" [get_full_name $pin] $hold]
   }
 }
 utl::report "eco1: $stages_added delay stages"
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    lappend new_insts $inst
-  }
-}
+eco1_collect_new
 set_timing_derate -late -clock -cell_delay $::env(ECO_FLOW_CLOCK_DERATE)
 
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+set boxes {}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lappend boxes [list [expr {$x - 1000}] [expr {$y - 270}] [expr {$x + $width + 1000}] [expr {$y + $height + 270}]]
 }
+utl::report "eco1: [eco1_remove_fillers $boxes] fillers in the new cells' way removed"
+# A new cell whose pins lie across a partition stands inside it, further from free sites: where
+# legalization fails for one, the fillers within 15 um of it go, then within 30 um
+foreach reach {15000 30000 0} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
+  if {$reach == 0 || [llength $names] == 0} {
+    error $message
+  }
+  set boxes {}
+  foreach {line name} $names {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+  utl::report "eco1: legalization failed for [expr {[llength $names] / 2}] cells;\
+    [eco1_remove_fillers $boxes] fillers within [expr {$reach / 1000}] um of them removed"
+}
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Fillers under a new cell where legalization put it, then the free sites filled again
+set boxes {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+utl::report "eco1: [eco1_remove_fillers $boxes] more fillers under the placed new cells removed"
+set before [llength [$block getInsts]]
+filler_placement -prefix ECO1_FILLER_ $filler_masters
+utl::report "eco1: [expr {[llength [$block getInsts]] - $before}] fillers added in the free sites"
 check_placement -verbose
 
 # Routing of the new nets and of those whose pins changed
@@ -387,7 +516,6 @@ if {$violations > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antenna.rpt
 
-# The fill follows in a session of its own (eco1_fill.tcl)
 global_connect
 check_placement
 
@@ -406,7 +534,7 @@ set changed_pins [get_pins -of_objects [get_cells eco1_*] -filter "direction == 
 foreach corner {slow fast} {
   foreach kind {max min} {
     report_checks -through $changed_pins -corner $corner -path_delay $kind -format end -group_path_count 5
-    set worst [get_property [lindex [find_timing_paths -through $changed_pins -corner $corner -path_delay $kind] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -through $changed_pins -corner $corner -path_delay $kind -sort_by_slack] 0] slack]
     utl::report [format "eco1: changed paths, %s %s: worst slack %.1f ps" $corner $kind $worst]
   }
 }

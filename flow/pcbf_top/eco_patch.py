@@ -8,7 +8,9 @@ endpoint (a register's data pin, a black box's input, a clock gate's enable, an 
 simulated in both netlists on the same random values of the leaves (registers, black-box outputs,
 input ports). Where the two differ, the endpoint's cone is taken from the patched netlist, down to
 the leaves or to a net whose values equal those of a released net that the routed database still
-drives from the same cell. ROUTED_CELLS.tsv lists the routed database's cells and masters.
+drives from the same cell, in the same module as the patched netlist's driver: a net of another
+module stands elsewhere on the die, and reaching it cost a changed path of ECO 1 some 270 ps of
+buffers (run top-eco1-4). ROUTED_CELLS.tsv lists the routed database's cells and masters.
 """
 
 import gzip
@@ -397,7 +399,10 @@ def main():
             return {"pin": [odb[0], pin_name(patched.cells[leaf[1]], leaf[2], leaf[3])]}
         digest = hashlib.blake2b(patched_values[bit].to_bytes(WIDTH * len(GROUPS) // 8, "little"),
                                  digest_size=16).digest()
+        module = normal(patched.driver[bit][0]).rpartition(".")[0]
         for odb_name, pin, released_bit in reusable.get(digest, []):
+            if normal(odb_name).rpartition(".")[0] != module:
+                continue
             if solver.equal(term("b", bit), term("a", released_bit)):
                 reused[bit] = (odb_name, pin)
                 return {"pin": [odb_name, pin]}

@@ -57,7 +57,7 @@ pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
 
 # Pictures for runs/, on a virtual display: the placed top, and each level's final layout. They draw
 # the database as it stands and build nothing.
-.PHONY: pcbf_top-picture pcbf_top-final-picture pcbf_part-final-picture
+.PHONY: pcbf_top-picture pcbf_top-final-picture pcbf_part-final-picture pcbf_top-eco1-picture
 pcbf_top-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/3_place.odb PICTURE=$(ROOT)/runs/pcbf_top-place.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
@@ -69,6 +69,12 @@ pcbf_top-final-picture:
 pcbf_part-final-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_part_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_part-final.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
+
+# ECO 1's cells highlighted, in the area around them
+pcbf_top-eco1-picture:
+	cd $(ROOT) && STAGE_ODB=$(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1/6_final.odb ECO_PATTERN='eco1_*' \
+	  PICTURE=$(ROOT)/runs/pcbf_top-eco1.png \
+	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture_eco.tcl
 
 # ECO 1: the error counters cleared by a write (eco/), on the released top's routed database.
 # The patched RTL is a copy under build/eco/src, synthesized alone as the ECO's reference; the ECO
@@ -94,10 +100,11 @@ $(BUILD)/pcbf_top_eco/stamps/synth.digest: pcbf_top-eco-src $(pcbf_part_results)
 
 pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
 # The ECO's repair on its new nets aims as the final stage's ECO does, 10 ps over setup at SS with
-# the aged clock derate, and 5 ps over hold
+# the aged clock derate, and over hold by 10 ps: with 5, one endpoint's hold came out 0.07 ps at FF
+# once routed (run top-eco1-4)
 pcbf_top_eco1_setup_margin := 10
-pcbf_top_eco1_hold_margin := 5
-pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco1_fill.tcl flow/pcbf_top/eco1_fillers.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
+pcbf_top_eco1_hold_margin := 10
+pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
 	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
 
 $(BUILD)/pcbf_top/stamps/eco1.digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
@@ -118,11 +125,6 @@ $(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
 	  ECO_AGED_CLOCK_DERATE=1.124 ECO_FLOW_CLOCK_DERATE=1.05 ECO_SETUP_MARGIN=$(pcbf_top_eco1_setup_margin) \
 	  ECO_HOLD_MARGIN=$(pcbf_top_eco1_hold_margin) \
 	  do-6_final.sdc do-6_report
-	cd $(ROOT) && RELEASED_ODB=$(pcbf_top_results)/6_final.odb RELEASED_FILLERS=$(pcbf_top_eco1)/released_fillers.tsv \
-	  openroad -no_splash -threads 1 -exit flow/pcbf_top/eco1_fillers.tcl
-	cd $(ROOT) && ECO1_ODB=$(pcbf_top_eco1)/6_final.odb ECO1_DEF=$(pcbf_top_eco1)/6_final.def \
-	  RELEASED_FILLERS=$(pcbf_top_eco1)/released_fillers.tsv SCRIPTS_DIR=$(FLOW_HOME)/scripts \
-	  openroad -no_splash -threads 1 -exit flow/pcbf_top/eco1_fill.tcl > $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco1/6_fill.log 2>&1
 	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 do-gds
 	touch $@
 
