@@ -88,58 +88,107 @@ A fix for review row E1 (counters read 0 from the first edge of ``rst_n``) chang
 read data registers, and the trial then came to 372 cells, over the goal of 300. E1 is therefore
 given in the interface.
 
+A released net is reused in the patch where a proof shows it equal to a net of the patched
+netlist. In top-eco1-4 one such net was a decode in ``u_regs`` that ``register_index[0]`` reaches
+through four buffers, and the clear into ``CHANNEL_ERRORS`` went there and back: 270 ps of its
+path, and a setup miss of 5.7 ps (below). Reuse is now limited to nets of the same module as the
+patched netlist's driver. The patch then takes 236 cells and reuses 84 nets (232 and 85 before).
+
 The ECO stage
 -------------
 
 ``flow/pcbf_top/eco1.tcl`` runs in the final report's session of variant ``eco1``, on a copy of
-the released ``6_final.odb``:
+the released ``6_final.odb``, and ORFS then writes the final database, netlist, DEF, SPEF and GDS.
+The lines of top-eco1-12, whose database was signed off:
 
 .. code-block:: text
 
-   eco_patch: 76 endpoints differ, 232 cells from the patched netlist, 85 released nets reused
-   eco1: 232 cells added, 106 removed
-   eco1: slew repair on the new nets added 8 cells
-   eco1: 7 delay stages
-   eco1: 2904 fillers removed around the new cells
-   eco1: 247 cells placed, 505 nets routed again
+   eco_patch: 76 endpoints differ, 236 cells from the patched netlist, 84 released nets reused
+   eco1: 236 cells added, 106 removed
+   eco1: slew repair on the new nets added 10 cells
+   eco1: u_axil_slave/_0000_ (2 new loads) slew 174.2 ps: buffer 0, then 33.0 ps
+   ...                                                  (29 buffers in all)
+   eco1: channel_errors\[9\] slew 82.1 ps: u_ingest/_0775_ from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, then 45.2 ps
+   eco1: u_ingest/_0577_ slew 136.0 ps: u_ingest/_1311_ from NOR2x1_ASAP7_75t_L to NOR2x2_ASAP7_75t_L, then 76.7 ps
+   eco1: u_sweep_ctrl/_121_ slew 81.6 ps: u_sweep_ctrl/_677_ from AND3x1_ASAP7_75t_L to AND3x2_ASAP7_75t_L, then 48.0 ps
+   eco1: 3 released drivers of changed nets sized up in place
+   eco1: 0 new cells swapped to SLVT for setup
+   eco1: 9 delay stages
+   eco1: 1910 fillers in the new cells' way removed
+   eco1: legalization failed for 1 cells; 1598 fillers within 15 um of them removed
+   eco1: 0 more fillers under the placed new cells removed
+   eco1: 3864 fillers added in the free sites
+   eco1: 298 cells placed, 561 nets routed again
 
-Three first versions failed on trials and were changed:
+In order, the stage:
+
+* puts the patch's 236 cells in and moves the 76 endpoints to them, and removes the 106 cells
+  that then drive nothing (20 of them hold buffers of release 1.0);
+* places each new cell at the mean of the placed pins on its nets, the released cells locked;
+* repairs slew on the new nets, net by net;
+* looks at every released net that now drives a new cell. Where a pin on it reads over 80 ps
+  (80% of the top's data limit) on estimated wires, a combinational driver takes a larger size of
+  its own cell in place if the sites to its right hold only fillers and the larger size brings the
+  net under 80 ps; otherwise one BUFx4 beside the driver takes the new loads and its net is
+  repaired as a new one. Three drivers were sized up and 29 nets buffered;
+* swaps a new cell on a path with less than 10 ps of setup to its SLVT twin (none needed it);
+* adds delay stages at changed endpoints whose hold is under 5 ps, one at a time, each timed
+  again;
+* removes the released fillers within a micrometre of each new cell and in the rows beside it,
+  legalizes the new cells among the locked ones, and fills the free sites with
+  ``filler_placement``. The one cell that the legalizer could not place at the first try
+  (``eco1_cell_177``, whose pins lie 80 um apart in y) had the fillers within 15 um of it
+  removed and was placed at the second; why the first window was not enough for it was not
+  looked into;
+* routes the new nets and those whose pins changed (561), incrementally, then checks antennas,
+  and times the changed paths on its own extraction.
+
+Earlier versions failed on trials or in sign-off, and were changed:
 
 * ``repair_design`` took every net, inserted 122 buffers and resized released cells, which then
   overlapped their locked neighbours (DPL-0033). Slew is now repaired net by net on the new nets.
 * Holding the released nets and cells with dont_touch stopped the resizer (ODB-0372 when it sized
   a new cell on a held net, RSZ-3006 when it buffered a changed net with held loads). Hold is now
   mended by delay stages on the changed endpoints' data pins, as the final stage's ECO does.
-* The fill step has not ended. In the ECO's session ``filler_placement`` ran for over 25 minutes
-  with the released fillers kept around the change (2,904 removed), and was stopped after a few
-  minutes in two later versions, one with a prefix of its own and one with all fillers removed
-  first. In a session of its own on the ECO's final database it was stopped after 5 minutes, and a
-  plain loop that put the released fillers back (``eco1_fill.tcl``) hit time-outs of 20 and 10
-  minutes. Every stack sample stood in ``dbInst::create``, comparing names in the instance table.
-  On release 1.0's database, alone, ``filler_placement`` fills the whole top in 2 seconds, and
-  20,000 cells named ``FILLER_77_n`` took 90 ms on the ECO's database, so the cost follows the
-  names created. The cause is not found.
+* Top-eco1-4 removed all 145,426 released fillers before the change and filled the top again
+  after routing. That fill did not end: in the ECO's session, alone on its database, and as a plain
+  loop of creates, every stack sample stood in ``dbInst::create``, comparing names in the
+  instance table, and on a copy of that database creates stopped after some 42,000. The same
+  steps on release 1.0's database did not stall: removing all fillers and creating 150,000 cells
+  took under a second, as did removing 2,908 fillers and ``filler_placement``. The cause was not
+  found. The stage now keeps the released fillers but for those in the new cells' way.
+* In top-eco1-4 a reused net from ``u_regs`` cost the clears 270 ps and 5.7 ps of setup (see The
+  patch), and the delay stages, counted at a fixed 19 ps each, left one endpoint 0.07 ps of hold
+  at FF once routed. Top-eco1-5 could not legalize ``eco1_cell_177`` among the kept fillers
+  (DPL-0036), and top-eco1-6 found no list of filler cells in the final report's session.
+* Top-eco1-7 (265 cells) routed clean and passed every sign-off check but one: 125 pins on 37
+  released nets broke the slew limit, up to 367 ps at SS (eco-signoff-1). New cells had been
+  connected to weak released drivers, the slave's flip-flops among them, whose nets had lost the
+  buffers of release 1.0's repair with the old cones.
+* Two other placement rules were tried against that, and both put the long wires on new nets
+  instead, which took more cells than the goal of 300 allows: the mean of the drivers of a cell's
+  inputs and the loads of its outputs (top-eco1-10, 327 cells with 35 buffers on released nets),
+  and of its released neighbours only (top-eco1-11, 346 cells, 51 of them for slew on new nets).
+  Both were stopped before the end of routing. Top-eco1-8 and -9 stopped on errors of the
+  script itself (a net that ``insert_buffer`` had renamed).
 
 The ECO's database
 ------------------
 
-The routed database of ``top-eco1-4`` (the ECO stage's session to the final report, without
-fill) has no detailed routing violation and no antenna violation. Its changed paths, on this
-session's own extraction at SS with the aged clock derate and at FF:
+The stage's timing of the changed paths (those through a new cell), on its own extraction of
+top-eco1-7, at SS with the aged clock derate and at FF:
 
 .. code-block:: text
 
-   u_ingest/channel_errors[13]$_SDFFE_PN0P_/D  1328.31  1333.96   -5.65 (VIOLATED)
-   u_ingest/channel_errors[15]$_SDFFE_PN0P_/D  1328.38  1333.16   -4.78 (VIOLATED)
-   ...
-   u_axil_slave/table_address[5]$_DFFE_PP_/D    484.28   501.37   17.09 (MET)   SS hold
-   u_axil_slave/table_address[5]$_DFFE_PP_/D    284.89   284.95    0.07 (MET)   FF hold
+   eco1: changed paths, slow max: worst slack 178.0 ps
+   eco1: changed paths, slow min: worst slack 38.2 ps
+   eco1: changed paths, fast max: worst slack 519.0 ps
+   eco1: changed paths, fast min: worst slack 6.7 ps
 
-Setup misses by up to 5.7 ps on the clears into ``CHANNEL_ERRORS``, which run from the slave's
-registers at the south edge to ``u_ingest`` against a launch clock that arrives about 100 ps after
-the capture clock. The FF hold figure counts the aged clock derate, which sign-off does not apply
-at FF. The stage's summary line (``eco1: changed paths, slow max: worst slack 187.0 ps``) reads
-the first path that ``find_timing_paths`` returns rather than the worst, and is wrong.
+The clears into ``CHANNEL_ERRORS`` went from -5.7 ps in top-eco1-4 to +178 ps once the patch
+decoded them in the slave. The FF hold figure counts the aged clock derate, which sign-off does
+not apply at FF. Top-eco1-4's summary lines read the first path that ``find_timing_paths``
+returned rather than the worst; the stage now sorts the paths by slack.
 
 Runs
 ----
@@ -162,6 +211,21 @@ Runs
    * - top-eco1-4
      - the ECO stage on top-final-11's ``6_final.odb``
      - routed clean, changed paths -5.7 ps at SS; fill unfinished
+   * - top-eco1-5, -6
+     - released fillers kept, reuse within a module, hold stages timed one at a time
+     - DPL-0036 on one cell; no filler list in the session
+   * - top-eco1-7
+     - the same, with a second legalization try and the released fillers' own cells
+     - GDS written (23 minutes), 265 cells, changed paths +178 ps at SS
+   * - eco-signoff-1
+     - sign-off's full run on top-eco1-7, with ``--record``
+     - SIGNOFF FAIL, 29 checks passed; electrical: 125 pins over the slew limit on 37 released nets
+   * - top-eco1-8 to -11
+     - buffers on released nets over 80 ps, and two other placement rules
+     - errors in the script (8, 9); 327 and 346 cells (10, 11), stopped
+   * - top-eco1-12
+     - placement as top-eco1-7, released drivers sized up or buffered, hold margin 5 ps
+     - 298 cells, see below
    * - eco bench
      - ``--only design,bench,coverage`` on the patched RTL
      - 12 runs pass, coverage 98.66% of lines and 97.58% of branches

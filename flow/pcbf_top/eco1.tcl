@@ -18,7 +18,7 @@ source $::env(SCRIPTS)/eco_route.tcl
 package require json
 
 # ORFS sources this inside a procedure, and the procedures below share these
-global block db new_nets new_insts touched tie_count endpoint_nets filler_masters
+global block db new_nets new_insts touched tie_count endpoint_nets filler_masters row_cells gone
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -264,7 +264,9 @@ puts $out "reason = \"cells of the released cones that the patch left without lo
 close $out
 
 # New cells beside their pins: the mean of the placed pins on their nets, three times over, so that
-# cells between new cells settle too
+# cells between new cells settle too. Two other rules were tried and dropped: the mean of the
+# drivers of a cell's inputs and the loads of its outputs (top-eco1-10), and of its released ones
+# only (top-eco1-11). Both moved the long wires onto new nets and took more cells: 327 and 346.
 proc eco1_pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {$found} {
@@ -382,6 +384,171 @@ proc eco1_collect_new {} {
     }
   }
 }
+eco1_collect_new
+
+# Released nets that now drive new cells: where a pin of one reads a slew over 80% of the top's
+# data limit of 100 ps (constraints/pcbf_top.func.sdc), a combinational driver takes a larger size
+# of its own cell in place, where the sites to its right hold only fillers; a register, or a driver
+# with no room, keeps its size, and one buffer beside it takes the new loads, its net repaired as a
+# new net. Top-eco1-7 connected new cells to such nets unchanged, and 37 of them broke the slew
+# limit at sign-off.
+set slew_limit 80.0
+proc eco1_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set new_loads {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver ne "NULL" && [lsearch -exact $new_insts [$driver getInst]] >= 0} {
+      continue
+    }
+    dict lappend new_loads $net $iterm
+  }
+}
+
+# Placed cells by row, for the room beside a driver
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set gone {}
+# The fillers that cover [x0, x1) of the row at y exactly, or "blocked"
+proc eco1_room {y x0 x1} {
+  global row_cells gone
+  set fillers {}
+  set covered 0
+  foreach cell [dict get $row_cells $y] {
+    lassign $cell low high inst
+    if {$high <= $x0 || $low >= $x1 || [dict exists $gone $inst]} {
+      continue
+    }
+    if {![eco1_is_filler $inst]} {
+      return blocked
+    }
+    lappend fillers $inst
+    incr covered [expr {min($high, $x1) - max($low, $x0)}]
+  }
+  if {$covered != $x1 - $x0} {
+    return blocked
+  }
+  return $fillers
+}
+proc eco1_larger_masters {master} {
+  global db
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} [$master getName] -> base size fast vt]} {
+    return {}
+  }
+  set found {}
+  foreach larger {2 3 4 5 6 8 10 11 12 13 16} {
+    if {$larger <= $size} {
+      continue
+    }
+    foreach suffix [list $fast ""] {
+      set other [$db findMaster "${base}x${larger}${suffix}_ASAP7_75t_$vt"]
+      if {$other ne "NULL" && [lsearch -exact $found $other] < 0} {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+set resized 0
+set isolated 0
+dict for {net iterms} $new_loads {
+  set slew [eco1_worst_slew $net]
+  if {$slew <= $slew_limit} {
+    continue
+  }
+  set driver "NULL"
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+    set inst [$driver getInst]
+    set original [$inst getMaster]
+    set box [$inst getBBox]
+    set fixed 0
+    foreach master [eco1_larger_masters $original] {
+      if {[$master getWidth] > [$original getWidth]} {
+        set room [eco1_room [$box yMin] [$box xMax] [expr {[$box xMin] + [$master getWidth]}]]
+        if {$room eq "blocked"} {
+          continue
+        }
+        foreach filler $room {
+          dict set gone $filler 1
+          odb::dbInst_destroy $filler
+        }
+      }
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set after [eco1_worst_slew $net]
+      if {$after <= $slew_limit} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      utl::report [format "eco1: %s slew %.1f ps: %s from %s to %s, then %.1f ps" [$net getName] $slew \
+        [$inst getName] [$original getName] [[$inst getMaster] getName] $after]
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL"} {
+          dict set touched [$input getName] 1
+        }
+      }
+      incr resized
+      continue
+    }
+    $inst swapMaster $original
+    estimate_parasitics -placement
+  }
+  set location [eco1_pin_location $driver]
+  if {$driver eq "NULL" || [llength $location] != 2} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set bbox [$bpin getBBox]
+        set location [list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+      }
+    }
+  }
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [lmap value $location {ord::dbu_to_microns $value}] \
+    -buffer_name eco1_iso_$isolated -net_name eco1_iso_${isolated}_net
+  estimate_parasitics -placement
+  # insert_buffer appends a number to the names given, so the buffer's net is found from a load
+  set output [[lindex $iterms 0] getNet]
+  if {$output eq $net} {
+    error "eco1: no buffer was inserted on [$net getName]"
+  }
+  rsz::repair_net_cmd [get_nets [$output getName]] $max_wire_length 0.0 0.0
+  utl::report [format "eco1: %s (%d new loads) slew %.1f ps: buffer %d, then %.1f ps" \
+    [$net getName] [llength $iterms] $slew $isolated [eco1_worst_slew $net]]
+  incr isolated
+}
+utl::report "eco1: $resized released drivers of changed nets sized up in place"
+utl::report "eco1: $isolated released nets buffered from their new loads"
 eco1_collect_new
 
 # Setup: a new cell on a path with less than the margin takes its SLVT twin, from the worst path

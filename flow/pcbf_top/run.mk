@@ -100,10 +100,12 @@ $(BUILD)/pcbf_top_eco/stamps/synth.digest: pcbf_top-eco-src $(pcbf_part_results)
 
 pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
 # The ECO's repair on its new nets aims as the final stage's ECO does, 10 ps over setup at SS with
-# the aged clock derate, and over hold by 10 ps: with 5, one endpoint's hold came out 0.07 ps at FF
-# once routed (run top-eco1-4)
+# the aged clock derate, and 5 ps over hold. Its delay stages are timed one at a time: in top-eco1-4,
+# counted at a fixed delay, one endpoint's hold came out 0.07 ps at FF once routed. With a margin of
+# 10, sign-off read no changed endpoint's hold under 13.4 ps at FF (top-eco1-7), against 6.7 ps in
+# the stage's own report, which applies the aged clock derate at FF too.
 pcbf_top_eco1_setup_margin := 10
-pcbf_top_eco1_hold_margin := 10
+pcbf_top_eco1_hold_margin := 5
 pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
 	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
 
