@@ -28,3 +28,18 @@ pcbf_top,sweep_cycles_at_two_lanes,139824
 pcbf_top,synth_cells,14061
 pcbf_top,timed_endpoints,15708
 pcbf_top,wire_length_um,249220
+pcbf_top_eco,bench_beam_lanes,1
+pcbf_top_eco,bench_sweep_cycles,279647
+pcbf_top_eco,cell_area_um2,3531.51
+pcbf_top_eco,core_area_um2,182463
+pcbf_top_eco,die_area_um2,186257
+pcbf_top_eco,excepted_endpoints,0
+pcbf_top_eco,exceptions,2
+pcbf_top_eco,hold_slack_ns,0.008943
+pcbf_top_eco,period_ns,1
+pcbf_top_eco,power_mw,432.136
+pcbf_top_eco,setup_slack_ns,0.005311
+pcbf_top_eco,sweep_cycles_at_two_lanes,139824
+pcbf_top_eco,synth_cells,14240
+pcbf_top_eco,timed_endpoints,15708
+pcbf_top_eco,wire_length_um,256290
