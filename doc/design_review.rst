@@ -339,6 +339,11 @@ which the top repairs.
        net of that length breaks the 100 ps slew limit.
      - minor
      - The ECO places each new cell at the mean of its placed pins, repairs
-       slew and fanout on the new nets only, and is judged by sign-off's
-       timing and electrical checks on the changed top.
-     - top-eco1 (the changed paths on extracted wires); sign-off of the changed top not yet run
+       slew and fanout on the new nets, and gives each released net that now
+       drives new cells and reads over 80 ps either a larger driver in place
+       or a buffer for the new loads. The clear is decoded from the slave's
+       own nets only, since a reused decode in ``u_regs`` had cost it 270 ps.
+       Sign-off's timing and electrical checks judge the changed top.
+     - top-eco1-12 (the changed paths on extracted wires: +185 ps at SS);
+       eco-signoff-2 (setup +5.3 ps, no pin over the slew limit, worst
+       86.5 ps)

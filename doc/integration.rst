@@ -227,18 +227,35 @@ lengths and the inversion.
 Release 1.1 against release 1.0
 -------------------------------
 
-Release 1.1, which is not yet released, is release 1.0's top with ECO 1 (record 28) and the same
-partition. Its changes are seen only at the AXI4-Lite port:
+Release 1.1 is release 1.0's top with ECO 1 (record 28) and the same partition. Its changes are
+seen only at the AXI4-Lite port:
 
 * A write to ``CHANNEL_ERRORS``, ``OVERRUNS`` or ``SKIPPED_SWEEPS`` with any byte strobe set
   clears that counter, and such writes wait while ``rst_n`` is low. *Arnsberg-PCBF interface*,
   sections Register map, Counter clears and Resets, gives the behaviour.
 * ``INFO`` bits 15..8 read 2, so that software can tell the two releases apart.
 
-The ECO keeps the ports, pins, pin order, outline, clock tree and scan chains of release 1.0,
-and places only its own cells. Sign-off's frozen check is to hold the changed top to release
-1.0's database on all of these, and ``make views`` is to write the package from the changed top.
-Neither has run yet, so the package described below is release 1.0's.
+Nothing else changes in the register map, at the other ports or in the datapath. The ECO keeps the
+ports, pins, pin order, outline, clock tree and placement of release 1.0, and sign-off's frozen
+check holds the changed top to release 1.0's database on all of these (run eco-signoff-2). The
+scan chains are those of release 1.0: the ECO adds no register.
+
+``make views`` wrote the package below from the changed top (run views-28), and each of its
+checks passed on it: the top's timing views against its own timing at SS, TT and FF, the
+chip-level trial in the notch (no routing violation), and the package timed alone in plain
+OpenSTA. Release 1.0's abstract and timing views were written again by the same scripts from
+top-final-11 and compared with the new ones:
+
+* The abstract, ``pcbf_top.lef``, is the same byte for byte, so the outline, the L, the pins and
+  the obstructions are unchanged.
+* The timing views keep every arc of release 1.0 and add none. Off the AXI4-Lite port, no arc
+  moved by more than 5.8 ps at SS (``scan_out[11]``, clocked by ``s_axil_aclk``, whose insertion
+  grew by 1.9 ps). On the AXI4-Lite port, 490 of 596 arcs moved by more than 0.01 ps at SS. The
+  largest are the clock-to-output of ``s_axil_awready`` and ``s_axil_wready``, which now pass
+  through the hold on counter writes, later by up to 133 ps at SS (837 ps) and 76 ps at FF, and
+  the setup constraints of ``s_axil_awaddr`` and ``s_axil_araddr``, larger by up to 79 ps at SS
+  and 38 ps at FF. The chip should time the AXI4-Lite port on release 1.1's views, not 1.0's.
+* The partition's views are release 1.0's, unchanged.
 
 Hand-over package
 -----------------

@@ -1,18 +1,72 @@
 Arnsberg-PCBF releases
 ======================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to be release 1.0's partition with the top of ECO 1, which lets software clear
-the error counters by a write and reads version 2 in ``INFO``. It is built by ``make eco1`` on
-release 1.0's routed top, with the RTL and testbench changes as patches in ``eco/``. Record 28
-gives the change, its review, the patch and the runs so far.
+Release 1.1 is release 1.0's partition with the top of ECO 1, built by ``make eco1`` on release
+1.0's routed top, with the RTL and testbench changes as patches in ``eco/``. Record 28 gives the
+change, its review, the patch, the ECO stage and the runs.
 
-It is not released. The ECO's database is routed with no violation and its changed paths time
-with margin on extracted wires, but its fill step did not end, so no GDS was written, and the
-changed top has not been through sign-off, its own checks or ``make views``. Until it has, the
-hand-over package and every figure of the README are release 1.0's.
+What changed
+~~~~~~~~~~~~
+
+* A write to ``CHANNEL_ERRORS``, ``OVERRUNS`` or ``SKIPPED_SWEEPS`` with any byte strobe set
+  clears that counter, and is answered OKAY; a write with no strobe set changes nothing. Counter
+  writes wait while ``rst_n`` is low, as table accesses do. ``INFO`` reads version 2.
+  *Arnsberg-PCBF interface*, sections Register map, Counter clears, Resets and Where requests
+  meet, gives the behaviour, and rows E1 to E4 of *Arnsberg-PCBF design review* the review's
+  findings.
+* The top's layout: 298 cells added and 106 removed, 3 released cells sized up in place, 561
+  nets routed again; ports, pins, outline, clock tree, scan chains and every other cell's place
+  are release 1.0's (top-eco1-12, eco-signoff-2).
+* The top's timing views on the AXI4-Lite port (*Arnsberg-PCBF integration notes*, section
+  Release 1.1 against release 1.0). The abstract is the same byte for byte.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - ``pcbf_part``: as release 1.0
+     - part-final-7
+   * - ``pcbf_top``: GDS with the four partitions merged, final netlist and SPEF, LEF and timing
+       views at SS, TT and FF
+     - top-eco1-12
+   * - SDCs for integration, ``longlife.tcl``, ``clock_insertion.txt`` and ``icg_liberty.sh``
+     - written by ``make views`` from top-eco1-12 (views-28)
+   * - RTL, testbench, constraints, flow, ECO patches and sign-off configurations
+     - this repository at the release commit
+
+How the figures were obtained
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* sign-off of the changed top under the locked limits, with its frozen table against release
+  1.0's database and equivalence to the patched RTL's netlist: eco-signoff-2 with ``--record``,
+  which wrote the ``pcbf_top_eco`` rows of runs/signoff.csv;
+* ``make signoff`` on the release commit, with ``SIGNOFF_ARGS=--release``, which signs off the
+  partition and the changed top with the release bars and runs every own check on the changed
+  top (RELEASE_RUNS);
+* ``make views``: views-28.
+
+Known limits
+~~~~~~~~~~~~
+
+* Those of release 1.0 below, apart from its figures for the top, which release 1.1's runs
+  replace.
+* Review row E1: a counter read accepted at the first edge of ``s_axil_aclk`` at which ``rst_n``
+  is low returns the count from before the reset, not 0, as the interface says. Fixing it in the
+  logic took the patch to 372 cells in a trial, over the goal of 300.
+* The saturation of ``OVERRUNS`` and ``SKIPPED_SWEEPS`` before a clear is tested only in a bench
+  run by hand with ``+define+PCBF_COUNTER_DEPOSIT``, since sign-off's design check refuses a bench
+  that reaches into the design; the bench's own counter clear test saturates ``CHANNEL_ERRORS``.
+* The ECO adds 298 cells against the goal of 300, so a further ECO of this kind has little room.
+* ``make signoff`` was not run from an empty build folder on the release commit; the partition
+  and release 1.0's top were built from an empty folder on this machine at an earlier commit
+  whose flow files for them are the same (record 28).
 
 Release 1.0
 -----------

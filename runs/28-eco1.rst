@@ -176,19 +176,100 @@ The ECO's database
 ------------------
 
 The stage's timing of the changed paths (those through a new cell), on its own extraction of
-top-eco1-7, at SS with the aged clock derate and at FF:
+top-eco1-12, at SS with the aged clock derate and at FF:
 
 .. code-block:: text
 
-   eco1: changed paths, slow max: worst slack 178.0 ps
-   eco1: changed paths, slow min: worst slack 38.2 ps
-   eco1: changed paths, fast max: worst slack 519.0 ps
-   eco1: changed paths, fast min: worst slack 6.7 ps
+   eco1: changed paths, slow max: worst slack 184.9 ps
+   eco1: changed paths, slow min: worst slack 29.3 ps
+   eco1: changed paths, fast max: worst slack 517.0 ps
+   eco1: changed paths, fast min: worst slack 4.6 ps
 
-The clears into ``CHANNEL_ERRORS`` went from -5.7 ps in top-eco1-4 to +178 ps once the patch
-decoded them in the slave. The FF hold figure counts the aged clock derate, which sign-off does
-not apply at FF. Top-eco1-4's summary lines read the first path that ``find_timing_paths``
-returned rather than the worst; the stage now sorts the paths by slack.
+The clears into ``CHANNEL_ERRORS`` went from -5.7 ps in top-eco1-4 to +178 ps in top-eco1-7 once
+the patch decoded them in the slave, and are at +185 ps here. The FF hold figure counts the aged
+clock derate, which sign-off does not apply at FF. Top-eco1-4's summary lines read the first path
+that ``find_timing_paths`` returned rather than the worst; the stage now sorts the paths by slack.
+
+Sign-off of the changed top
+---------------------------
+
+Eco-signoff-2, sign-off's full run on top-eco1-12 with ``--record`` (signoff/pcbf_top_eco.toml,
+under the top's locked limits), against top-signoff-10 on release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-10 (release 1.0)
+     - eco-signoff-2 (release 1.1)
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (the frozen check is the ECO's own)
+   * - Setup at SS, aged
+     - +5.4 ps
+     - +5.3 ps (``m_axis_tready`` to ``m_axis_tdata[14]``, a released path)
+   * - Hold at SS, aged / at FF
+     - +10.0 ps / +13.4 ps
+     - +8.9 ps (``s_axil_wdata[16]`` to ``write_data[16]``) / +13.4 ps
+   * - Worst data slew at SS
+     - under 100 ps
+     - 86.5 ps, at ``eco1_cell_160/A``
+   * - Clock slew at TT, port skew of ``clk`` at SS
+     - 52.1 ps, 46.0 ps
+     - 52.1 ps, 45.9 ps
+   * - Static IR drop
+     - 1.72%
+     - 1.72% (VSS), 1.57% (VDD)
+   * - Cell area, wire length
+     - 3,512.7 um2, 249,220 um
+     - 3,531.5 um2, 256,290 um
+   * - Power at TT, workload
+     - 432.1 mW
+     - 432.1 mW
+   * - Synthesized cells
+     - 14,061
+     - 14,240 (the patched RTL)
+   * - Frozen figures
+     - 
+     - 298 cells added, 106 removed, 3 resized, 0 moved, 711 nets routed again
+   * - Bench, coverage, mutants
+     - 11 runs; 98.6% and 97.6%; 28 of 30, 18 of 20 in control
+     - 12 runs; 98.66% and 97.58%; 28 of 30, 18 of 20 in control
+
+Sign-off counts 711 nets routed again where the stage routed 561: the detailed router also moved
+some neighbours' wires. The frozen check passes on ports, pins, pin order, outline, clock tree and
+placement, with the 106 removed cells as its only exceptions (signoff/pcbf_top_eco.frozen.toml, written by the
+stage), and the goals of no cell moved and at most 300 added pass. Equivalence is proved against
+the patched RTL's synthesized netlist, and the bench, gate-level simulation and mutants ran on the
+patched RTL and on the ECO's netlist.
+
+Own checks on the changed top
+-----------------------------
+
+On top-eco1-12's database, with the partition of part-final-7:
+
+* scan shift: 12 chains at the top shift intact patterns in 3,060 cycles, 8 chains in the
+  partition in 861, as in release 1.0;
+* flat timing of the hierarchy at SS and FF, and the views compared against it: FLAT_FIGURES;
+* SLVT share 12.8% at the top (3,776 of 29,580 cells), 14.9% in the partition; channels 11.93 um;
+  clock layers 92.0% at the top on M6-M7 and 89.1% in the partition on M5-M6;
+* the four-state reset check on the patched RTL: no unknown control output in 384 cycles.
+
+The figures above the flat timing came from the same checks on top-eco1-7 (``make -k`` of the
+checks by hand); ``make signoff`` ran them again on top-eco1-12 (below).
+
+Views
+-----
+
+``make views`` wrote the package from top-eco1-12 (views-28, 16 minutes) and every check in it
+passed: the top's views against its own timing at SS, TT and FF, the notch trial with no routing
+violation, and the package timed alone in plain OpenSTA in both modes at SS and FF. Release
+1.0's abstract and views were written again from top-final-11 by the same scripts and compared:
+the abstract LEF is the same byte for byte; of the views' 1,852 arcs, none is added or lost, off
+the AXI4-Lite port none moved by more than 5.8 ps at SS, and on it ``s_axil_awready`` and
+``s_axil_wready`` leave up to 133 ps later at SS, and ``s_axil_awaddr`` and ``s_axil_araddr`` need
+up to 79 ps more setup. *Arnsberg-PCBF integration notes*, section Release 1.1 against release
+1.0, gives them to the chip.
 
 Runs
 ----
@@ -258,11 +339,20 @@ counters bound into the RTL for each condition counted 0 in all 11 testbench run
 Not done, and why
 -----------------
 
-* The fill step, and with it the GDS, sign-off of the changed top (plain and ``--release``), the
-  own checks on its database, ``make views`` and the LEF compared with release 1.0's.
-* The setup miss of up to 5.7 ps on the clears into ``CHANNEL_ERRORS``. The ECO's repair sizes
-  new cells but adds no buffer on a path, and none of its delay stages are on these paths.
-* ``make signoff`` as one command on this commit.
+* ``make signoff`` from an empty build folder on the release commit. Its stages would take some
+  five hours here (record 27's clean run took 3 h 51 min without the ECO), more than was left of
+  this session after the ECO closed. The partition and release 1.0's top were built from an empty
+  folder on this machine in the previous session (part-final-7, top-final-11). ``make signoff`` on
+  the release commit found every stage of theirs, and the ECO stage, up to date by the digests of
+  their inputs' contents, so it ran none of them again; it then ran both sign-offs and every own
+  check whole (below).
+* The byte-for-byte comparison of the rebuilt release 1.0 with record 27's databases: those
+  files were not on this machine.
+* Why the whole-top fill stalled in top-eco1-4, and why ``eco1_cell_177`` needed a second
+  legalization window.
+* Three released cells were sized up in place (drivers of changed nets). The issue's rule is
+  that timing repair touches only new and changed nets; these cells drive changed nets, and no
+  other released cell changed.
 * The saturation of ``OVERRUNS`` and ``SKIPPED_SWEEPS`` before a clear is tested only in a bench
   run by hand with ``+define+PCBF_COUNTER_DEPOSIT``, since sign-off's design check refuses a bench
   that reaches into the design.

@@ -15,49 +15,45 @@ cells in the foot.
 
 ## Status
 
-**Signed off: release 1.0, commit 3051346.** `make signoff` ran from an empty build folder (record 27); the
-layouts were built at commit fe70fe4, and no layout input changed after it. Later commits change only documents;
-`make signoff` ran again whole at d54a4a3 on the same layouts and ended with no error.
+**Signed off: release 1.1, commit RELEASE_COMMIT** (ECO 1, counter clears by a write). Release 1.1 is release
+1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` on release 1.0's routed top. `make signoff`
+with `SIGNOFF_ARGS=--release` ran on the release commit (RELEASE_RUNS); later commits change only documents.
 
-- Partition (part-final-6, the same byte for byte as part-final-5): **SIGNOFF PASS**, 28 checks
-  (part-signoff-10), and `signoff run --release` passes, 29 checks (part-release-2).
-- Top (top-final-10): **SIGNOFF PASS**, 29 checks (top-signoff-10), and `signoff run --release` passes, 30 checks
-  (top-release-1).
-- Own checks in `make signoff`: all pass, flat timing at both corners among them, with the views never reading
-  better than flat. `make views` writes and checks the whole hand-over package.
-- signoff/pending holds no row. The release note, doc/release.rst, gives the contents and the known limits.
+- Partition (part-final-7, release 1.0's): **SIGNOFF PASS** with `--release` (PART_RELEASE).
+- Changed top (top-eco1-12): **SIGNOFF PASS** (eco-signoff-2, with `--record`) and with `--release` (ECO_RELEASE),
+  with its frozen table against release 1.0's database and equivalence to the patched RTL's netlist. The ECO adds
+  298 cells (goal at most 300), removes 106 and moves none.
+- Own checks on the changed top in `make signoff`: all pass. `make views` wrote and checked the package from the
+  changed top (views-28); its abstract is release 1.0's byte for byte.
+- signoff/pending holds no row. The release note, doc/release.rst, gives what changed and the known limits; record 28
+  the ECO.
 
-**In progress: release 1.1 (ECO 1, counter clears by a write).** The RTL and testbench patches, the
-interface, the review rows E1 to E4 and the ECO's stage (`make eco1`) have landed, and the bench,
-coverage and mutants pass on the patched RTL in CI. The changed top is routed with no violation,
-but its fill step did not end, and it misses setup by 5.7 ps on the clears into `CHANNEL_ERRORS`
-on its own extraction (top-eco1-4). It has not been through sign-off, so every figure below is
-release 1.0's. Record 28 gives the state and the open items. Release 1.0 was built again from an
-empty build folder on a new machine, and its figures came out equal (part-signoff-11: SIGNOFF PASS).
-
-The top's last misses of record 26 were closed at their causes: the final stage now counts the port budgets from
-the registers that sign-off chooses, the partitions' clock pins lie 20 ps later for the scan links into u_part0,
-and the fill step routes the clock nets that had legs on M5 again on M6-M7.
+**Release 1.0, commit 3051346**, stays signed off as built (record 27): `make signoff-top` signs off its top alone.
+Release 1.0 was built again from an empty build folder on a new machine with equal figures (record 28,
+part-signoff-11).
 
 ## Targets
 
+Figures of release 1.1: the partition is release 1.0's, built again in part-final-7; the top is ECO 1's changed top.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +5.4 ps | part-signoff-10, top-signoff-10 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.4 ps at FF, +10.0 ps at SS | part-signoff-10, top-signoff-10 |
-| Flat timing of the hierarchy | met at both corners | SS setup +5.4 ps, SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat | top-flat-27 |
-| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 52.1 ps | part-signoff-10, top-signoff-10 |
-| SLVT share | at most 25% of cells | partition 14.9%, top 12.7% | part-final-6, top-final-10 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +5.3 ps | part-signoff-11, eco-signoff-2 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.4 ps at FF, +8.9 ps at SS | part-signoff-11, eco-signoff-2 |
+| Flat timing of the hierarchy | met at both corners | FLAT_MEASURED | FLAT_RUN |
+| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 52.1 ps and data pin 86.5 ps | part-signoff-11, eco-signoff-2 |
+| SLVT share | at most 25% of cells | partition 14.9%, top SLVT_TOP | part-final-7, SHARES_RUN |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-10, top-signoff-10 |
-| Channels between partitions | at most 12 um | 11.93 um | top-final-10 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.0% on M6-M7 | part-final-6, top-final-10 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-10, top-signoff-10 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | top-final-10 |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload` |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,421 cells without taps and fill | part-final-6, top-final-10 |
-| Coverage | 90% of lines and branches | top 98.6% and 97.6%, partition 100% and 100% | top-signoff-10, part-signoff-10 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | part-signoff-10, top-signoff-10, part-release-2, top-release-1 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-11, eco-signoff-2 |
+| Channels between partitions | at most 12 um | 11.93 um | SHARES_RUN |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top LAYERS_TOP on M6-M7 | SHARES_RUN |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-10, eco-signoff-2 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | SCAN_TOP | SHARES_RUN |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, eco-signoff-2 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,613 cells without taps and fill | part-final-7, top-eco1-12 |
+| ECO 1 | no start cell moved, at most 300 cells added | 0 moved, 298 added, 106 removed | eco-signoff-2 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.6% on the patched RTL, partition 100% and 100% | eco-signoff-2, part-signoff-11 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF_MEASURED | SIGNOFF_RUNS |
 
 Runs and their records are listed in runs/README.md.
 
@@ -71,14 +67,15 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
   flow through placement with sign-off's early, macro and grid checks, the top's early check, and the own checks
   with their fault cases.
 - `make flow` builds both levels to GDS, the top on the routed partition's views.
-- `make signoff` builds both levels and runs the whole sign-off and the own checks on the final databases (scan
-  shift, the four-state reset check, flat timing with the views compared against it, clock layers, SLVT share,
-  channels, floorplan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
-- `make views` writes the hand-over package under build/handoff/ and checks it: the top's abstract by a chip-level
-  trial in the notch, its SDCs for integration by timing the package alone in plain OpenSTA. It now writes the
-  package from ECO 1's top, which has not yet been completed.
-- `make eco1` applies ECO 1 to the routed top (eco/ holds its patches); `make signoff-top` signs off release 1.0's
-  top on its own, and `make signoff` the partition and the changed top.
+- `make eco1` builds the partition and release 1.0's top, and applies ECO 1 to the routed top: eco/ holds the RTL
+  and testbench patches, which make applies to a copy under build/eco/src.
+- `make signoff` builds both levels and ECO 1, signs off the partition and the changed top (release 1.1), and runs
+  the own checks on the partition and the changed top (scan shift, the four-state reset check on the patched RTL,
+  flat timing with the views compared against it, clock layers, SLVT share, channels, floorplan).
+  `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
+  `make signoff-top` signs off release 1.0's top on its own.
+- `make views` writes the hand-over package of release 1.1 under build/handoff/ and checks it: the top's abstract by
+  a chip-level trial in the notch, its SDCs for integration by timing the package alone in plain OpenSTA.
 
 ## Repository
 

@@ -84,3 +84,8 @@ routing.
 | part-signoff-11 | partition, sign-off's full run on part-final-7, with --record | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 28-eco1.rst |
 | top-final-11 | top, release 1.0 built again from an empty build folder on a new machine | final (flow's extraction, aged clock derate) | +5.6 | | +9.9 (SS), +3.9 (FF) | 0 | 0 | | | 28-eco1.rst |
 | top-eco1-4 | top-final-11 with ECO 1: 232 cells from the patch, 8 for slew, 7 delay stages, 106 removed, 505 nets routed again | detailed route and extraction; fill unfinished | -5.7 (changed paths, aged clock derate) | | +17.1 (SS), +0.1 (FF, aged clock derate) | | 0 | | | 28-eco1.rst |
+| top-eco1-7 | top-final-11 with ECO 1, released fillers kept, reuse within a module: 236 cells from the patch, 10 for slew, 19 delay stages, 106 removed | final (ECO stage to GDS) | +178.0 (changed paths, aged clock derate) | | +38.2 (SS), +6.7 (FF, aged clock derate) | | 0 | | | 28-eco1.rst |
+| eco-signoff-1 | changed top, sign-off's full run on top-eco1-7, with --record | sign-off, SIGNOFF FAIL (electrical: 125 pins over the slew limit) | +5.4 | 0 | +9.8 | | 0 | | 3,527.1 | 28-eco1.rst |
+| top-eco1-12 | top-final-11 with ECO 1: 236 cells from the patch, 10 for slew, 29 buffers and 3 size-ups on released nets, 9 delay stages; 298 added, 106 removed, 561 nets routed again | final (ECO stage to GDS) | +184.9 (changed paths, aged clock derate) | | +29.3 (SS), +4.6 (FF, aged clock derate) | | 0 | 29,613 | | 28-eco1.rst |
+| eco-signoff-2 | changed top, sign-off's full run on top-eco1-12, with --record | sign-off, SIGNOFF PASS (30 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
+| views-28 | make views from top-eco1-12: views, notch trial, package timed alone | hand-over package, PASS | | | | | 0 (notch trial) | | | 28-eco1.rst |
