@@ -296,6 +296,18 @@ them reset. The late cell derate at SS is 1.05 x 1.07 = 1.124. No bank is
 turned by 90 degrees, and the banks line two far edges of a partition. The
 stage-2 to stage-3 hop of the broadcast loses about 50 ps of hold at SS aged,
 which the top repairs.
+
+ECO 1's review (the counter clears):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - E1
      - A read of ``CHANNEL_ERRORS`` is waiting in the slave when ``rst_n``
        falls, and is accepted at the first edge of ``s_axil_aclk`` at which

@@ -49,7 +49,8 @@ How the figures were obtained
   which wrote the ``pcbf_top_eco`` rows of runs/signoff.csv;
 * ``make signoff`` on the release commit, with ``SIGNOFF_ARGS=--release``, which signs off the
   partition and the changed top with the release bars and runs every own check on the changed
-  top (RELEASE_RUNS);
+  top: make-signoff-28, with part-release-3 (29 checks) and eco-release-1 (31 checks), both
+  SIGNOFF PASS, and every own check passing;
 * ``make views``: views-28.
 
 Known limits
@@ -64,9 +65,9 @@ Known limits
   run by hand with ``+define+PCBF_COUNTER_DEPOSIT``, since sign-off's design check refuses a bench
   that reaches into the design; the bench's own counter clear test saturates ``CHANNEL_ERRORS``.
 * The ECO adds 298 cells against the goal of 300, so a further ECO of this kind has little room.
-* ``make signoff`` was not run from an empty build folder on the release commit; the partition
-  and release 1.0's top were built from an empty folder on this machine at an earlier commit
-  whose flow files for them are the same (record 28).
+* ``make signoff`` was not run from an empty build folder on the release commit. It ran whole on
+  a build whose stages were all up to date by their inputs' digests; the partition and release
+  1.0's top of that build were built from an empty folder on this machine (record 28).
 
 Release 1.0
 -----------

@@ -246,17 +246,43 @@ patched RTL and on the ECO's netlist.
 Own checks on the changed top
 -----------------------------
 
-On top-eco1-12's database, with the partition of part-final-7:
+``make signoff`` ran them on top-eco1-12's database, with the partition of part-final-7
+(make-signoff-28, below); all pass:
 
 * scan shift: 12 chains at the top shift intact patterns in 3,060 cycles, 8 chains in the
   partition in 861, as in release 1.0;
-* flat timing of the hierarchy at SS and FF, and the views compared against it: FLAT_FIGURES;
-* SLVT share 12.8% at the top (3,776 of 29,580 cells), 14.9% in the partition; channels 11.93 um;
-  clock layers 92.0% at the top on M6-M7 and 89.1% in the partition on M5-M6;
-* the four-state reset check on the patched RTL: no unknown control output in 384 cycles.
+* flat timing of the hierarchy (top-flat-28): SS setup +5.3 ps, SS hold +8.9 ps, FF setup
+  +195.6 ps, FF hold +3.8 ps (inside the partition, as in release 1.0), and the views never read
+  better than flat;
+* SLVT share 12.8% at the top (3,776 of 29,613 cells), 14.9% in the partition; channels
+  11.93 um; clock layers 92.0% at the top on M6-M7 and 89.1% in the partition on M5-M6; the
+  floorplan checks at both levels;
+* the four-state reset check on the patched RTL: no unknown control output in 384 cycles, from
+  unknown and from ones.
 
-The figures above the flat timing came from the same checks on top-eco1-7 (``make -k`` of the
-checks by hand); ``make signoff`` ran them again on top-eco1-12 (below).
+make signoff on the release commit
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on aca109b (make-signoff-28) took 78 minutes
+(from the log's ``time`` and the reports' file times) and ended with exit status 0. Every flow stage, the ECO's included, was up to date by its inputs'
+digests and did not run. Then, in the Makefile's order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition sign-off, ``--release`` (part-release-3)
+     - SIGNOFF PASS, 29 checks, the record's 16 figures within their bounds
+     - 18 minutes (06:21 to 06:39)
+   * - changed top's sign-off, ``--release`` (eco-release-1)
+     - SIGNOFF PASS, 31 checks (the record's among them); drc 38 minutes, mutants 18
+     - 39 minutes (to 07:18)
+   * - own checks: floorplan at both levels, shares, reset, scan shift, clock layers, flat
+       timing
+     - all PASS
+     - 21 minutes (to 07:39)
 
 Views
 -----
@@ -306,7 +332,16 @@ Runs
      - errors in the script (8, 9); 327 and 346 cells (10, 11), stopped
    * - top-eco1-12
      - placement as top-eco1-7, released drivers sized up or buffered, hold margin 5 ps
-     - 298 cells, see below
+     - 298 cells, routed clean, GDS; changed paths +185 ps at SS
+   * - eco-signoff-2
+     - sign-off's full run on top-eco1-12, with ``--record``
+     - SIGNOFF PASS, 30 checks (44 minutes)
+   * - views-28
+     - ``make views`` from top-eco1-12
+     - every check of the package passes (16 minutes)
+   * - make-signoff-28
+     - ``make signoff SIGNOFF_ARGS=--release`` on aca109b
+     - part-release-3 and eco-release-1 SIGNOFF PASS, every own check passes (78 minutes)
    * - eco bench
      - ``--only design,bench,coverage`` on the patched RTL
      - 12 runs pass, coverage 98.66% of lines and 97.58% of branches

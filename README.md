@@ -15,12 +15,15 @@ cells in the foot.
 
 ## Status
 
-**Signed off: release 1.1, commit RELEASE_COMMIT** (ECO 1, counter clears by a write). Release 1.1 is release
-1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` on release 1.0's routed top. `make signoff`
-with `SIGNOFF_ARGS=--release` ran on the release commit (RELEASE_RUNS); later commits change only documents.
+**Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
+partition with the top of ECO 1 (top-eco1-12), built by `make eco1` on release 1.0's routed top. The ECO's layout
+was built at 396cd3b; aca109b adds only the recorded figures, and later commits change only documents. `make signoff`
+with `SIGNOFF_ARGS=--release` ran whole on aca109b in 78 minutes (make-signoff-28: part-release-3, eco-release-1 and
+every own check), on a build folder whose stages were all up to date by their inputs' digests. It was not run from
+an empty build folder on this commit; record 28 says why.
 
-- Partition (part-final-7, release 1.0's): **SIGNOFF PASS** with `--release` (PART_RELEASE).
-- Changed top (top-eco1-12): **SIGNOFF PASS** (eco-signoff-2, with `--record`) and with `--release` (ECO_RELEASE),
+- Partition (part-final-7, release 1.0's): **SIGNOFF PASS** with `--release` (part-release-3, 29 checks).
+- Changed top (top-eco1-12): **SIGNOFF PASS** (eco-signoff-2, with `--record`) and with `--release` (eco-release-1, 31 checks),
   with its frozen table against release 1.0's database and equivalence to the patched RTL's netlist. The ECO adds
   298 cells (goal at most 300), removes 106 and moves none.
 - Own checks on the changed top in `make signoff`: all pass. `make views` wrote and checked the package from the
@@ -40,20 +43,20 @@ Figures of release 1.1: the partition is release 1.0's, built again in part-fina
 |---|---|---|---|
 | `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +5.3 ps | part-signoff-11, eco-signoff-2 |
 | Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.4 ps at FF, +8.9 ps at SS | part-signoff-11, eco-signoff-2 |
-| Flat timing of the hierarchy | met at both corners | FLAT_MEASURED | FLAT_RUN |
+| Flat timing of the hierarchy | met at both corners | SS setup +5.3 ps, SS hold +8.9 ps, FF hold +3.8 ps; the views never read better than flat | top-flat-28 |
 | Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 52.1 ps and data pin 86.5 ps | part-signoff-11, eco-signoff-2 |
-| SLVT share | at most 25% of cells | partition 14.9%, top SLVT_TOP | part-final-7, SHARES_RUN |
+| SLVT share | at most 25% of cells | partition 14.9%, top 12.8% (3,776 of 29,613 cells) | part-final-7, make-signoff-28 |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
 | Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-11, eco-signoff-2 |
-| Channels between partitions | at most 12 um | 11.93 um | SHARES_RUN |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top LAYERS_TOP on M6-M7 | SHARES_RUN |
+| Channels between partitions | at most 12 um | 11.93 um | make-signoff-28 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.0% on M6-M7 | make-signoff-28 |
 | Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-10, eco-signoff-2 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | SCAN_TOP | SHARES_RUN |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | make-signoff-28 |
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, eco-signoff-2 |
 | Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,613 cells without taps and fill | part-final-7, top-eco1-12 |
 | ECO 1 | no start cell moved, at most 300 cells added | 0 moved, 298 added, 106 removed | eco-signoff-2 |
 | Coverage | 90% of lines and branches | top 98.7% and 97.6% on the patched RTL, partition 100% and 100% | eco-signoff-2, part-signoff-11 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF_MEASURED | SIGNOFF_RUNS |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | part-release-3, eco-signoff-2, eco-release-1 |
 
 Runs and their records are listed in runs/README.md.
 

@@ -89,3 +89,7 @@ routing.
 | top-eco1-12 | top-final-11 with ECO 1: 236 cells from the patch, 10 for slew, 29 buffers and 3 size-ups on released nets, 9 delay stages; 298 added, 106 removed, 561 nets routed again | final (ECO stage to GDS) | +184.9 (changed paths, aged clock derate) | | +29.3 (SS), +4.6 (FF, aged clock derate) | | 0 | 29,613 | | 28-eco1.rst |
 | eco-signoff-2 | changed top, sign-off's full run on top-eco1-12, with --record | sign-off, SIGNOFF PASS (30 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
 | views-28 | make views from top-eco1-12: views, notch trial, package timed alone | hand-over package, PASS | | | | | 0 (notch trial) | | | 28-eco1.rst |
+| part-release-3 | partition, signoff run --release on part-final-7, in make-signoff-28 | sign-off, SIGNOFF PASS (29 checks) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 28-eco1.rst |
+| eco-release-1 | changed top, signoff run --release on top-eco1-12, in make-signoff-28 | sign-off, SIGNOFF PASS (31 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
+| top-flat-28 | top-eco1-12 and part-final-7: flat timing, views against flat, in make-signoff-28 | flat timing, views against flat | +5.3 flat | 0 | +8.9 (SS), +3.8 (FF) flat | | | | | 28-eco1.rst |
+| make-signoff-28 | make signoff SIGNOFF_ARGS=--release on aca109b: both sign-offs and every own check, no stage rebuilt | sign-off and own checks, all PASS (78 min) | | | | | | | | 28-eco1.rst |
