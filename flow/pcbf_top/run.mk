@@ -31,11 +31,15 @@ pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/f
 $(eval $(call design,pcbf_top))
 
 # Synthesis of the top for CI, on the placed partition's views, in a folder of its own, so that CI
-# needs no routed partition and leaves the top's own stages alone
+# needs no routed partition and leaves the top's own stages alone. The clean and the synthesis are
+# two calls: under CI's make -j 2, one call took both goals side by side, found the last netlist up
+# to date and then deleted it.
 .PHONY: pcbf_top-ci-synth
 pcbf_top-ci-synth: $(BUILD)/pcbf_part/views_place/pcbf_part.lef
 	$(call orfs,pcbf_top,config) WORK_HOME=$(BUILD)/pcbf_top_ci PARTITION_VIEWS=$(BUILD)/pcbf_part/views_place \
-	  clean_synth synth
+	  clean_synth
+	$(call orfs,pcbf_top,config) WORK_HOME=$(BUILD)/pcbf_top_ci PARTITION_VIEWS=$(BUILD)/pcbf_part/views_place \
+	  synth
 
 # The top reads the partition's views
 $(BUILD)/pcbf_top/stamps/synth.digest: $(pcbf_part_results)/pcbf_part.lef
