@@ -371,6 +371,15 @@ counters bound into the RTL for each condition counted 0 in all 11 testbench run
 * 111 (``pcbf_xsel.sv:103``): a vector in two consecutive cycles. The corner turn issues reads at
   least two cycles apart, and the bench asserts it.
 
+CI
+--
+
+A rehearsal of CI on ead32dd, from a fresh clone with an empty HOME on this machine's build cache,
+failed at the top's early check: the CI-only synthesis of the top ran ORFS's ``clean_synth`` and
+``synth`` in one call, which under CI's ``make -j 2`` judged the last netlist up to date and then
+deleted it. The two goals are now two calls (24b91ba); the rehearsal of that commit is given in
+the run table of runs/README.md as ci-28.
+
 Not done, and why
 -----------------
 

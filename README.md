@@ -17,7 +17,8 @@ cells in the foot.
 
 **Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
 partition with the top of ECO 1 (top-eco1-12), built by `make eco1` on release 1.0's routed top. The ECO's layout
-was built at 396cd3b; aca109b adds only the recorded figures, and later commits change only documents. `make signoff`
+was built at 396cd3b; aca109b adds only the recorded figures. Later commits change documents, and the CI-only target that
+synthesizes the top for CI's early check, which no stage of `make flow` or `make signoff` reads. `make signoff`
 with `SIGNOFF_ARGS=--release` ran whole on aca109b in 78 minutes (make-signoff-28: part-release-3, eco-release-1 and
 every own check), on a build folder whose stages were all up to date by their inputs' digests. It was not run from
 an empty build folder on this commit; record 28 says why.

@@ -93,3 +93,4 @@ routing.
 | eco-release-1 | changed top, signoff run --release on top-eco1-12, in make-signoff-28 | sign-off, SIGNOFF PASS (31 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
 | top-flat-28 | top-eco1-12 and part-final-7: flat timing, views against flat, in make-signoff-28 | flat timing, views against flat | +5.3 flat | 0 | +8.9 (SS), +3.8 (FF) flat | | | | | 28-eco1.rst |
 | make-signoff-28 | make signoff SIGNOFF_ARGS=--release on aca109b: both sign-offs and every own check, no stage rebuilt | sign-off and own checks, all PASS (78 min) | | | | | | | | 28-eco1.rst |
+| ci-28 | CI rehearsal of 24b91ba: .ci/run from a fresh clone, empty HOME, this machine's build cache | CI, exit 0 (14.7 min) | | | | | | | | 28-eco1.rst |
