@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Compares the results of two builds, file by file, for the run records.
+
+Usage: compare_builds.py BUILD_A BUILD_B
+
+For the partition, release 1.0's top and the ECO's changed top, compares the synthesized netlist,
+the placed, clock-tree, routed and final databases, the final netlist, DEF, SPEF and GDS, and the
+partition's views. Byte for byte, apart from the dates that the writers stamp: the SPEF's *DATE
+line, and the modification and access dates of the GDS's BGNLIB and BGNSTR records (set to zero on
+both sides before comparing). Prints one line a file and exits 1 if any file differs or is missing
+on either side.
+"""
+
+import pathlib
+import struct
+import sys
+
+PART = "pcbf_part/results/asap7/pcbf_part/base"
+TOP = "pcbf_top/results/asap7/pcbf_top/base"
+ECO = "pcbf_top/results/asap7/pcbf_top/eco1"
+ECO_SYNTH = "pcbf_top_eco/results/asap7/pcbf_top/base"
+FILES = [f"{PART}/{name}" for name in (
+    "1_2_yosys.v", "3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb", "6_final.v",
+    "6_final.def", "6_final.spef", "6_final.gds", "pcbf_part.lef", "pcbf_part_slow.lib",
+    "pcbf_part_typical.lib", "pcbf_part_fast.lib")]
+FILES += [f"{TOP}/{name}" for name in (
+    "1_2_yosys.v", "3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb", "6_final.v",
+    "6_final.def", "6_final.spef", "6_final.gds")]
+FILES += [f"{ECO_SYNTH}/1_2_yosys.v"]
+FILES += [f"{ECO}/{name}" for name in (
+    "6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds")]
+
+BGNLIB, BGNSTR = 0x0102, 0x0502
+
+
+def gds_without_dates(data):
+    out = bytearray(data)
+    pos = 0
+    while pos + 4 <= len(out):
+        length, kind = struct.unpack(">HH", out[pos:pos + 4])
+        if length < 4:
+            raise SystemExit(f"compare_builds: bad GDS record at byte {pos}")
+        if kind in (BGNLIB, BGNSTR):
+            out[pos + 4:pos + length] = bytes(length - 4)
+        pos += length
+    if pos != len(out):
+        raise SystemExit("compare_builds: GDS ends inside a record")
+    return bytes(out)
+
+
+def spef_without_date(data):
+    return b"\n".join(line for line in data.split(b"\n") if not line.startswith(b"*DATE"))
+
+
+def content(path):
+    data = path.read_bytes()
+    if path.suffix == ".gds":
+        return gds_without_dates(data)
+    if path.suffix == ".spef":
+        return spef_without_date(data)
+    return data
+
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit(__doc__)
+    a, b = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    failed = 0
+    for name in FILES:
+        pa, pb = a / name, b / name
+        if not pa.is_file() or not pb.is_file():
+            print(f"MISSING {name}")
+            failed += 1
+        elif pa.read_bytes() == pb.read_bytes():
+            print(f"same    {name}")
+        elif content(pa) == content(pb):
+            print(f"same    {name} (dates aside)")
+        else:
+            print(f"DIFFERS {name}")
+            failed += 1
+    print(f"compare_builds: {len(FILES) - failed} of {len(FILES)} files the same")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
