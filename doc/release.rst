@@ -51,6 +51,11 @@ How the figures were obtained
   partition and the changed top with the release bars and runs every own check on the changed
   top: make-signoff-28, with part-release-3 (29 checks) and eco-release-1 (31 checks), both
   SIGNOFF PASS, and every own check passing;
+* the same from an empty build folder on the release commit: make-signoff-29 (4 h 17 min), with
+  part-release-4 and eco-release-2, both SIGNOFF PASS, and every own check passing; its
+  partition, release 1.0 top and changed top are the same as the signed-off build's byte for
+  byte, apart from the dates that the SPEF and GDS writers stamp and the patched RTL netlist's
+  source paths (record 28);
 * ``make views``: views-28.
 
 Known limits
@@ -65,9 +70,6 @@ Known limits
   run by hand with ``+define+PCBF_COUNTER_DEPOSIT``, since sign-off's design check refuses a bench
   that reaches into the design; the bench's own counter clear test saturates ``CHANNEL_ERRORS``.
 * The ECO adds 298 cells against the goal of 300, so a further ECO of this kind has little room.
-* ``make signoff`` was not run from an empty build folder on the release commit. It ran whole on
-  a build whose stages were all up to date by their inputs' digests; the partition and release
-  1.0's top of that build were built from an empty folder on this machine (record 28).
 
 Release 1.0
 -----------

@@ -284,6 +284,87 @@ digests and did not run. Then, in the Makefile's order:
      - all PASS
      - 21 minutes (to 07:39)
 
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` ran on aca109b in a fresh clone whose build folder
+was linked to a new, empty folder (make-signoff-29). It rebuilt the partition, release 1.0's top,
+the patched RTL's netlist and the ECO, signed off the partition and the changed top, and ran every
+own check. It took 4 h 17 min (09:08 to 13:25 UTC, from ``time``) and ended with exit status 0.
+
+Stage times come from the ORFS logs' elapsed lines and the stage stamps (``scripts/stage_times.py``
+on the build folder); the sign-off runs' times from their folders' start marker and report:
+
+.. list-table:: Stage times of make-signoff-29 (minutes)
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Floorplan
+     - Placement
+     - Clock tree
+     - Routing
+     - Final
+     - Sum of stages
+   * - ``pcbf_part``
+     - 2.1
+     - 1.1
+     - 7.8
+     - 4.2
+     - 42.7
+     - 6.4
+     - 64.3
+   * - ``pcbf_top`` (release 1.0)
+     - 0.5
+     - 0.8
+     - 5.2
+     - 2.9
+     - 66.8
+     - 33.2
+     - 109.5
+
+.. list-table:: The rest of make-signoff-29
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition's views, three corners
+     - written
+     - 2.9 minutes (to 10:16)
+   * - partition sign-off, ``--release`` (part-release-4), beside the top's flow
+     - SIGNOFF PASS, 28 checks; ``lock`` not applicable in this clone (below)
+     - 17.3 minutes (10:16 to 10:33)
+   * - patched RTL's synthesis
+     - netlist
+     - 0.6 minutes
+   * - ECO stage (top-eco1-13)
+     - GDS
+     - 22.6 minutes (to 12:28)
+   * - changed top's sign-off, ``--release`` (eco-release-2)
+     - SIGNOFF PASS, 31 checks, ``lock``, ``frozen``, ``equiv``, ``goals`` and ``record`` among them
+     - 35.6 minutes (12:29 to 13:04)
+   * - own checks: floorplan at both levels, shares, channels, reset, scan shift, clock layers,
+       flat timing and views against flat
+     - all PASS (SLVT 14.9% and 12.8%, channels 11.93 um, scan 8 chains in 861 cycles and 12 in
+       3,060)
+     - 21 minutes (to 13:25)
+
+``scripts/compare_builds.py`` compared this build with the one signed off above (part-final-7,
+top-final-11, top-eco1-12): all 28 files are the same, the netlists, the placed, clock-tree, routed
+and final databases, DEFs and the partition's abstract and three views byte for byte, the SPEFs and
+GDS files apart from the dates that their writers stamp, and the patched RTL's netlist apart from
+its source attributes, which name the RTL under build/ by a path that differs between clones. So
+release 1.0's partition and top still rebuild byte for byte after the change, and release 1.1's
+changed top rebuilds the same from an empty folder; the figures of make-signoff-28 stand for this
+build too. The sign-offs' figures give setup +6.3 and +5.3 ps, hold +3.8 and +8.9 ps and cell areas of
+8,074.7 and 3,531.5 um2, as part-signoff-11 and eco-signoff-2 did.
+
+The clone lay where the sign-off command finds no lock folder beside it, so the partition's run
+reported ``lock`` as not applicable; ``signoff run --only lock`` on the same clone, with the lock
+folder then reachable, passed (2 of 2 items), and the changed top's run in make-signoff-29 passed
+``lock`` itself.
+
 Views
 -----
 
@@ -342,6 +423,10 @@ Runs
    * - make-signoff-28
      - ``make signoff SIGNOFF_ARGS=--release`` on aca109b
      - part-release-3 and eco-release-1 SIGNOFF PASS, every own check passes (78 minutes)
+   * - make-signoff-29
+     - ``make signoff SIGNOFF_ARGS=--release`` on aca109b from an empty build folder
+     - part-release-4 and eco-release-2 SIGNOFF PASS, every own check passes, all results the
+       same as make-signoff-28's build (4 h 17 min)
    * - eco bench
      - ``--only design,bench,coverage`` on the patched RTL
      - 12 runs pass, coverage 98.66% of lines and 97.58% of branches
@@ -383,15 +468,9 @@ the run table of runs/README.md as ci-28.
 Not done, and why
 -----------------
 
-* ``make signoff`` from an empty build folder on the release commit. Its stages would take some
-  five hours here (record 27's clean run took 3 h 51 min without the ECO), more than was left of
-  this session after the ECO closed. The partition and release 1.0's top were built from an empty
-  folder on this machine in the previous session (part-final-7, top-final-11). ``make signoff`` on
-  the release commit found every stage of theirs, and the ECO stage, up to date by the digests of
-  their inputs' contents, so it ran none of them again; it then ran both sign-offs and every own
-  check whole (below).
-* The byte-for-byte comparison of the rebuilt release 1.0 with record 27's databases: those
-  files were not on this machine.
+* A byte-for-byte comparison with record 27's own databases (part-final-6, top-final-10): those
+  files were not on this machine. make-signoff-29's build was compared with part-final-7,
+  top-final-11 and top-eco1-12, which equal record 27's runs in every figure read.
 * Why the whole-top fill stalled in top-eco1-4, and why ``eco1_cell_177`` needed a second
   legalization window.
 * Three released cells were sized up in place (drivers of changed nets). The issue's rule is

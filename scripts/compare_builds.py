@@ -5,13 +5,16 @@ Usage: compare_builds.py BUILD_A BUILD_B
 
 For the partition, release 1.0's top and the ECO's changed top, compares the synthesized netlist,
 the placed, clock-tree, routed and final databases, the final netlist, DEF, SPEF and GDS, and the
-partition's views. Byte for byte, apart from the dates that the writers stamp: the SPEF's *DATE
-line, and the modification and access dates of the GDS's BGNLIB and BGNSTR records (set to zero on
-both sides before comparing). Prints one line a file and exits 1 if any file differs or is missing
+partition's views. Byte for byte, apart from the dates that the writers stamp (the SPEF's *DATE
+line, and the modification and access dates of the GDS's BGNLIB and BGNSTR records, set to zero on
+both sides before comparing) and, in a Verilog netlist, the source attributes (* src = ... *), which
+name the RTL by its path from the checkout: the patched RTL lies under build/, so its path differs
+between clones whose build links point at different folders. Prints one line a file and exits 1 if any file differs or is missing
 on either side.
 """
 
 import pathlib
+import re
 import struct
 import sys
 
@@ -52,10 +55,16 @@ def spef_without_date(data):
     return b"\n".join(line for line in data.split(b"\n") if not line.startswith(b"*DATE"))
 
 
+def verilog_without_src(data):
+    return re.sub(rb'\(\* src = "[^"]*" \*\)', b"", data)
+
+
 def content(path):
     data = path.read_bytes()
     if path.suffix == ".gds":
         return gds_without_dates(data)
+    if path.suffix == ".v":
+        return verilog_without_src(data)
     if path.suffix == ".spef":
         return spef_without_date(data)
     return data
@@ -74,7 +83,7 @@ def main():
         elif pa.read_bytes() == pb.read_bytes():
             print(f"same    {name}")
         elif content(pa) == content(pb):
-            print(f"same    {name} (dates aside)")
+            print(f"same    {name} ({'source paths' if pa.suffix == '.v' else 'dates'} aside)")
         else:
             print(f"DIFFERS {name}")
             failed += 1

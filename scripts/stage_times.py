@@ -6,9 +6,9 @@ Usage: stage_times.py BUILD
 For each level that the build holds (partition, release 1.0's top, the patched RTL's synthesis and
 the ECO), sums the 'Elapsed time' lines of the ORFS logs by stage: 1_* synthesis, 2_* floorplan,
 3_* placement, 4_* clock tree, 5_* routing, 6_* final (for the ECO, 6_report holds the ECO itself
-and 6_1_merge the GDS). The partition's views are run by openroad alone and carry no such line:
-their time is the span from the first to the last of their logs' modification times, after the
-final stage's stamp. The end time of each stage stamp (stamps/STAGE.done) and each sign-off run
+and 6_1_merge the GDS). The partition's views are run by openroad alone and carry no such line
+(and the own checks write those logs again later): their time is the span from the final stage's
+stamp to the last of the three views (results/pcbf_part_CORNER.lib) written. The end time of each stage stamp (stamps/STAGE.done) and each sign-off run
 (SIGNOFF/NAME/report.json, from SIGNOFF/NAME/.signoff) is printed too, in UTC.
 
 Fails on a log folder without logs, on an ORFS log without an 'Elapsed time' line and on a line
@@ -76,9 +76,14 @@ def main():
             if not final.is_file():
                 raise SystemExit(f"stage_times: no {final} to time the views from")
             start = stamp(final)
-            end = max(stamp(log) for log in views)
+            libs = [build / "pcbf_part/results/asap7/pcbf_part/base" / f"pcbf_part_{corner}.lib"
+                    for corner in ("slow", "typical", "fast")]
+            missing = [lib for lib in libs if not lib.is_file()]
+            if missing:
+                raise SystemExit(f"stage_times: no view {missing[0]}")
+            end = max(stamp(lib) for lib in libs)
             print(f"  {'views':<11} {(end - start).total_seconds() / 60:6.1f} min (from the final stamp"
-                  f" to the last views log)")
+                  f" to the last view written)")
         if stamps:
             for done in sorted((build / stamps).glob("*.done"), key=lambda p: p.stat().st_mtime):
                 print(f"  stamp {done.stem:<10} {stamp(done):%Y-%m-%d %H:%M:%S}")

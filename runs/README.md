@@ -94,3 +94,9 @@ routing.
 | top-flat-28 | top-eco1-12 and part-final-7: flat timing, views against flat, in make-signoff-28 | flat timing, views against flat | +5.3 flat | 0 | +8.9 (SS), +3.8 (FF) flat | | | | | 28-eco1.rst |
 | make-signoff-28 | make signoff SIGNOFF_ARGS=--release on aca109b: both sign-offs and every own check, no stage rebuilt | sign-off and own checks, all PASS (78 min) | | | | | | | | 28-eco1.rst |
 | ci-28 | CI rehearsal of 24b91ba: .ci/run from a fresh clone, empty HOME, this machine's build cache | CI, exit 0 (14.7 min) | | | | | | | | 28-eco1.rst |
+| part-final-8 | partition, make-signoff-29's rebuild from an empty build folder: the same as part-final-7 byte for byte (SPEF and GDS dates aside) | final | +6.3 | | +9.1 (SS), +3.8 (FF) | | 0 | 64,094 | | 28-eco1.rst |
+| top-final-12 | top, release 1.0 rebuilt in make-signoff-29: the same as top-final-11 byte for byte (SPEF and GDS dates aside) | final (flow's extraction, aged clock derate) | +5.6 | | +9.9 (SS), +3.9 (FF) | 0 | 0 | | | 28-eco1.rst |
+| top-eco1-13 | ECO 1 on top-final-12 in make-signoff-29: the same as top-eco1-12 byte for byte (SPEF and GDS dates aside) | final (ECO stage to GDS) | | | | | 0 | 29,613 | | 28-eco1.rst |
+| part-release-4 | partition, signoff run --release on part-final-8, in make-signoff-29 | sign-off, SIGNOFF PASS (28 checks; lock not applicable in that clone, passed alone) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 28-eco1.rst |
+| eco-release-2 | changed top, signoff run --release on top-eco1-13, in make-signoff-29 | sign-off, SIGNOFF PASS (31 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
+| make-signoff-29 | make signoff SIGNOFF_ARGS=--release on aca109b from an empty build folder: every stage, both sign-offs and every own check | flow, sign-off and own checks, all PASS (4 h 17 min) | | | | | | | | 28-eco1.rst |
