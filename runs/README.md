@@ -100,3 +100,4 @@ routing.
 | part-release-4 | partition, signoff run --release on part-final-8, in make-signoff-29 | sign-off, SIGNOFF PASS (28 checks; lock not applicable in that clone, passed alone) | +6.3 | | +3.8 | | 0 | 64,094 | 8,074.7 | 28-eco1.rst |
 | eco-release-2 | changed top, signoff run --release on top-eco1-13, in make-signoff-29 | sign-off, SIGNOFF PASS (31 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
 | make-signoff-29 | make signoff SIGNOFF_ARGS=--release on aca109b from an empty build folder: every stage, both sign-offs and every own check | flow, sign-off and own checks, all PASS (4 h 17 min) | | | | | | | | 28-eco1.rst |
+| ci-29 | CI rehearsal of ecc335a: .ci/run from a fresh clone, empty HOME, this machine's build cache | CI, exit 0 (14.2 min) | | | | | | | | 28-eco1.rst |
