@@ -18,12 +18,9 @@ PART_RESULTS := build/pcbf_part/results/asap7/pcbf_part/base
 TOP_RESULTS := build/pcbf_top/results/asap7/pcbf_top/base
 PART_PLACED := $(PART_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
-# The changed top of ECO 1, which release 1.1 hands over and the final checks judge
-ECO_RESULTS := build/pcbf_top/results/asap7/pcbf_top/eco1
-TOP_FINAL := $(ECO_RESULTS)
+TOP_FINAL := $(TOP_RESULTS)
 TOP_SYNTH := build/pcbf_top_ci/results/asap7/pcbf_top/base/1_2_yosys.v
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top.json"))["files"]))')
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcbf_top_eco.json"))["files"]))')
 CI := build/ci
 FAULTS := build/faults
 
@@ -33,21 +30,18 @@ FAULTS := build/faults
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 .PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
-.PHONY: fault-top-views fault-handoff eco-src eco1 eco-frozen signoff-eco signoff-eco-run
+.PHONY: fault-top-views fault-handoff
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
 
-# Release 1.0's RTL and the patched RTL of ECO 1
-bench: eco-src
+bench:
 	$(SIGNOFF) signoff/pcbf_part.toml --only lock,design,bench,coverage --out $(CI)/pcbf_part.bench
 	$(SIGNOFF) signoff/pcbf_top.toml --only lock,design,bench,coverage --out $(CI)/pcbf_top.bench
-	$(SIGNOFF) signoff/pcbf_top_eco.toml --only lock,design,bench,coverage --out $(CI)/pcbf_top_eco.bench
 
 mutants: bench
 	$(SIGNOFF) signoff/pcbf_part.toml --only mutants --out $(CI)/pcbf_part.mutants
 	$(SIGNOFF) signoff/pcbf_top.toml --only mutants --out $(CI)/pcbf_top.mutants
-	$(SIGNOFF) signoff/pcbf_top_eco.toml --only mutants --out $(CI)/pcbf_top_eco.mutants
 
 early: early-part early-top
 
@@ -67,10 +61,6 @@ flow-place:
 
 flow:
 	$(FLOW) pcbf_part-final pcbf_part-views pcbf_top-final
-
-# ECO 1 on the released top, with the patched RTL's synthesis
-eco1: flow
-	$(FLOW) pcbf_top-eco1
 
 flow-%:
 	$(FLOW) $*
@@ -166,14 +156,6 @@ fault-view-vs-flat:
 	grep -m 1 -e 'input scan_in hold 18.3 ps on the views and -13.4 ps flat' $(case).log \
 	  || { echo "FAIL: the check did not find the input ports' hold apart"; exit 1; }
 
-# ECO 1: the patched RTL and testbench, a copy under build/eco/src
-eco-src:
-	$(FLOW) pcbf_top-eco-src
-
-# The ECO's removed cells, as the frozen exceptions of its sign-off configuration
-eco-frozen: eco1
-	cp $(ECO_RESULTS)/eco1_frozen.toml signoff/pcbf_top_eco.frozen.toml
-
 # Full sign-off, outside CI: every level rebuilt, then the command and the own checks, each run
 # to its end. The partition's sign-off runs beside the top's flow, started from the shell: a make -j
 # would reach ORFS, whose GDS step then ran ahead of the DEF it reads. The top's run needs the
@@ -182,30 +164,22 @@ signoff:
 	$(FLOW) pcbf_part-final pcbf_part-views
 	status=0; \
 	  $(MAKE) signoff-part-run > build/signoff_part_run.log 2>&1 & part=$$!; \
-	  $(FLOW) pcbf_top-final pcbf_top-eco1 || status=1; \
+	  $(FLOW) pcbf_top-final || status=1; \
 	  wait $$part || status=1; cat build/signoff_part_run.log; \
-	  $(MAKE) -k signoff-eco-run check-floorplan-part check-floorplan-top final-checks || status=1; \
+	  $(MAKE) -k signoff-top-run check-floorplan-part check-floorplan-top final-checks || status=1; \
 	  exit $$status
 
 signoff-part: flow
 	$(SIGNOFF) signoff/pcbf_part.toml
 
-# Release 1.0's top, signed off on its own
 signoff-top: signoff-part
 	$(SIGNOFF) signoff/pcbf_top.toml
-
-signoff-eco: signoff-part eco1
-	$(SIGNOFF) signoff/pcbf_top_eco.toml
 
 signoff-part-run:
 	$(SIGNOFF) signoff/pcbf_part.toml
 
 signoff-top-run:
 	$(SIGNOFF) signoff/pcbf_top.toml
-
-signoff-eco-run:
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) signoff/pcbf_top_eco.toml
 
 final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 
@@ -214,8 +188,7 @@ final-shares:
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PART_RESULTS)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(TOP_FINAL)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/channel_width.py $(TOP_FINAL)/6_final.odb
-	$(MAKE) --no-print-directory eco-src
-	scripts/check_reset_xprop.sh build/reset_xprop $(ECO_RTL)
+	scripts/check_reset_xprop.sh build/reset_xprop $(TOP_RTL)
 
 # Scan shift, clock layers and flat timing on the final databases
 scan-shift-part:
@@ -245,7 +218,7 @@ doc-tables:
 HANDOFF := build/handoff
 TOP_VIEWS := build/handoff_views
 
-views: eco1
+views: flow
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pcbf_part $(HANDOFF)/pcbf_top
 	cp $(PART_RESULTS)/pcbf_part.lef $(PART_RESULTS)/pcbf_part_{slow,typical,fast}.lib $(HANDOFF)/pcbf_part/

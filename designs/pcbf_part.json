@@ -65,7 +65,8 @@
       "+test=cut",
       "+test=gaps",
       "+test=order",
-      "+test=registers"
+      "+test=registers",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/spec.rst",

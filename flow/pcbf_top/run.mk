@@ -61,7 +61,7 @@ pcbf_top-bumps: $(BUILD)/pcbf_top/stamps/floorplan.done
 
 # Pictures for runs/, on a virtual display: the placed top, and each level's final layout. They draw
 # the database as it stands and build nothing.
-.PHONY: pcbf_top-picture pcbf_top-final-picture pcbf_part-final-picture pcbf_top-eco1-picture
+.PHONY: pcbf_top-picture pcbf_top-final-picture pcbf_part-final-picture pcbf_top-eco-picture
 pcbf_top-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_top_results)/3_place.odb PICTURE=$(ROOT)/runs/pcbf_top-place.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
@@ -74,65 +74,70 @@ pcbf_part-final-picture:
 	cd $(ROOT) && STAGE_ODB=$(pcbf_part_results)/6_final.odb PICTURE=$(ROOT)/runs/pcbf_part-final.png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture.tcl
 
-# ECO 1's cells highlighted, in the area around them
-pcbf_top-eco1-picture:
-	cd $(ROOT) && STAGE_ODB=$(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1/6_final.odb ECO_PATTERN='eco1_*' \
-	  PICTURE=$(ROOT)/runs/pcbf_top-eco1.png \
+# An ECO's cells highlighted, in the area around them
+pcbf_top-eco-picture:
+	cd $(ROOT) && STAGE_ODB=$(BUILD)/pcbf_top/results/asap7/pcbf_top/$(ECO_NAME)/6_final.odb ECO_PATTERN='$(ECO_NAME)_*' \
+	  PICTURE=$(ROOT)/runs/pcbf_top-$(ECO_NAME).png \
 	  xvfb-run -a openroad -no_init -no_splash -threads 1 -exit flow/scripts/picture_eco.tcl
 
-# ECO 1: the error counters cleared by a write (eco/), on the released top's routed database.
-# The patched RTL is a copy under build/eco/src, synthesized alone as the ECO's reference; the ECO
-# runs in the final report's session of a variant of its own (eco1.tcl), which then writes the
-# final database, netlist, DEF and SPEF, and the GDS.
+# A logic ECO on the released top's routed database, named by ECO_NAME (such as eco2), with its RTL
+# change in ECO_PATCH, a patch on rtl/ and tb/ of the release (patch -p1). The patched RTL is a copy
+# under build/eco/ECO_NAME/src, synthesized alone as the ECO's reference; the ECO runs in the final
+# report's session of a variant of its own (eco.tcl), which then writes the final database, netlist,
+# DEF and SPEF, and the GDS. No target of make ci, make flow or make signoff reaches it. ECO 1 was
+# made with it on release 1.0 (record 28) and is part of the RTL since release 2.0.
+ECO_NAME ?=
+ECO_PATCH ?=
 pcbf_top_eco_cores := 4
-pcbf_top_eco_src := $(BUILD)/eco/src
+pcbf_top_eco_src := $(BUILD)/eco/$(ECO_NAME)/src
 pcbf_top_eco_synth = $(sort $(wildcard $(pcbf_top_eco_src)/rtl/*.sv $(pcbf_top_eco_src)/rtl/lib/*.sv \
 	$(pcbf_top_eco_src)/rtl/top/*.sv)) $(pcbf_top_views) constraints/pcbf_top.func.sdc constraints/longlife.tcl \
 	flow/pcbf_top/config.mk flow/pcbf_top/synth.mk flow/pcbf_top/synth_keep_registers.tcl \
-	flow/pcbf_top_eco/config.mk eco/rtl.patch
+	flow/pcbf_top_eco/config.mk $(ECO_PATCH)
 
 .PHONY: pcbf_top-eco-src
 pcbf_top-eco-src:
+	test -n "$(ECO_NAME)" -a -s "$(ECO_PATCH)" || { echo "ECO_NAME and ECO_PATCH must name the ECO and its patch"; exit 1; }
 	rm -rf $(pcbf_top_eco_src) && mkdir -p $(pcbf_top_eco_src)
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(pcbf_top_eco_src)/
-	patch -d $(pcbf_top_eco_src) -p1 -s --no-backup-if-mismatch < $(ROOT)/eco/rtl.patch
-	if [ -s $(ROOT)/eco/tb.patch ]; then \
-	  patch -d $(pcbf_top_eco_src) -p1 -s --no-backup-if-mismatch < $(ROOT)/eco/tb.patch; fi
+	patch -d $(pcbf_top_eco_src) -p1 -s --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
 
 $(eval $(call stage,pcbf_top_eco,synth,,clean_synth synth,config))
 $(BUILD)/pcbf_top_eco/stamps/synth.digest: pcbf_top-eco-src $(pcbf_part_results)/pcbf_part.lef
 
-pcbf_top_eco1 := $(BUILD)/pcbf_top/results/asap7/pcbf_top/eco1
+pcbf_top_eco_results := $(BUILD)/pcbf_top/results/asap7/pcbf_top/$(ECO_NAME)
 # The ECO's repair on its new nets aims as the final stage's ECO does, 10 ps over setup at SS with
 # the aged clock derate, and 5 ps over hold. Its delay stages are timed one at a time: in top-eco1-4,
 # counted at a fixed delay, one endpoint's hold came out 0.07 ps at FF once routed. With a margin of
 # 10, sign-off read no changed endpoint's hold under 13.4 ps at FF (top-eco1-7), against 6.7 ps in
 # the stage's own report, which applies the aged clock derate at FF too.
-pcbf_top_eco1_setup_margin := 10
-pcbf_top_eco1_hold_margin := 5
-pcbf_top_eco1_inputs := flow/pcbf_top/eco1.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
+pcbf_top_eco_setup_margin := 10
+pcbf_top_eco_hold_margin := 5
+pcbf_top_eco_inputs := flow/pcbf_top/eco.tcl flow/pcbf_top/eco_patch.py flow/scripts/eco_route.tcl \
 	flow/scripts/extract_spef.tcl flow/pcbf_top/final.mk flow/pcbf_top/layout.mk
 
-$(BUILD)/pcbf_top/stamps/eco1.digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
+$(BUILD)/pcbf_top/stamps/$(ECO_NAME).digest: $(BUILD)/pcbf_top/stamps/final.done $(BUILD)/pcbf_top_eco/stamps/synth.done FORCE
 	@( cat $(BUILD)/pcbf_top/stamps/final.digest $(BUILD)/pcbf_top_eco/stamps/synth.digest && \
-	   cd $(ROOT) && sha256sum $(pcbf_top_eco1_inputs) && \
-	   echo "NUM_CORES=$(pcbf_top_final_cores) margins $(pcbf_top_eco1_setup_margin) $(pcbf_top_eco1_hold_margin)" ) > $@.new
+	   cd $(ROOT) && sha256sum $(pcbf_top_eco_inputs) && \
+	   echo "NUM_CORES=$(pcbf_top_final_cores) margins $(pcbf_top_eco_setup_margin) $(pcbf_top_eco_hold_margin)" ) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/pcbf_top/stamps/eco1.done: $(BUILD)/pcbf_top/stamps/eco1.digest
-	rm -rf $(pcbf_top_eco1) $(BUILD)/pcbf_top/logs/asap7/pcbf_top/eco1 $(BUILD)/pcbf_top/reports/asap7/pcbf_top/eco1
-	mkdir -p $(pcbf_top_eco1)
-	cp $(pcbf_top_results)/6_final.odb $(pcbf_top_eco1)/6_1_fill.odb
-	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco1)/6_1_fill.sdc
-	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco1)/5_route.sdc
-	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 PRE_FINAL_REPORT_TCL=$(ROOT)/flow/pcbf_top/eco1.tcl \
-	  ECO_RELEASED_NETLIST=$(pcbf_top_results)/1_2_yosys.v ECO_RELEASED_SPEF=$(pcbf_top_results)/6_final.spef \
+$(BUILD)/pcbf_top/stamps/$(ECO_NAME).done: $(BUILD)/pcbf_top/stamps/$(ECO_NAME).digest
+	rm -rf $(pcbf_top_eco_results) $(BUILD)/pcbf_top/logs/asap7/pcbf_top/$(ECO_NAME) \
+	  $(BUILD)/pcbf_top/reports/asap7/pcbf_top/$(ECO_NAME)
+	mkdir -p $(pcbf_top_eco_results)
+	cp $(pcbf_top_results)/6_final.odb $(pcbf_top_eco_results)/6_1_fill.odb
+	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco_results)/6_1_fill.sdc
+	cp $(pcbf_top_results)/6_final.sdc $(pcbf_top_eco_results)/5_route.sdc
+	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=$(ECO_NAME) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/pcbf_top/eco.tcl \
+	  ECO_NAME=$(ECO_NAME) ECO_RELEASED_NETLIST=$(pcbf_top_results)/1_2_yosys.v \
+	  ECO_RELEASED_SPEF=$(pcbf_top_results)/6_final.spef \
 	  ECO_PATCHED_NETLIST=$(BUILD)/pcbf_top_eco/results/asap7/pcbf_top/base/1_2_yosys.v \
-	  ECO_AGED_CLOCK_DERATE=1.124 ECO_FLOW_CLOCK_DERATE=1.05 ECO_SETUP_MARGIN=$(pcbf_top_eco1_setup_margin) \
-	  ECO_HOLD_MARGIN=$(pcbf_top_eco1_hold_margin) \
+	  ECO_AGED_CLOCK_DERATE=1.124 ECO_FLOW_CLOCK_DERATE=1.05 ECO_SETUP_MARGIN=$(pcbf_top_eco_setup_margin) \
+	  ECO_HOLD_MARGIN=$(pcbf_top_eco_hold_margin) \
 	  do-6_final.sdc do-6_report
-	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=eco1 do-gds
+	$(call orfs,pcbf_top,layout,final) FLOW_VARIANT=$(ECO_NAME) do-gds
 	touch $@
 
-.PHONY: pcbf_top-eco1
-pcbf_top-eco1: $(BUILD)/pcbf_top/stamps/eco1.done
+.PHONY: pcbf_top-eco
+pcbf_top-eco: $(BUILD)/pcbf_top/stamps/$(ECO_NAME).done

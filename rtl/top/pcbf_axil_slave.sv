@@ -4,7 +4,7 @@
 // raises the ready signals from registers in the next cycle, so no path from
 // an input port to an output port is combinational. Steering table accesses go to the clk domain as a request
 // level that the bridge answers with an acknowledge level, and they are held
-// off while the core is in reset.
+// off while the core is in reset, and so are writes to the counters.
 module pcbf_axil_slave (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
@@ -28,6 +28,7 @@ module pcbf_axil_slave (
   input  logic        core_reset_pin_n,
   input  logic        core_reset_n,
   output logic        register_write,
+  output logic [2:0]  counter_clear,
   output logic [3:0]  register_index,
   output logic [31:0] write_data,
   output logic [3:0]  write_strobe,
@@ -60,6 +61,10 @@ module pcbf_axil_slave (
     STATE_READ_RESPONSE
   } state_t;
 
+  localparam logic [3:0] INDEX_CHANNEL_ERRORS = 4'd9;
+  localparam logic [3:0] INDEX_OVERRUNS = 4'd10;
+  localparam logic [3:0] INDEX_SKIPPED_SWEEPS = 4'd11;
+
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
@@ -76,7 +81,10 @@ module pcbf_axil_slave (
   logic    switch_to_write;
   logic    switch_to_read;
   logic    table_target;
+  logic    counter_target;
+  logic    clear_taken;
   logic    held;
+  logic    write_held;
   logic    bridge_idle;
   logic    local_reset_n;
   logic    core_in_reset;
@@ -113,23 +121,37 @@ module pcbf_axil_slave (
   assign write_request = s_axil_awvalid && s_axil_wvalid;
   assign read_request = s_axil_arvalid;
   assign table_target = (target == TARGET_STEER) || ((target == TARGET_STEER_ALL) && !table_read);
+  assign counter_target = (target == TARGET_REGISTER) && (register_index >= INDEX_CHANNEL_ERRORS) && (register_index <= INDEX_SKIPPED_SWEEPS);
   assign held = table_target && !local_reset_n;
+  assign write_held = (table_target || counter_target) && !local_reset_n;
 
-  assign s_axil_awready = write_ready && !held;
-  assign s_axil_wready = write_ready && !held;
+  assign s_axil_awready = write_ready && !write_held;
+  assign s_axil_wready = write_ready && !write_held;
   assign s_axil_arready = read_ready && !held;
 
-  assign write_handshake = (state == STATE_WRITE_ACCEPT) && write_request && !held;
+  assign write_handshake = (state == STATE_WRITE_ACCEPT) && write_request && !write_held;
   assign read_handshake = (state == STATE_READ_ACCEPT) && read_request && !held;
   assign bridge_idle = !table_ack && !table_busy;
 
   // While a table access is held, a write on the other channel is taken
   // instead, as idle would take it first, and so is a read that needs no
-  // table. Register accesses therefore go on during rst_n.
+  // table. Register accesses therefore go on during rst_n. Counter writes
+  // are held as table writes are, and held is kept apart from write_held
+  // only so that the read side's logic stays as it was.
   assign switch_to_write = (state == STATE_READ_ACCEPT) && held && write_request;
-  assign switch_to_read = (state == STATE_WRITE_ACCEPT) && held && read_request && (read_target != TARGET_STEER);
+  assign switch_to_read = (state == STATE_WRITE_ACCEPT) && write_held && read_request && (read_target != TARGET_STEER);
 
   assign register_write = write_handshake && (target == TARGET_REGISTER);
+
+  // Counter clears, for the clk domain. They are decoded from registers only,
+  // without the valid inputs or s_axil_aresetn, so that the path to the
+  // counters is a whole clk cycle. A write in WRITE_ACCEPT that is not held
+  // is taken at the end of the cycle, so the clear covers both clk cycles of
+  // the s_axil_aclk cycle in which the write is taken.
+  assign clear_taken = (state == STATE_WRITE_ACCEPT) && counter_target && local_reset_n && (write_strobe != 4'd0);
+  assign counter_clear[0] = clear_taken && (register_index == INDEX_CHANNEL_ERRORS);
+  assign counter_clear[1] = clear_taken && (register_index == INDEX_OVERRUNS);
+  assign counter_clear[2] = clear_taken && (register_index == INDEX_SKIPPED_SWEEPS);
 
   // request fields
   always_ff @(posedge axil_clk) begin

@@ -17,6 +17,7 @@ module pcbf_ingest (
   output logic [127:0] write_data,
   output logic         write_last,
   output logic         write_stop_point,
+  input  logic         clear_channel_errors,
   output logic [15:0]  channel_errors
 );
 
@@ -114,6 +115,8 @@ module pcbf_ingest (
   // CHANNEL_ERRORS
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      channel_errors <= 16'd0;
+    end else if (clear_channel_errors) begin
       channel_errors <= 16'd0;
     end else if (channel_error && (channel_errors != 16'hFFFF)) begin
       channel_errors <= channel_errors + 16'd1;

@@ -172,7 +172,7 @@ module pcbf_regs
     read_data = 32'd0;
     case (read_index)
       INDEX_ID: read_data = 32'h5043_4246;
-      INDEX_INFO: read_data = {16'd0, 8'd1, 5'd0, LANES};
+      INDEX_INFO: read_data = {16'd0, 8'd2, 5'd0, LANES};
       INDEX_CONTROL: read_data = {30'd0, pause, 1'b0};
       INDEX_STATUS: read_data = {29'd0, core_in_reset, sweep_running, commit_pending};
       INDEX_DUMP_LEN: read_data = {12'd0, dump_length};

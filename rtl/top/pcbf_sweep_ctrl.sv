@@ -28,6 +28,8 @@ module pcbf_sweep_ctrl
   output logic [2:0] tag_lanes,
   output logic [4:0] tag_scale,
   output logic       sweep_running,
+  input  logic       clear_overruns,
+  input  logic       clear_skipped_sweeps,
   output logic [15:0] overruns,
   output logic [15:0] skipped_sweeps
 );
@@ -143,10 +145,14 @@ module pcbf_sweep_ctrl
       overruns <= 16'd0;
       skipped_sweeps <= 16'd0;
     end else begin
-      if (cut && (overruns != 16'hFFFF)) begin
+      if (clear_overruns) begin
+        overruns <= 16'd0;
+      end else if (cut && (overruns != 16'hFFFF)) begin
         overruns <= overruns + 16'd1;
       end
-      if (start_pending && pause && (skipped_sweeps != 16'hFFFF)) begin
+      if (clear_skipped_sweeps) begin
+        skipped_sweeps <= 16'd0;
+      end else if (start_pending && pause && (skipped_sweeps != 16'hFFFF)) begin
         skipped_sweeps <= skipped_sweeps + 16'd1;
       end
     end

@@ -139,6 +139,7 @@ module pcbf_top (
   logic [15:0]  overruns;
   logic [15:0]  skipped_sweeps;
   logic [15:0]  dump_count;
+  logic [2:0]   counter_clear;
 
   // scan links between the partitions
   logic [7:0]   scan_link [3];
@@ -163,6 +164,7 @@ module pcbf_top (
     .write_data       (write_data),
     .write_last       (write_last),
     .write_stop_point (write_stop_point),
+    .clear_channel_errors (counter_clear[0]),
     .channel_errors   (channel_errors)
   );
 
@@ -227,6 +229,7 @@ module pcbf_top (
     .core_reset_pin_n   (rst_n),
     .core_reset_n       (core_reset_n),
     .register_write     (register_write),
+    .counter_clear      (counter_clear),
     .register_index     (register_index),
     .write_data         (write_register_data),
     .write_strobe       (write_register_strobe),
@@ -336,6 +339,8 @@ module pcbf_top (
     .tag_lanes      (tag_lanes),
     .tag_scale      (tag_scale),
     .sweep_running  (sweep_running),
+    .clear_overruns (counter_clear[1]),
+    .clear_skipped_sweeps (counter_clear[2]),
     .overruns       (overruns),
     .skipped_sweeps (skipped_sweeps)
   );

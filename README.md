@@ -15,8 +15,12 @@ cells in the foot.
 
 ## Status
 
+Release 2.0 is in work (record 29): both levels built again with ECO 1 in the RTL, with area and power recovered at
+the causes of the hold and slew buffering, and with spare cells. Until it is signed off, release 1.1 is the
+signed-off design, and the figures below are release 1.1's.
+
 **Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
-partition with the top of ECO 1 (top-eco1-12), built by `make eco1` on release 1.0's routed top. The ECO's layout
+partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on release 1.0's routed top. The ECO's layout
 was built at 396cd3b; aca109b adds only the recorded figures. Later commits change documents, and the CI-only target that
 synthesizes the top for CI's early check, which no stage of `make flow` or `make signoff` reads. `make signoff`
 with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build folder in 4 h 17 min (make-signoff-29): it rebuilt
@@ -74,14 +78,14 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
   flow through placement with sign-off's early, macro and grid checks, the top's early check, and the own checks
   with their fault cases.
 - `make flow` builds both levels to GDS, the top on the routed partition's views.
-- `make eco1` builds the partition and release 1.0's top, and applies ECO 1 to the routed top: eco/ holds the RTL
-  and testbench patches, which make applies to a copy under build/eco/src.
-- `make signoff` builds both levels and ECO 1, signs off the partition and the changed top (release 1.1), and runs
-  the own checks on the partition and the changed top (scan shift, the four-state reset check on the patched RTL,
-  flat timing with the views compared against it, clock layers, SLVT share, channels, floorplan).
-  `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
-  `make signoff-top` signs off release 1.0's top on its own.
-- `make views` writes the hand-over package of release 1.1 under build/handoff/ and checks it: the top's abstract by
+- `make signoff` builds both levels, signs off the partition and the top, and runs the own checks on their final
+  layouts (scan shift, the four-state reset check, flat timing with the views compared against it, clock layers,
+  SLVT share, channels, floorplan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release`
+  applies the release bars. `make signoff-top` signs off the top on its own.
+- `make -f flow/Makefile pcbf_top-eco ECO_NAME=eco2 ECO_PATCH=file` applies a logic ECO, given as a patch on rtl/
+  and tb/, to the routed top (flow/pcbf_top/eco.tcl), in a variant of its own. No target of `make ci`, `make flow`
+  or `make signoff` reaches it.
+- `make views` writes the hand-over package of the top under build/handoff/ and checks it: the top's abstract by
   a chip-level trial in the notch, its SDCs for integration by timing the package alone in plain OpenSTA.
 
 ## Repository
@@ -99,3 +103,10 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
 | runs/ | run table, run records and pictures |
 
 The RTL is frozen at commit cbc894c; a change needs a reason from a report, a review finding or a failing test.
+Since release 2.0's first commit, rtl/ holds ECO 1 (the counter clears, record 28) and tb/ is the bench of release
+1.1.
+
+Earlier releases build from their own commits: `git checkout 3051346 && make signoff` builds and signs off release
+1.0, and `git checkout aca109b && make signoff SIGNOFF_ARGS=--release` builds release 1.0's layouts, applies ECO 1
+to the top and signs off release 1.1 (record 28, make-signoff-29), each in a checkout whose build/ is linked to an
+empty folder.
