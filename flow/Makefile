@@ -9,7 +9,11 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD := $(ROOT)/build
 
 # The platform's list is replaced here, because it overwrites one given in a design's config.
-# DFFHQx4 has no scan twin.
+# The kit's thinnest cells (xp and x1p) stay out of synthesis, placement, the trees and slew repair,
+# as the platform's flow keeps them out to ease congestion: their pins are narrow and many, and the
+# partition's rows are 53% full. Only hold repair takes the four hold cells among them
+# (HOLD_BUFFER_CELLS in each level's cts.mk). Scan flops and clock gates come from the scan and
+# clock-gate scripts, and DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Yosys's abc hangs with a long TMPDIR

@@ -21,6 +21,14 @@ export PRE_CTS_TCL = $(SCRIPTS)/cts_prepare.tcl
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_GATE_GROUP = 32
 
+# Each SRAM clocked this many ps before the earliest register that launches into it, at the fast
+# corner (cts_repair.tcl): the SRAMs' 50 ps of hold and 8 ps of uncertainty, less a register's
+# clock-to-output of about 27 ps and the inverter or gate behind it, with 10 ps to spare
+export SRAM_CLOCK_LEAD = 40
+
+# The kit's hold cells, for hold repair only (cts_repair.tcl, grt_repair.tcl)
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # Repair after the constraints are read again with the tree built, since the port budgets count
 # from the clock's mean arrival at the registers
 export SKIP_CTS_REPAIR_TIMING = 1

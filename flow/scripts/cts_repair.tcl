@@ -66,6 +66,7 @@ if {[llength $::macro_clock_pins] > 0} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set index 0
+set sram_buffers {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set sram [$block findInst $inst_name]
@@ -102,6 +103,7 @@ foreach entry $::macro_clock_pins {
     set bx [expr {[$outline xMax] + 3 * $dbu}]
   }
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$index]
+  lappend sram_buffers [list $buffer $inst_name $pin_name]
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
   set clock [odb::dbNet_create $block clock_sram_${index}_net]
@@ -132,6 +134,73 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 # apply there. Clock paths take the unaged derate in the flow, and the setup margin covers what
 # that leaves out at the slow corner, about 0.074 of a clock path's divergent part.
 set_timing_derate -late -clock -cell_delay 1.05
+
+# Each SRAM's clock buffer then climbs its tree a level at a time, until the SRAM's clock arrives
+# SRAM_CLOCK_LEAD ps before the earliest register that launches into its inputs, at the fast corner.
+# The SRAMs' 50 ps of hold and the 8 ps of uncertainty are then covered by the registers' own
+# clock-to-output and the logic behind it, where two levels above the leaf left each input about
+# five BUFx2 (record 29). The lead costs setup into the inputs, which had about 600 ps of slack at SS
+# in release 1.1, and hold out of the outputs, behind a clock-to-output of about 196 ps at FF.
+proc sram_clock_pin {inst_name pin_name} {
+  set pin [get_pins -quiet -of_objects [get_cells -quiet $inst_name] -filter "lib_pin_name == $pin_name"]
+  if {[llength $pin] != 1} {
+    error "cts_repair: no single pin $pin_name on $inst_name"
+  }
+  return $pin
+}
+
+if {[info exists ::env(SRAM_CLOCK_LEAD)] && [llength $sram_buffers] > 0} {
+  estimate_parasitics -placement
+  foreach entry $sram_buffers {
+    lassign $entry buffer inst_name pin_name
+    set clock_pin [sram_clock_pin $inst_name $pin_name]
+    set data {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend data $pin
+      }
+    }
+    set launch ""
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      if {[get_property $start is_register_clock]} {
+        set arrival [get_property $start arrival_min_rise]
+        if {$launch eq "" || $arrival < $launch} {
+          set launch $arrival
+        }
+      }
+    }
+    if {$launch eq ""} {
+      error "cts_repair: no register launches into $inst_name"
+    }
+    set target [expr {$launch - $::env(SRAM_CLOCK_LEAD)}]
+    set levels 0
+    while {[get_property $clock_pin arrival_min_rise] > $target} {
+      set input [$buffer findITerm A]
+      set parent [tree_parent [$input getNet]]
+      if {$parent eq ""} {
+        break
+      }
+      $input disconnect
+      $input connect $parent
+      incr levels
+      estimate_parasitics -placement
+    }
+    set arrival [get_property $clock_pin arrival_min_rise]
+    puts [format "cts_repair: %s/%s %d levels up, from %s, clock %.1f ps, earliest launch %.1f ps, lead %.1f ps" \
+      $inst_name $pin_name $levels [[[$buffer findITerm A] getNet] getName] $arrival $launch \
+      [expr {$launch - $arrival}]]
+    if {$arrival > $target} {
+      utl::warn FLW 1 "cts_repair: $inst_name/$pin_name reaches the root short of its lead"
+    }
+  }
+}
+
+# Hold repair may use the kit's hold cells, which the dont-use list bars from synthesis, placement,
+# the tree and repair_design with the rest of the xp cells. They are set free here, after the tree
+# builder and repair_design have taken their buffer lists.
+if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -25,6 +25,10 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+# The kit's hold cells for hold repair only, after repair_design has taken its buffer list
+if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+}
 if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }
