@@ -39,7 +39,7 @@ pcbf_part_synth := $(pcbf_part_rtl) constraints/pcbf_part.func.sdc constraints/l
 pcbf_part_floorplan := flow/pcbf_part/floorplan.mk flow/pcbf_part/pins.tcl flow/pcbf_part/macros.tcl \
 	flow/pcbf_part/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
-	flow/scripts/supply_connect.tcl
+	flow/scripts/supply_connect.tcl flow/scripts/spare_cells.tcl
 pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl

@@ -15,7 +15,7 @@ pcbf_top_floorplan := flow/pcbf_top/floorplan.mk flow/pcbf_top/geometry.tcl flow
 	flow/pcbf_top/floorplan.tcl flow/pcbf_top/pins.tcl flow/pcbf_top/macros.tcl flow/pcbf_top/regions.tcl \
 	flow/pcbf_top/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl
+	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl flow/scripts/spare_cells.tcl
 pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/pcbf_top/cts_prepare.tcl \
