@@ -35,7 +35,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 
-# Hold margin for the top, where flat timing reads a partition's hold a few ps worse than alone.
+# Hold margin of the tree stage (ps). Repair at global route sees the same paths again on better
+# wires and aims at sign-off's gap there, so this stage repairs only the few ps by which its
+# placement estimates read hold better than global route: on release 1.1, endpoints that the tree
+# stage read under 40 ps read at sign-off's fast corner up to 7.5 ps worse at the ports, 8.3 ps on
+# scan paths and 7.3 ps between registers (record 29, the gap by path class), about what global route
+# reads too. Release 1.1's 10 ps here added 4,728 buffers that global route's repair would have
+# placed where it needed them.
 # Setup margin for the unaged clock derate of the flow (cts_repair.tcl)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 15
