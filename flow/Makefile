@@ -44,7 +44,7 @@ pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/lay
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
 pcbf_part_route := flow/pcbf_part/route.mk flow/pcbf_part/fastroute.tcl flow/scripts/clock_layers.tcl \
-	flow/scripts/grt_repair.tcl
+	flow/scripts/grt_repair.tcl flow/scripts/long_nets.tcl
 pcbf_part_final := flow/pcbf_part/final.mk flow/scripts/vt_swap.tcl flow/scripts/extract_spef.tcl
 
 # A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets, $(5) settings file

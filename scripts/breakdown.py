@@ -43,7 +43,7 @@ RULES = [
     ("clock tree dummy loads", CLOCK, r"clkload\d+"),
     ("clock tree delay buffers", CLOCK, r"delaybuf_\d+_.+"),
     ("clock gate clones", CLOCK, r"u_icg_clone\d+"),
-    ("SRAM clock buffers", CLOCK, r"clock_sram_\d+"),
+    ("SRAM clock buffers", CLOCK, r"clock_sram_\d+(?:_repeater_\d+)?"),
     ("clock trunk and root", CLOCK, r"clock_trunk_\d+|clock_root"),
     ("clock split buffers", CLOCK, r"clock_split_\d+"),
     ("clock delay stages", CLOCK,

@@ -25,6 +25,8 @@ export CLOCK_GATE_GROUP = 32
 # corner (cts_repair.tcl): the SRAMs' 50 ps of hold and 8 ps of uncertainty, less a register's
 # clock-to-output of about 27 ps and the inverter or gate behind it, with 10 ps to spare
 export SRAM_CLOCK_LEAD = 40
+# A climbing SRAM clock buffer whose source lies farther than this (um) drives repeaters this far apart
+export SRAM_CLOCK_STEP = 60
 
 # The kit's hold cells, for hold repair only (cts_repair.tcl, grt_repair.tcl)
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

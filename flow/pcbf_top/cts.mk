@@ -53,5 +53,16 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 
-# Hold margin for the partitions' views, whose arcs flat timing reads a few ps worse
-export HOLD_SLACK_MARGIN = 5
+# Hold margin of the tree stage (ps). Repair at global route sees the same paths again on better
+# wires, with margins by path class (route.mk), so this stage aims low.
+export HOLD_SLACK_MARGIN = 3
+
+# Each corner-turn SRAM clocked this many ps before the earliest register that launches into it, at
+# the fast corner, as in the partition (flow/scripts/cts_repair.tcl): in release 1.1 all 552 SRAM
+# inputs took hold buffers, 935 in all
+export SRAM_CLOCK_LEAD = 40
+# A climbing SRAM clock buffer whose source lies farther than this (um) drives repeaters this far apart
+export SRAM_CLOCK_STEP = 60
+
+# The kit's hold cells, for hold repair only (cts_repair.tcl, grt_prepare.tcl)
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

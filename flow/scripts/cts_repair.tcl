@@ -66,7 +66,10 @@ if {[llength $::macro_clock_pins] > 0} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set index 0
-set sram_buffers {}
+# A level's own hook ahead of this one may have given SRAMs buffers already (the top's)
+if {![info exists sram_buffers]} {
+  set sram_buffers {}
+}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set sram [$block findInst $inst_name]
@@ -149,6 +152,67 @@ proc sram_clock_pin {inst_name pin_name} {
   return $pin
 }
 
+# The climb stops below the net that the clock port drives, whose load is the port's.
+# A buffer that climbs to a net whose driver lies more than SRAM_CLOCK_STEP um from its SRAM moves
+# beside that driver and drives a chain of repeaters, one every step, to the SRAM. The tree's upper
+# net then carries one more input pin. Left beside its SRAM, a buffer fed from an upper net loaded it
+# with a wire across the partition and clocked the register tree below it up to 60 ps after the
+# gated branches at SS (trial part-grt-21); one buffer beside the driver driving the whole wire
+# clocked the far banks up to 120 ps late (trial part-cts-22).
+proc sram_branch {buffer net home sram_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$buffer getName]
+  set output [$buffer findITerm Y]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_repeater_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach old [$block getNets] {
+    if {[string match ${name}_stage_* [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $output disconnect
+  lassign $home hx hy
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set step [expr {$::env(SRAM_CLOCK_STEP) * $dbu}]
+  if {$driver eq ""} {
+    set distance 0
+  } else {
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $hx) + abs($dy - $hy)}]
+  }
+  if {$distance <= $step} {
+    $buffer setLocation $hx $hy
+    $output connect $sram_net
+    return 0
+  }
+  set count [expr {int($distance / $step)}]
+  $buffer setLocation [expr {$dx + 2 * $dbu}] $dy
+  set previous $output
+  for {set k 1} {$k <= $count} {incr k} {
+    set stage [odb::dbNet_create $block ${name}_stage_$k]
+    $stage setSigType CLOCK
+    $previous connect $stage
+    set repeater [odb::dbInst_create $block [$buffer getMaster] ${name}_repeater_$k]
+    set x [expr {$dx + ($hx - $dx) * $k / ($count + 1)}]
+    set y [expr {$dy + ($hy - $dy) * $k / ($count + 1)}]
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $stage
+    set previous [$repeater findITerm Y]
+  }
+  $previous connect $sram_net
+  return $count
+}
+
 if {[info exists ::env(SRAM_CLOCK_LEAD)] && [llength $sram_buffers] > 0} {
   estimate_parasitics -placement
   foreach entry $sram_buffers {
@@ -173,21 +237,25 @@ if {[info exists ::env(SRAM_CLOCK_LEAD)] && [llength $sram_buffers] > 0} {
       error "cts_repair: no register launches into $inst_name"
     }
     set target [expr {$launch - $::env(SRAM_CLOCK_LEAD)}]
+    set home [$buffer getLocation]
+    set sram_net [[$buffer findITerm Y] getNet]
+    set repeaters 0
     set levels 0
     while {[get_property $clock_pin arrival_min_rise] > $target} {
       set input [$buffer findITerm A]
       set parent [tree_parent [$input getNet]]
-      if {$parent eq ""} {
+      if {$parent eq "" || [tree_parent $parent] eq ""} {
         break
       }
       $input disconnect
       $input connect $parent
+      set repeaters [sram_branch $buffer $parent $home $sram_net]
       incr levels
       estimate_parasitics -placement
     }
     set arrival [get_property $clock_pin arrival_min_rise]
-    puts [format "cts_repair: %s/%s %d levels up, from %s, clock %.1f ps, earliest launch %.1f ps, lead %.1f ps" \
-      $inst_name $pin_name $levels [[[$buffer findITerm A] getNet] getName] $arrival $launch \
+    puts [format "cts_repair: %s/%s %d levels up, from %s, %d repeaters, clock %.1f ps, earliest launch %.1f ps, lead %.1f ps" \
+      $inst_name $pin_name $levels [[[$buffer findITerm A] getNet] getName] $repeaters $arrival $launch \
       [expr {$launch - $arrival}]]
     if {$arrival > $target} {
       utl::warn FLW 1 "cts_repair: $inst_name/$pin_name reaches the root short of its lead"
