@@ -764,6 +764,11 @@ The banks and the steering table are scheduled against the registers that
 launch into them. Each SRAM's clock pin gets a buffer of its own, which the
 flow moves up the tree a level at a time until the SRAM is clocked at least
 40 ps before the earliest register that launches into it, at the fast corner.
+A buffer whose source lies more than 60 um from its SRAM stands beside the
+source's driver and drives a chain of repeaters, one every 60 um, to the
+SRAM, so that the tree's upper nets carry one more pin and no long wire. The
+climb stops below the net that the clock port drives. The two banks farthest
+from the clock pin fall short of the lead, and hold repair covers the rest.
 The SRAMs' 50 ps of hold and the 8 ps of hold uncertainty are then covered by
 the registers' clock-to-output delay of about 27 ps and the logic behind it,
 and the SRAM inputs need no hold buffers. In release 1.1, with the SRAMs fed
