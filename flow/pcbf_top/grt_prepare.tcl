@@ -53,10 +53,14 @@ proc port_capture_clock_pins {} {
   }
   set clocks {}
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
+    # Scan enable reaches every scan flop, and is held at 0 in the functional mode. The partitions'
+    # pins and the SRAMs have clocks of their own classes.
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0
+        || [get_property $pin lib_pin_name] eq "SE"
+        || [regexp {^(pcbf_part|fake)} [get_property $cell ref_name]]} {
       continue
     }
-    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == true"] {
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
       lappend clocks $clock_pin
     }
   }
