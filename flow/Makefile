@@ -42,9 +42,9 @@ pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scr
 	flow/scripts/supply_connect.tcl flow/scripts/spare_cells.tcl
 pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
-	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/hold_classes.tcl
 pcbf_part_route := flow/pcbf_part/route.mk flow/pcbf_part/fastroute.tcl flow/scripts/clock_layers.tcl \
-	flow/scripts/grt_repair.tcl flow/scripts/long_nets.tcl
+	flow/scripts/grt_repair.tcl flow/scripts/long_nets.tcl flow/scripts/hold_classes.tcl
 pcbf_part_final := flow/pcbf_part/final.mk flow/scripts/vt_swap.tcl flow/scripts/extract_spef.tcl
 
 # A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets, $(5) settings file

@@ -28,6 +28,12 @@ export SRAM_CLOCK_LEAD = 40
 # A climbing SRAM clock buffer whose source lies farther than this (um) drives repeaters this far apart
 export SRAM_CLOCK_STEP = 60
 
+# The trees' upper clock cells take the aged derate in the repair of this stage and of global
+# route (flow/scripts/hold_classes.tcl). With the unaged 1.05 on every clock cell, part-final-9 read
+# hold -3.4 ps at SS, aged, on scan paths between the gated and the free branches, and -7.5 ps from
+# rst_n, where the fast corner read +3.0 ps and the final stage found no SLVT cell left to swap.
+export AGED_CLOCK_PORTS = clk
+
 # The kit's hold cells, for hold repair only (cts_repair.tcl, grt_repair.tcl)
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 

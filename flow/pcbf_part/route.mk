@@ -33,3 +33,8 @@ export SLEW_MARGIN = 15
 export LONG_NET_LENGTH = 40
 export LONG_NET_SLEW_MARGIN = 30
 export GRT_HOLD_SLACK_MARGIN = 8
+# Registers that capture from input ports take this much more (ps, hold_classes.tcl): sign-off ages
+# their whole capture clock, the flow only the trees' upper levels. In 1.1 their gap at SS reached
+# 37.1 ps, of which the leaf levels, about a third of the latency, account for some 10 ps.
+export PORT_HOLD_EXTRA = 15
+export HOLD_UNCERTAINTY = 8

@@ -28,9 +28,8 @@ if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
 # Repair at global route in this stage's session (ORFS's own): long nets first with a slew margin of
 # their own (long_nets.tcl), and hold repair with the kit's hold cells, set free only after
 # repair_design has taken its buffer list. Registers that capture from an input port get
-# PORT_HOLD_EXTRA ps more hold margin for that repair alone, as clock uncertainty on their clock pins
-# over the clocks' 8 ps: sign-off ages their whole capture clock at the slow corner, which no path
-# inside the top shares with the port.
+# PORT_HOLD_EXTRA ps more hold margin for that repair alone (hold_classes.tcl): sign-off ages their
+# whole capture clock at the slow corner, which no path inside the top shares with the port.
 source $::env(SCRIPTS)/long_nets.tcl
 rename repair_design_helper orfs_repair_design_helper
 proc repair_design_helper {} {
@@ -38,54 +37,17 @@ proc repair_design_helper {} {
   orfs_repair_design_helper
 }
 
-proc port_capture_clock_pins {} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend inputs $port
-    }
-  }
-  set clocks {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    # Scan enable reaches every scan flop, and is held at 0 in the functional mode. The partitions'
-    # pins and the SRAMs have clocks of their own classes.
-    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0
-        || [get_property $pin lib_pin_name] eq "SE"
-        || [regexp {^(pcbf_part|fake)} [get_property $cell ref_name]]} {
-      continue
-    }
-    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
-      lappend clocks $clock_pin
-    }
-  }
-  return [lsort -unique $clocks]
-}
+source $::env(SCRIPTS)/hold_classes.tcl
 
 rename repair_timing_helper orfs_repair_timing_helper
 proc repair_timing_helper {args} {
   if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
     unset_dont_use $::env(HOLD_BUFFER_CELLS)
   }
-  set pins {}
-  if {[info exists ::env(PORT_HOLD_EXTRA)]} {
-    set pins [port_capture_clock_pins]
-    set extra [expr {$::env(HOLD_SLACK_MARGIN) + $::env(PORT_HOLD_EXTRA)}]
-    utl::report "grt_prepare: [llength $pins] registers capture from input ports, hold margin $extra ps"
-    set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_EXTRA)}] $pins
-  }
-  orfs_repair_timing_helper {*}$args
+  with_port_hold_margin orfs_repair_timing_helper {*}$args
   # Paths whose setup slack is less than the hold cell's delay, with BUFx2 (cts_repair.tcl)
   if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
     set_dont_use $::env(HOLD_BUFFER_CELLS)
-    orfs_repair_timing_helper -hold {*}$args
-  }
-  if {[llength $pins] > 0} {
-    unset_clock_uncertainty -hold $pins
+    with_port_hold_margin orfs_repair_timing_helper -hold {*}$args
   }
 }

@@ -32,3 +32,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_prepare.tcl
 # Release 1.1 aimed 20 ps on every path.
 export GRT_HOLD_SLACK_MARGIN = 8
 export PORT_HOLD_EXTRA = 22
+export HOLD_UNCERTAINTY = 8

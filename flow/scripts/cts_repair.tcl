@@ -138,6 +138,15 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 # that leaves out at the slow corner, about 0.074 of a clock path's divergent part.
 set_timing_derate -late -clock -cell_delay 1.05
 
+# A level may give its trees' upper clock cells the aged derate, as sign-off does at SS, so that
+# paths whose launch and capture part high in a tree are repaired for it (hold_classes.tcl)
+if {[info exists ::env(AGED_CLOCK_PORTS)]} {
+  source $::env(SCRIPTS)/hold_classes.tcl
+  set aged [aged_clock_cells $::env(AGED_CLOCK_PORTS)]
+  puts "cts_repair: [llength $aged] upper clock cells take the aged derate"
+  set_timing_derate -late -cell_delay 1.124 [get_cells $aged]
+}
+
 # Each SRAM's clock buffer then climbs its tree a level at a time, until the SRAM's clock arrives
 # SRAM_CLOCK_LEAD ps before the earliest register that launches into its inputs, at the fast corner.
 # The SRAMs' 50 ps of hold and the 8 ps of uncertainty are then covered by the registers' own
@@ -154,7 +163,8 @@ proc sram_clock_pin {inst_name pin_name} {
 
 # The climb stops below the net that the clock port drives, whose load is the port's.
 # A buffer that climbs to a net whose driver lies more than SRAM_CLOCK_STEP um from its SRAM moves
-# beside that driver and drives a chain of repeaters, one every step, to the SRAM. The tree's upper
+# beside that driver and drives a chain of repeaters, at most a step apart, the last beside the SRAM.
+# With the last a step short of its SRAM, part-final-9's bank 2 read 102 ps of clock slew at the pin. The tree's upper
 # net then carries one more input pin. Left beside its SRAM, a buffer fed from an upper net loaded it
 # with a wire across the partition and clocked the register tree below it up to 60 ps after the
 # gated branches at SS (trial part-grt-21); one buffer beside the driver driving the whole wire
@@ -194,7 +204,7 @@ proc sram_branch {buffer net home sram_net} {
     $output connect $sram_net
     return 0
   }
-  set count [expr {int($distance / $step)}]
+  set count [expr {int(ceil(double($distance) / $step))}]
   $buffer setLocation [expr {$dx + 2 * $dbu}] $dy
   set previous $output
   for {set k 1} {$k <= $count} {incr k} {
@@ -202,8 +212,8 @@ proc sram_branch {buffer net home sram_net} {
     $stage setSigType CLOCK
     $previous connect $stage
     set repeater [odb::dbInst_create $block [$buffer getMaster] ${name}_repeater_$k]
-    set x [expr {$dx + ($hx - $dx) * $k / ($count + 1)}]
-    set y [expr {$dy + ($hy - $dy) * $k / ($count + 1)}]
+    set x [expr {$dx + ($hx - $dx) * double($k) / $count}]
+    set y [expr {$dy + ($hy - $dy) * double($k) / $count}]
     $repeater setLocation [expr {int($x)}] [expr {int($y)}]
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $stage
