@@ -33,8 +33,7 @@ export SLEW_MARGIN = 15
 export LONG_NET_LENGTH = 40
 export LONG_NET_SLEW_MARGIN = 30
 export GRT_HOLD_SLACK_MARGIN = 8
-# Registers that capture from input ports take this much more (ps, hold_classes.tcl): sign-off ages
-# their whole capture clock, the flow only the trees' upper levels. In 1.1 their gap at SS reached
-# 37.1 ps, of which the leaf levels, about a third of the latency, account for some 10 ps.
-export PORT_HOLD_EXTRA = 15
-export HOLD_UNCERTAINTY = 8
+# Registers that capture from input ports take no margin of their own here. With 15 ps more on the
+# 1,005 such registers, besides the aged upper clock cells, repair at global route added 3,993 hold
+# cells at the fast corner (part-route-10, stopped), where part-final-9's only port path short of
+# hold at SS, from rst_n, lay behind the register tree's upper levels that now take the aged derate.
