@@ -10,7 +10,9 @@ plan. F1 to F4 and H1 to H4 come from a reading of the constraints, flow,
 records and hand-over views after the first signed-off layouts, and F5
 from the misses of the first clean build. E1 to E4 come from the review of
 ECO 1 (the counter clears of release 1.1), given the requirements, the
-specification and the change. Later
+specification and the change. D1 to D8 come from the review of release 2.0's
+plan, the recovery of the area and power that repair spent; where no run
+covers a row yet, its last column says so. Later
 changes to the architecture are reviewed the same way and added here.
 Testbench runs are named by their plusargs.
 
@@ -359,3 +361,65 @@ ECO 1's review (the counter clears):
      - top-eco1-12 (the changed paths on extracted wires: +185 ps at SS);
        eco-signoff-2 (setup +5.3 ps, no pin over the slew limit, worst
        86.5 ps)
+   * - D1
+     - The first commit of release 2.0 folds ECO 1 into rtl/ while ``make ci``
+       still builds ECO 1's patched copy, whose patch fails on RTL that
+       already holds the change.
+     - serious
+     - ECO 1's wiring leaves the CI, sign-off and views paths in the same
+       commit, and the ECO stage is reached only with ``ECO_NAME`` and
+       ``ECO_PATCH``.
+     - ci-30 (``.ci/run`` on a fresh clone of a59f436)
+   * - D2
+     - A spare flip-flop is dont_touch, which stops the tree builder
+       (ODB-0370); the scan swap would make it a scan flop, the chain
+       stitching stops at its tie cell, and the floorplan check fails a flop
+       that is no scan flop or on no chain.
+     - serious
+     - The spares hold no flip-flop (*Arnsberg-PCBF design specification*,
+       Spare cells).
+     - ``make fault-floorplan``: a spare ``DFFHQNx1`` and an unchained spare
+       ``SDFHx1`` beside a cluster each fail the floorplan check; scan shift
+       on the built spares not run yet
+   * - D3
+     - A floor of 2 ps on hold slack below release 1.1 forbids the recovery,
+       since hold margin above what sign-off needs is what the job recovers.
+     - serious
+     - The 2 ps bound applies to setup only, and hold margins are set by path
+       class from the gap to sign-off.
+     - the gap by class on release 1.1 (record 29); the measurement on 2.0's
+       first routed database is not run yet
+   * - D4
+     - The SLVT share rises as LVT hold buffers leave its denominator, so the
+       25% bound alone lets the count of SLVT cells grow.
+     - serious
+     - The SLVT count is bounded at release 1.1's at each level.
+     - not covered yet: the share script does not print the count beside 1.1's
+   * - D5
+     - A goal on a figure of the project's own, such as the cells added after
+       placement, fails sign-off's goals check, which knows only its own
+       figures.
+     - serious
+     - Only ``cell_area_um2`` and ``power_mw`` are goals; the added cells
+       stand in the README's table.
+     - part-signoff-12's goals check reads both figures
+   * - D6
+     - The release's figures are committed to runs/signoff.csv before the
+       record that explains them.
+     - minor
+     - The record is written before the release run.
+     - not covered yet (no release run)
+   * - D7
+     - Moving an SRAM's clock earlier costs setup into its inputs and hold out
+       of its outputs, which no check watches.
+     - minor
+     - The record gives both, before and after.
+     - release 1.1's side only (record 29: about 600 ps of setup into the
+       inputs, 196 ps of clock-to-output at FF); 2.0's side not measured yet
+   * - D8
+     - The job's bounds on added cells come from the records' figures, which
+       come from earlier builds.
+     - minor
+     - The bounds come from the breakdown of 1.1's own build.
+     - runs/29-breakdown-1.1.txt (10,309 cells added in the partition, 11,096
+       at the top)

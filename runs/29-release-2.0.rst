@@ -146,21 +146,120 @@ Runs of the partition's clock tree and global route, in order:
 * part-cts-22 (failed): the climbing buffer moved beside its new source's driver and drove the
   whole wire to its SRAM; the far banks were clocked 37.5 to 120.4 ps after their registers, and
   one bank climbed to the clock port's own net. Stopped at the tree stage.
-* part-final-9 (this release's partition): the buffer stands beside its source's driver with a
-  repeater every 60 um to its SRAM, and never climbs to the port's net. Eight SRAM pins reach a
-  lead of 40.5 to 50.4 ps with up to two repeaters; banks 2 and 3, farthest from the clock pin,
+* part-final-9 (the first full partition of 2.0): the buffer stands beside its source's driver
+  with a repeater every 60 um to its SRAM, and never climbs to the port's net. Eight SRAM pins reach
+  a lead of 40.5 to 50.4 ps with up to two repeaters; banks 2 and 3, farthest from the clock pin,
   reach 18.3 and 29.2 ps with four. The tree stage ends at setup -10.4 ps and hold +3.0 ps with
   976 hold cells; repair at global route adds 309 slew buffers (140 on 67 of 1,034 long nets) and
   466 hold cells, and ends at setup -20.7 ps and hold +7.9 ps on the flow's estimate (release 1.1:
-  -28.3 and +14.8).
+  -28.3 and +14.8). The final stage's threshold swaps take setup from -15.3 ps to +2.2 ps and stop
+  there with no LVT cell left on the failing paths (release 1.1 reached +6.3 ps from the same
+  -15.3 ps), and leave hold at -3.4 ps at SS, aged.
+* part-signoff-12, sign-off's whole run on part-final-9: SIGNOFF FAIL, 25 checks passed, among them
+  lvs, equiv, drc, power, ir, routing, gatesim, clocks and the bench, with the spare cells in.
+  Failed:
+
+  * slack: hold -7.5 ps at SS (21 of 12,608 endpoints, -50.5 ps in all), worst from ``rst_n`` to
+    a cross-lane register, whose capture clock runs 87 ps behind the register that sets the port's
+    reference, and whose whole capture clock sign-off ages; setup +2.2 ps, hold +0.5 ps at FF.
+  * electrical: bank 2's clock pin at 102 ps of slew, at the end of a 55 um wire from the last
+    repeater of its chain, which stood a step short of the SRAM.
+  * goals: ``power_mw`` 94.93 mW against at most 94.0 (release 1.1: 96.04); ``cell_area_um2``
+    7,609.1 um2 met against 7,800 (release 1.1: 8,074.7).
+  * record: cell area and wire length moved more than the record allows, as they should; the
+    record is to be renewed with ``--record`` at release.
+
+  Power by the report's groups, against release 1.1: clock 6.43 mW (6.32), registers 9.35 (9.17),
+  combinational 16.62 (18.03), macros 62.53 (62.53), leakage 1.30 (1.31). The macros are 66% of the
+  partition's power and do not move; the gain is in the repair buffers.
+* part-route-10 (stopped): the trees' upper clock cells took the aged derate in the tree stage's
+  and global route's repair, and registers capturing from input ports 15 ps more margin at global
+  route. The tree stage added 1,290 hold cells, and global route 3,993 on 4,422 endpoints, at the
+  fast corner, where the aged derate and the port margin read hold worse than sign-off does.
+  Stopped ahead of detailed routing.
+* part-final-11 (the flow as committed): the upper clock cells' aged derate without the port
+  margin. The tree stage adds 1,290 hold cells and ends at setup -18.4 ps and hold +1.8 ps; global
+  route adds 309 slew buffers and 538 hold cells and ends at setup -30.6 ps and hold +7.9 ps. The
+  final stage's swaps end at setup +0.4 ps, hold -5.5 ps at SS and +0.9 ps at FF in the stage's
+  own timing, with 29 data pins still over 85 ps.
+* part-signoff-13, sign-off's whole run on part-final-11: SIGNOFF FAIL, 26 checks passed, among
+  them slack (setup +17.2 ps, hold +7.0 ps at SS and +5.4 ps at FF; release 1.1: +6.3, +9.1 and
+  +3.8), lvs, equiv, drc, power, ir (0.36%), gatesim, clocks, bench and mutants. The final stage's
+  own timing read setup and hold worse than sign-off, as record 26 found for the port budgets,
+  whose reference registers the flow froze after the tree. Failed:
+
+  * electrical: 23 data pins over 100 ps at SS (25 at FF), all in ``u_xsel``, worst
+    ``u_xsel/_4291_/C`` at 103.7 ps (106.1 ps at FF). The 15% margin left them; nets of 40 um and
+    more took 30%, and these were not among them.
+  * goals: ``power_mw`` 95.11 mW against at most 94.0; ``cell_area_um2`` 7,657.6 um2 met.
+  * record: the cell area moved more than the record allows, as it should.
+
+  57,993 cells in all, 3,640 added after global placement with the spare cells apart (bound
+  5,154). Power by the report's groups: clock 6.51 mW, registers 9.35, combinational 16.73, macros
+  62.53, leakage 1.31. runs/29-breakdown-part-final-11.txt gives the breakdown of this build: 2,435
+  cells at the tree stage (1,290 hold cells, 131.4 um2) and 1,078 at global route (538 hold cells,
+  309 slew buffers, 231 setup buffers); by power group, hold buffers 0.26 mW (1.1: 1.03), other
+  repair buffers 3.81 mW (4.45), clock network 6.48 mW (6.29) with 29 SRAM clock buffers and
+  repeaters, registers 9.35 mW (9.17).
+
+So the recovery works at the causes that the breakdown named: part-final-11 adds 3,640 cells
+after global placement against release 1.1's 10,309, and takes 7,657.6 um2 against 8,074.7, with
+setup 10.9 ps better at sign-off and hold met at both corners. It is not closed:
+
+* Slew on 23 pins of ``u_xsel`` up to 3.7 ps over the limit: the next run fixes those nets where
+  they are, by their driver or by taking them into the long nets' margin, as the gap's causes
+  direct (fanout over 16 read up to 18.7 ps over the estimate on release 1.1).
+* Power, 95.11 mW against 94.0: it fell by 0.93 mW with the buffers that left, and the SRAM
+  chains gave some of it back (clock 6.51 mW against 6.32). The macros, 62.53 mW,
+  do not move. This is the goal's first attempt; two more, each from the power breakdown, come
+  before a pending row.
+* The flow's own final timing reads 17 ps of setup and 12 ps of hold worse than sign-off, which
+  makes its threshold swaps work for paths that pass.
 
 Top
 ~~~
 
 * Hold cells, as in the partition, at the tree stage and in the global route stage's own repair.
-* The corner-turn SRAMs take the same clock lead of 40 ps.
+* The corner-turn SRAMs keep release 1.1's clock: the partition's lead needed 14 and 15 levels
+  and 6 or 7 repeaters for each of the four SRAMs and still reached only 12.2 to 36.2 ps (trial
+  top-cts-21), and global route with those repeaters overflowed by 342 on M6-M7 (trial top-grt-21).
+* M6 is counted in full at global route, like M5 and M7, since it has no cell pins: with 15% held
+  back, the centre's crossing overflowed by 220 (trial top-grt-23, on part-final-9's views).
 * Hold margins: 3 ps at the tree stage, 8 ps at global route, and 22 ps more on the registers
   that capture from input ports, as clock uncertainty on their clock pins for that repair alone
-  (in place of 5 ps and 20 ps on every path).
+  (in place of 5 ps and 20 ps on every path). A pass with ``BUFx2`` follows each hold repair for
+  paths whose setup slack is less than the hold cell's delay; without it the tree stage ended at
+  hold -25.9 ps on an output buffer register (trial top-cts-20).
 * Slew: 15% on every net, with nets whose pins span 20 um or more first at 35%.
 * Spare cells: 35 clusters on a 48 um grid.
+
+Runs of the top, all trials in folders of their own on a partition's views:
+
+* top-cts-20 and top-grt-20 (release 1.1's partition views, the first top settings, the SRAMs'
+  buffers climbing beside their SRAMs): the tree stage added 1,217 hold cells (1.1: 3,950) and
+  ended at hold -25.9 ps on an output buffer register; global route stopped on an error of the
+  flow's own script (a property that ports do not have).
+* top-cts-21 and top-grt-21 (the SRAMs' repeater chains and the ``BUFx2`` pass): the SRAMs reached
+  a lead of 12.2 to 36.2 ps through 6 or 7 repeaters each, and the tree stage ended at setup
+  +4.7 ps and hold +1.8 ps; global route overflowed by 342 on M6-M7.
+* top-cts-22 and top-grt-22 (the SRAMs' lead off): the tree stage added 1,392 hold cells; global
+  route had no overflow and its repair added 1,771 slew buffers (1.1: 2,729) and 564 hold cells,
+  23,440 cells and 3,094.3 um2 in all; the port registers' margin found none of them (a filter
+  error, fixed since: 513 registers).
+* top-grt-23 and top-final-13 (part-final-9's views, the committed top flow): see above for the
+  overflow; with M6 counted in full global route had none and the top was in detailed routing when
+  this record was written.
+
+Not done in this record
+-----------------------
+
+* The top's tree by the plan (``clk`` up the channel to a root at the array's centre, the hub's
+  registers and the corner-turn SRAMs on a branch along the spine): not started. The 164 delay
+  stages on clock paths of release 1.1 stay where the flow puts them.
+* Neither level is signed off as release 2.0; runs/signoff.csv is release 1.1's.
+* The review of the changed clock and hold plan: not held. Rows D1 to D8 stand as the plan's
+  review gave them; only D1 (CI on the first commit, ci-30) and D5 (goals only on sign-off's own
+  figures, part-signoff-12's goals check) have a run behind them.
+* The record's stage-gap measurement on 2.0's first routed database (D3): not run.
+* The new scripts' fault cases (breakdown, stage gap) are seen to fail by hand, with their commands
+  in the commits that added them; they are not targets of ``make faults``.

@@ -60,7 +60,7 @@ export HOLD_SLACK_MARGIN = 3
 # The corner-turn SRAMs take no clock lead. On release 1.1's partition views the partition's scheme
 # (flow/scripts/cts_repair.tcl, SRAM_CLOCK_LEAD 40) climbed 14 and 15 levels to the clock port's
 # repeaters and drove each SRAM through 6 or 7 repeaters, four parallel branches of 26 BUFx12 in all,
-# and still left the SRAMs 12.2 to 36.2 ps ahead of their registers (trial top-cts-20). They keep
+# and still left the SRAMs 12.2 to 36.2 ps ahead of their registers (trial top-cts-21). They keep
 # release 1.1's buffer above the nearest leaf, and hold repair covers their inputs.
 
 # The kit's hold cells, for hold repair only (cts_repair.tcl, grt_prepare.tcl)

@@ -17,7 +17,18 @@ cells in the foot.
 
 Release 2.0 is in work (record 29): both levels built again with ECO 1 in the RTL, with area and power recovered at
 the causes of the hold and slew buffering, and with spare cells. Until it is signed off, release 1.1 is the
-signed-off design, and the figures below are release 1.1's.
+signed-off design, and the figures below are release 1.1's. The partition of the flow as committed (part-final-11)
+is SIGNOFF FAIL in part-signoff-13: 26 checks pass, among them slack, lvs, equiv and drc; 23 data pins of `u_xsel`
+read up to 103.7 ps of slew, and power misses its goal. signoff/pending lists both. The top of 2.0 has been built
+only in trials on a partition's views; its sign-off has not run.
+
+| Goal of release 2.0 | Bound | Release 1.1 | part-final-11 (part-signoff-13) |
+|---|---|---|---|
+| Partition cells added after global placement, spare cells apart (scripts/breakdown.py) | at most 5,154 | 10,309 | 3,640 |
+| Partition `cell_area_um2`, spare cells in | at most 7,800 um2 | 8,074.7 | 7,657.6 |
+| Partition `power_mw` at TT on the workload | at most 94.0 mW | 96.04 | 95.11 (missed) |
+| Partition setup and hold at sign-off | setup at least 4.3 ps, hold met | +6.3 ps, +3.8 ps | +17.2 ps, +5.4 ps (FF) |
+| Top: cells added, area, power | at most 5,548, 3,200 um2, 423.0 mW | 11,096, 3,531.5, 432.14 | not yet built in full |
 
 **Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
 partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on release 1.0's routed top. The ECO's layout

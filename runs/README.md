@@ -101,3 +101,17 @@ routing.
 | eco-release-2 | changed top, signoff run --release on top-eco1-13, in make-signoff-29 | sign-off, SIGNOFF PASS (31 checks) | +5.3 | 0 | +8.9 | | 0 | 29,613 | 3,531.5 | 28-eco1.rst |
 | make-signoff-29 | make signoff SIGNOFF_ARGS=--release on aca109b from an empty build folder: every stage, both sign-offs and every own check | flow, sign-off and own checks, all PASS (4 h 17 min) | | | | | | | | 28-eco1.rst |
 | ci-29 | CI rehearsal of ecc335a: .ci/run from a fresh clone, empty HOME, this machine's build cache | CI, exit 0 (14.2 min) | | | | | | | | 28-eco1.rst |
+| ci-30 | CI rehearsal of a59f436 (ECO 1 in the RTL): .ci/run from a fresh clone, empty HOME, a copy of this machine's build cache | CI, exit 0 (12.6 min) | | | | | | | | 29-release-2.0.rst |
+| part-cts-20 | partition, trial on release 1.1's placement: hold cells, SRAM clock lead with the buffer beside its SRAM | clock tree | -12.8 (flow) | | +3.1 (flow) | | | | | 29-release-2.0.rst |
+| part-grt-20 | partition, trial: repair at global route on part-cts-20, 15% and 30% on long nets, 8 ps | global route repair (stopped) | -36.0 (flow) | | +8.0 (flow) | | | | | 29-release-2.0.rst |
+| part-grt-21 | partition, every change with spare cells: SRAM buffers beside their SRAMs on upper tree nets | global route repair (stopped) | -54.1 (flow) | | +1.8 (flow) | | | | | 29-release-2.0.rst |
+| part-cts-22 | partition: SRAM buffer beside its source's driver, no repeaters; far banks 37.5 to 120.4 ps late | clock tree (stopped) | | | | | | | | 29-release-2.0.rst |
+| part-final-9 | partition: SRAM clock chains with a repeater every 60 um, margins 3 and 8 ps, slew 15% and 30% on long nets, spare cells | final | +2.2 (final stage) | | -3.4 (SS), +3.0 (FF) (final stage) | 0 | 0 | 57,520 | | 29-release-2.0.rst |
+| part-signoff-12 | partition, sign-off's full run on part-final-9 | sign-off, SIGNOFF FAIL (25 passed; slack, electrical, goals, record) | +2.2 | | -7.5 (SS), +0.5 (FF) | | 0 | 57,520 | 7,609.1 | 29-release-2.0.rst |
+| part-route-10 | partition: upper clock cells aged in repair, 15 ps more on port-capture registers | global route repair (stopped, 3,993 hold cells) | -35.0 (flow) | | +7.7 (flow) | | | | | 29-release-2.0.rst |
+| part-final-11 | partition, the flow as committed: upper clock cells aged in repair, no port margin | final | +0.4 (final stage) | | -5.5 (SS), +0.9 (FF) (final stage) | 0 | 0 | 57,993 | | 29-release-2.0.rst |
+| part-signoff-13 | partition, sign-off's full run on part-final-11 | sign-off, SIGNOFF FAIL (26 passed; electrical: 23 pins up to 103.7 ps, goals: power 95.11 mW, record) | +17.2 | | +7.0 (SS), +5.4 (FF) | | 0 | 57,993 | 7,657.6 | 29-release-2.0.rst |
+| top-cts-20 | top, trial on release 1.1's views: hold cells, SRAM buffers climbing beside their SRAMs | clock tree | | | -25.9 (flow) | | | | | 29-release-2.0.rst |
+| top-grt-21 | top, trial: SRAM clock chains, BUFx2 pass after hold repair | global route, 342 overflow | +4.7 (tree stage) | | +1.8 (tree stage) | 342 | | | | 29-release-2.0.rst |
+| top-grt-22 | top, trial: SRAMs' lead off | global route with repair | | | | 0 | | 23,440 | 3,094.3 | 29-release-2.0.rst |
+| top-grt-23 | top, trial on part-final-9's views, the committed top flow with M6 held back 15% | global route, 220 overflow | | | | 220 | | | | 29-release-2.0.rst |
