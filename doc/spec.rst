@@ -822,8 +822,17 @@ endpoints that the stage read under 40 ps, at the fast corner).
 The clock tree stage aims low because repair at global route sees the same
 paths again on better wires. The SRAM inputs' gap is left uncovered, since
 the SRAMs' clock lead keeps their inputs far from the margin. At the slow
-corner few endpoints read under 40 ps in the flow, and the final stage's
-threshold swaps time that corner with sign-off's aged derate.
+corner the gap is the ageing of the clock that a path does not share with
+its launch, which no margin at both corners can cover without repairing the
+fast corner far past its need. In the partition the trees' upper clock cells
+therefore take the aged derate of 1.124 in the repair of the tree stage and
+of global route, as they do at sign-off's slow corner; the leaf buffers and
+the gated branches keep 1.05. At the top, whose upper tree cells take the
+aged derate in the same way, the registers that capture from input ports get
+22 ps more hold margin at global route, because sign-off ages their whole
+capture clock and their gap reached 28.8 ps. A pass with ``BUFx2`` follows
+each hold repair, for the paths whose setup slack is less than a hold cell's
+delay.
 
 Slew repair at global route aims 15% under the limit, which covered the gap
 between the estimate and sign-off on 99.9% of data pins estimated at 50 ps
