@@ -246,9 +246,16 @@ Runs of the top, all trials in folders of their own on a partition's views:
   route had no overflow and its repair added 1,771 slew buffers (1.1: 2,729) and 564 hold cells,
   23,440 cells and 3,094.3 um2 in all; the port registers' margin found none of them (a filter
   error, fixed since: 513 registers).
-* top-grt-23 and top-final-13 (part-final-9's views, the committed top flow): see above for the
-  overflow; with M6 counted in full global route had none and the top was in detailed routing when
-  this record was written.
+* top-grt-23 (part-final-9's views, the committed top flow, M6 held back 15%): global route
+  overflowed by 220 at the centre's crossing.
+* top-final-13 (part-final-9's views, M6 counted in full): global route had no overflow; its
+  repair took the 513 port-capture registers to 30 ps of margin; detailed routing ended with no
+  violation in 39.4 minutes at 5 threads, with 23,935 cells (5,066 added after global placement
+  with the spare cells apart, against 11,096 and a bound of 5,548) and 3,152.7 um2 (goal 3,200).
+  The final stage stopped in its fill step: the pass that routes the non-leaf clock nets again on
+  M6-M7 left one gcell of M6 over capacity (GRT-0116), where the same pass had none in release
+  1.1. Its cause, likely the change of M6's adjustment that global route needed, is not traced yet.
+  The top's timing and power after routing are not measured.
 
 Not done in this record
 -----------------------

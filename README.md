@@ -28,7 +28,7 @@ only in trials on a partition's views; its sign-off has not run.
 | Partition `cell_area_um2`, spare cells in | at most 7,800 um2 | 8,074.7 | 7,657.6 |
 | Partition `power_mw` at TT on the workload | at most 94.0 mW | 96.04 | 95.11 (missed) |
 | Partition setup and hold at sign-off | setup at least 4.3 ps, hold met | +6.3 ps, +3.8 ps | +17.2 ps, +5.4 ps (FF) |
-| Top: cells added, area, power | at most 5,548, 3,200 um2, 423.0 mW | 11,096, 3,531.5, 432.14 | not yet built in full |
+| Top: cells added, area, power | at most 5,548, 3,200 um2, 423.0 mW | 11,096, 3,531.5, 432.14 | routed trial top-final-13 on part-final-9's views: 5,066 cells, 3,152.7 um2 after detailed routing; power not measured |
 
 **Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
 partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on release 1.0's routed top. The ECO's layout
