@@ -268,5 +268,7 @@ Not done in this record
   review gave them; only D1 (CI on the first commit, ci-30) and D5 (goals only on sign-off's own
   figures, part-signoff-12's goals check) have a run behind them.
 * The record's stage-gap measurement on 2.0's first routed database (D3): not run.
+* ci-31: ``.ci/run`` on a fresh clone of 64ee6bb with an empty HOME passed in 11.1 minutes; the
+  commits after it change documents and runs/ only.
 * The new scripts' fault cases (breakdown, stage gap) are seen to fail by hand, with their commands
   in the commits that added them; they are not targets of ``make faults``.

@@ -116,3 +116,4 @@ routing.
 | top-grt-22 | top, trial: SRAMs' lead off | global route with repair | | | | 0 | | 23,440 | 3,094.3 | 29-release-2.0.rst |
 | top-grt-23 | top, trial on part-final-9's views, the committed top flow with M6 held back 15% | global route, 220 overflow | | | | 220 | | | | 29-release-2.0.rst |
 | top-final-13 | top, trial on part-final-9's views with the committed top flow, M6 counted in full at global route | detailed route, 0 violations; final stage stopped in the fill step's clock-layer pass (1 gcell over on M6) | | | | 0 | 0 | 23,935 | 3,152.7 | 29-release-2.0.rst |
+| ci-31 | CI rehearsal of 64ee6bb: .ci/run from a fresh clone, empty HOME, a copy of this machine's build cache | CI, exit 0 (11.1 min) | | | | | | | | 29-release-2.0.rst |
