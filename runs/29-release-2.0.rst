@@ -202,6 +202,8 @@ Runs of the partition's clock tree and global route, in order:
   repair buffers 3.81 mW (4.45), clock network 6.48 mW (6.29) with 29 SRAM clock buffers and
   repeaters, registers 9.35 mW (9.17).
 
+runs/pcbf_part-2.0-final.png is part-final-11's layout, drawn by flow/scripts/picture.tcl.
+
 So the recovery works at the causes that the breakdown named: part-final-11 adds 3,640 cells
 after global placement against release 1.1's 10,309, and takes 7,657.6 um2 against 8,074.7, with
 setup 10.9 ps better at sign-off and hold met at both corners. It is not closed:
