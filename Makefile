@@ -107,11 +107,6 @@ fault-floorplan: flow-place
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_turned_bank.odb,$(FAULTS)/floorplan_turned_bank.log,'turned by 90 degrees')
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_west_pin.odb,$(FAULTS)/floorplan_west_pin.log,'on west')
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/floorplan_broken_chain.odb,$(FAULTS)/floorplan_broken_chain.log,'forks or breaks')
-	for fault in plain_flop unchained_flop; do \
-	  $(OPENROAD_PYTHON) tests/cases/spare_flops.py $$fault $(PART_PLACED) $(FAULTS)/spare_$$fault.odb; \
-	done
-	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/spare_plain_flop.odb,$(FAULTS)/spare_plain_flop.log,'flops are not scan flops')
-	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS)/spare_unchained_flop.odb,$(FAULTS)/spare_unchained_flop.log,'scan flops are on no chain')
 
 fault-reset-xprop:
 	mkdir -p $(FAULTS)

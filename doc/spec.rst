@@ -748,8 +748,8 @@ banks line the two far edges, west and south. Four 42 um banks do not fit the
 along the west edge. No bank is turned by 90 degrees, because its pins are M4
 stubs on its left edge. Banks are only mirrored, so that their pin edges face
 into the partition or face each other across a shared access channel. Each
-bank input needs about 50 ps of hold at every corner, which the banks' early
-clock covers (Clock tree). The steering table
+bank input needs about 50 ps of hold at every corner, which is about five
+buffers, so room for them is left beside the pin edges. The steering table
 sits near the beam lanes.
 
 Clock tree
@@ -759,86 +759,6 @@ In a partition the clock enters at the corner pin and the tree grows from
 there. Non-leaf clock nets run on M5 and M6. The clock gates
 (``pcbf_clock_gate``) on the correlator accumulators and the beam lanes start
 branches of their own, which the tree balances against the free branches.
-
-The banks and the steering table are scheduled against the registers that
-launch into them. Each SRAM's clock pin gets a buffer of its own, which the
-flow moves up the tree a level at a time until the SRAM is clocked at least
-40 ps before the earliest register that launches into it, at the fast corner.
-A buffer whose source lies more than 60 um from its SRAM stands beside the
-source's driver and drives a chain of repeaters, one every 60 um, to the
-SRAM, so that the tree's upper nets carry one more pin and no long wire. The
-climb stops below the net that the clock port drives. The two banks farthest
-from the clock pin fall short of the lead, and hold repair covers the rest.
-The SRAMs' 50 ps of hold and the 8 ps of hold uncertainty are then covered by
-the registers' clock-to-output delay of about 27 ps and the logic behind it,
-and the SRAM inputs need no hold buffers. In release 1.1, with the SRAMs fed
-two levels above their nearest leaf and clocked up to 37 ps after those
-registers, the inputs took 1,960 hold buffers. The lead costs setup into the
-SRAM inputs, which had about 600 ps of slack at the slow corner, and hold out
-of the SRAM outputs, which stand behind a clock-to-output of about 196 ps at
-the fast corner.
-
-Hold repair
-~~~~~~~~~~~
-
-Hold repair at both levels uses the kit's hold cells, ``HB1xp67`` to
-``HB4xp67``, which give two to three times the delay of a ``BUFx2`` for the
-same area. The rest of the xp and x1p cells stay out of synthesis, placement,
-the trees and slew repair, as the platform's flow keeps them out to ease
-congestion.
-
-Each stage's hold margin comes from the gap between that stage's timing and
-sign-off's, measured by path class on a routed database. The flow times
-clock paths with the unaged late derate of 1.05, where sign-off ages the
-capture clock at 1.124 at the slow corner, so the gap there grows with the
-capture latency that a path does not share with its launch, by about 0.06 ps
-a ps in the partition. At the fast corner, where hold binds, the gap is a
-few ps for every class. The table gives the partition's margins and the gap
-that each covers, as measured on release 1.1 (99th percentile over the
-endpoints that the stage read under 40 ps, at the fast corner).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Margin
-     - Port inputs
-     - Scan paths
-     - Between registers
-     - SRAM inputs
-   * - Clock tree
-     - 3 ps
-     - 6.6 ps
-     - 4.2 ps
-     - 4.3 ps
-     - 7.1 ps
-   * - Global route
-     - 8 ps
-     - 6.9 ps
-     - 5.3 ps
-     - 4.3 ps
-     - 11.8 ps
-
-The clock tree stage aims low because repair at global route sees the same
-paths again on better wires. The SRAM inputs' gap is left uncovered, since
-the SRAMs' clock lead keeps their inputs far from the margin. At the slow
-corner the gap is the ageing of the clock that a path does not share with
-its launch, which no margin at both corners can cover without repairing the
-fast corner far past its need. In the partition the trees' upper clock cells
-therefore take the aged derate of 1.124 in the repair of the tree stage and
-of global route, as they do at sign-off's slow corner; the leaf buffers and
-the gated branches keep 1.05. At the top, whose upper tree cells take the
-aged derate in the same way, the registers that capture from input ports get
-22 ps more hold margin at global route, because sign-off ages their whole
-capture clock and their gap reached 28.8 ps. A pass with ``BUFx2`` follows
-each hold repair, for the paths whose setup slack is less than a hold cell's
-delay.
-
-Slew repair at global route aims 15% under the limit, which covered the gap
-between the estimate and sign-off on 99.9% of data pins estimated at 50 ps
-and more. Nets whose pins span 40 um or more are repaired first at 30%: they
-carried 173 of the 252 pins that sign-off read more than 10 ps over their
-estimate, with extracted wire capacitance up to 1.3 times the estimate.
 
 At the top, ``clk`` enters on the south edge at the mouth of the vertical
 channel. Its trunk runs up the channel on M6 and M7, about 153 um, to a root
@@ -898,156 +818,6 @@ top's drop at the partition's supply pins plus the partition's own.
 
 The macros alone draw about 234 mA a rail at 0.7 V, about 3 mA a bump, before
 the logic's own power.
-
-Spare cells
------------
-
-Both levels carry spare gates, so that a fault found after release can be
-mended by a change of the metal layers alone. The spares stand in clusters on
-a grid over the rows. Every cluster holds one cell of each kind below, all
-LVT, and a ``TIELOx1`` that holds all their inputs low. Their outputs are left
-open, so an idle NAND, NOR, AOI, OAI or inverter rests high and a buffer low.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Area (um2)
-     - Use in a change
-   * - ``INVx2``
-     - 0.058
-     - Inverts a signal, or turns a NAND or NOR into an AND or OR.
-   * - ``NAND2x1``
-     - 0.087
-     - Gates a signal with a new condition.
-   * - ``NOR2x1``
-     - 0.087
-     - Adds a term to a condition.
-   * - ``AOI21x1``
-     - 0.117
-     - Adds a term to an enable or a select in one stage.
-   * - ``OAI21x1``
-     - 0.117
-     - The same with the opposite polarity.
-   * - ``BUFx2``
-     - 0.073
-     - Delays a path that misses hold, or splits a load.
-   * - ``BUFx4f``
-     - 0.117
-     - Drives a new wire to a distant load.
-   * - ``TIELOx1``
-     - 0.044
-     - Holds the cluster's inputs low.
-
-A cluster is 48 sites wide (2.592 um) and takes 0.700 um2. The inverter,
-the NAND and the NOR together can make any function, and most fixes to
-control logic add one term to an enable or a select, which an AOI21 or OAI21
-does in one stage. The gates are x1, the smallest size that the flow itself
-may use, since the dont-use list bars the xp and x1p sizes from synthesis and
-repair. The inverter is x2 because a spare drives the wire from its cluster on
-top of its new load. The spares are LVT because they leak for the whole life
-of the part, and the SLVT share of each level is bounded. A change of
-threshold alters the base layers, so a spare keeps the flavour it is placed
-with.
-
-The spares hold no flip-flop. A spare register would need its clock tied and
-would be dont_touch, which stops the clock tree builder when it reaches it
-(ODB-0370). The scan swap would turn it into a scan flop and wire its enable,
-and the chain stitching would stop at the tie cell when it traces the flop's
-clock to a port. The floorplan check also fails any flop that is not a scan
-flop, and any scan flop on no chain. A change that needs a register is
-therefore a base-layer change.
-
-Grid
-~~~~
-
-The spares take at most 1% of a level's cell area. That is 78 um2 in the
-partition and 32 um2 at the top, taken from the cell-area targets of 7,800
-and 3,200 um2, so the partition can hold 111 clusters and the top 45. Each
-level's core is cut into equal tiles of about the level's pitch. Every tile
-gets one cluster at the row position nearest its centre, with the cells abutted
-in one row. A tile whose rows have no room for a cluster, because it lies over
-a macro or in the notch, is skipped. The figures below are those of release
-1.1's placement, with the distance measured after legalization, from the
-centre of every standard cell to the centre of its nearest cluster (Manhattan).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Partition
-     - Top
-   * - Pitch
-     - 16.2 um
-     - 48 um
-   * - Tiles
-     - 10 x 10, 16.29 x 16.20 um
-     - 11 x 7, 48.11 x 49.26 um
-   * - Tiles skipped
-     - 13, over the banks and the table
-     - 36 over the partitions, 6 in the notch
-   * - Clusters
-     - 87 (at least 80)
-     - 35 (at least 32)
-   * - Spare cells
-     - 696
-     - 280
-   * - Area
-     - 60.9 um2
-     - 24.5 um2
-   * - Share of release 1.1's cell area
-     - 0.75% of 8,074.7 um2
-     - 0.69% of 3,531.5 um2
-   * - Share of the cell-area target
-     - 0.78% of 7,800 um2
-     - 0.77% of 3,200 um2
-   * - Largest distance from a cell to a cluster
-     - 17.7 um
-     - 51.6 um
-
-In the partition, a spare is at most about 18 um from the logic it mends,
-which adds about 3 fF and under 1 ps of wire at the platform's estimate
-(0.17 fF and 32 ohm a um). The top's own logic is spread thinly over the
-foot, the hub column and the channels, so its budget allows only a 48 um grid.
-There a spare can be 51 um away, with about 9 fF and 7 ps of wire, and the
-cluster's ``BUFx4f`` is meant for such a wire. The farthest cell at the top
-lies between two corner-turn SRAMs. The spares count in each level's cell
-count and cell area.
-
-Flow
-~~~~
-
-``flow/scripts/spare_cells.tcl`` adds the spares in the placement step, after
-repair and before legalization, so that the legalizer places them with
-everything else. It prints the grid, each skipped tile with its reason, the
-cluster count, the area and the largest distance, and it stops the flow when
-a level has fewer clusters than the least count above or more spare area than
-its limit. The pitch, the cells, the least count and the area limit can be
-set for a trial with ``SPARE_PITCH``, ``SPARE_CELLS``, ``SPARE_MIN_CLUSTERS``
-and ``SPARE_MAX_AREA``.
-
-Instances are named ``spare_<row>_<column>_<cell>`` by their tile's row and
-column, counted from the south-west corner (for example
-``spare_4_7_NAND2x1``), and each tie net ``spare_<row>_<column>_tie``. Every
-spare and every tie net is dont_touch, so repair, resizing and buffer removal
-leave them. ``global_connect`` skips dont_touch cells, so the script connects
-the spares' supply pins itself, by the block's own rules, before it marks
-them. A cluster that falls inside a placement region of the top joins that
-region's group, because the legalizer keeps all other cells out of a region.
-
-The spares are in the netlist, the database and every view. Their open outputs
-are written as unconnected pins, as the clock tree's load cells already are.
-No spare drives a register or a port, so an equivalence check finds nothing to
-compare in them. When the cells' functions are flattened, unused logic is
-removed and the spares with it.
-
-A change that takes a spare first clears the dont_touch mark of the spare and
-of its tie net, because the database refuses to reconnect either while the
-mark is set (ODB-0369, ODB-0370, ODB-0372 and ODB-0373). It then cuts the
-spare's inputs from the tie net and wires them and the output to the logic
-that it mends. The tie cell stays and holds the rest of the cluster. Such a
-change keeps the base layers, which the ECO's sign-off configuration holds
-with its frozen table.
 
 Timing budget
 -------------

@@ -9,11 +9,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD := $(ROOT)/build
 
 # The platform's list is replaced here, because it overwrites one given in a design's config.
-# The kit's thinnest cells (xp and x1p) stay out of synthesis, placement, the trees and slew repair,
-# as the platform's flow keeps them out to ease congestion: their pins are narrow and many, and the
-# partition's rows are 53% full. Only hold repair takes the four hold cells among them
-# (HOLD_BUFFER_CELLS in each level's cts.mk). Scan flops and clock gates come from the scan and
-# clock-gate scripts, and DFFHQx4 has no scan twin.
+# DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Yosys's abc hangs with a long TMPDIR
@@ -39,12 +35,12 @@ pcbf_part_synth := $(pcbf_part_rtl) constraints/pcbf_part.func.sdc constraints/l
 pcbf_part_floorplan := flow/pcbf_part/floorplan.mk flow/pcbf_part/pins.tcl flow/pcbf_part/macros.tcl \
 	flow/pcbf_part/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
-	flow/scripts/supply_connect.tcl flow/scripts/spare_cells.tcl
+	flow/scripts/supply_connect.tcl
 pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
-	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/hold_classes.tcl
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
 pcbf_part_route := flow/pcbf_part/route.mk flow/pcbf_part/fastroute.tcl flow/scripts/clock_layers.tcl \
-	flow/scripts/grt_repair.tcl flow/scripts/long_nets.tcl flow/scripts/hold_classes.tcl
+	flow/scripts/grt_repair.tcl
 pcbf_part_final := flow/pcbf_part/final.mk flow/scripts/vt_swap.tcl flow/scripts/extract_spef.tcl
 
 # A stage of a design: $(1) design, $(2) stage, $(3) stage before it, $(4) ORFS targets, $(5) settings file

@@ -99,13 +99,3 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-# Release 2.0's recovery of the area and power that repair spent (record 29); release 1.1 had
-# 8,074.7 um2 and 96.04 mW. The area counts the spare cells.
-[[goal]]
-figure = "cell_area_um2"
-max = 7800
-
-[[goal]]
-figure = "power_mw"
-max = 94.0

@@ -58,13 +58,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 8 to 11 are stitched after global placement, and chains 0 to 7 pass through the partitions"
-
-# Release 2.0's recovery of the area and power that repair spent (record 29); release 1.1 had
-# 3,531.5 um2 and 432.14 mW, the four partitions' power included. The area counts the spare cells.
-[[goal]]
-figure = "cell_area_um2"
-max = 3200
-
-[[goal]]
-figure = "power_mw"
-max = 423.0

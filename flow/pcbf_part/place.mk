@@ -9,8 +9,5 @@ export SCAN_DOMAINS = clk 0 8
 # Port buffers to their pins ahead of repair
 export PRE_RESIZE_TCL = $(SCRIPTS)/port_buffers.tcl
 
-# Spare cells for metal-only changes, after repair and ahead of legalization (doc/spec.rst, Spare cells)
-export POST_RESIZE_TCL = $(SCRIPTS)/spare_cells.tcl
-
 # Supply pins of the cells added since the grid
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/supply_connect.tcl

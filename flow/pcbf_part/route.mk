@@ -12,28 +12,12 @@ export CLOCK_PORT = clk
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(SCRIPTS)/grt_repair.tcl
 
-# Margins of the repair at global route, each from the gap between the estimate at global route and
-# sign-off's view of the final layout, measured on release 1.1 (record 29, scripts/stage_gap.tcl).
-# Slew: on nets that no later step changed, sign-off read a data pin's slew at most 3.4 ps over its
-# estimate for 99% of pins, 11.3 ps for 99.9%, and 15.3 ps for 99.9% of those estimated at 50 ps and
-# more. The margin of 15% covers those. The few pins past it are long nets, 40 um and more, with 20%
-# more wire capacitance than estimated, and the final stage gives each data pin over 85 ps an SLVT
-# driver on the extracted wires (VT_SWAP_SLEW_TARGET in final.mk). Release 1.1's 35% buffered 1,247
-# nets with 2,600 cells.
-# Hold: endpoints that global route read under 40 ps read at sign-off's fast corner worse by at most
-# 6.9 ps (p99) at the ports, 5.3 ps on scan paths and 4.3 ps between registers, and 11.8 ps at the
-# SRAM inputs, which the SRAMs' clock lead now keeps out of reach (cts.mk). At the slow corner, where
-# sign-off ages the capture clock, few endpoints read under 40 ps in the flow, and the final stage's
-# threshold swaps time that corner with the aged derate. The margin of 8 ps covers the fast corner's
-# p99 of every class but the SRAMs.
-export SLEW_MARGIN = 15
-# Of the pins that sign-off read more than 10 ps over their estimate, 173 of 252 lay on nets routed
-# 40 um and more, whose extracted wire capacitance ran to 1.3 times the estimate with dense neighbours
-# beside them. Those nets are repaired first with a margin of 30%.
-export LONG_NET_LENGTH = 40
-export LONG_NET_SLEW_MARGIN = 30
-export GRT_HOLD_SLACK_MARGIN = 8
-# Registers that capture from input ports take no margin of their own here. With 15 ps more on the
-# 1,005 such registers, besides the aged upper clock cells, repair at global route added 3,993 hold
-# cells at the fast corner (part-route-10, stopped), where part-final-9's only port path short of
-# hold at SS, from rst_n, lay behind the register tree's upper levels that now take the aged derate.
+# Margins of the repair at global route. Slew aims 35% under the limit: 22 data pins in the banks'
+# read path, under the limit on global-route estimates, read 100.6 to 118.0 ps at sign-off (run
+# part-signoff-2), and with a 20% margin 4 pins still read up to 106.1 ps (part-signoff-4). On the
+# flow's own extraction of that layout, laid again, 36 pins read over 85 ps, up to 95.5 ps, and an SLVT
+# driver left 24 of them there, so their slew is the wire's. Hold aims 15 ps over, where the clock tree stage's repair aims 10 ps: on the
+# extracted layout of part-final-2, hold was 15.3 ps worse than at global route (+9.9 to -5.3 ps at
+# SS; at FF the worst is a scan path between two clock-gate clones' branches).
+export SLEW_MARGIN = 35
+export GRT_HOLD_SLACK_MARGIN = 15

@@ -53,15 +53,5 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 
-# Hold margin of the tree stage (ps). Repair at global route sees the same paths again on better
-# wires, with margins by path class (route.mk), so this stage aims low.
-export HOLD_SLACK_MARGIN = 3
-
-# The corner-turn SRAMs take no clock lead. On release 1.1's partition views the partition's scheme
-# (flow/scripts/cts_repair.tcl, SRAM_CLOCK_LEAD 40) climbed 14 and 15 levels to the clock port's
-# repeaters and drove each SRAM through 6 or 7 repeaters, four parallel branches of 26 BUFx12 in all,
-# and still left the SRAMs 12.2 to 36.2 ps ahead of their registers (trial top-cts-21). They keep
-# release 1.1's buffer above the nearest leaf, and hold repair covers their inputs.
-
-# The kit's hold cells, for hold repair only (cts_repair.tcl, grt_prepare.tcl)
-export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Hold margin for the partitions' views, whose arcs flat timing reads a few ps worse
+export HOLD_SLACK_MARGIN = 5

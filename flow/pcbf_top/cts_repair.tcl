@@ -9,7 +9,6 @@ source $::env(TOP_FLOW)/clock_trunk.tcl
 # (runs/17-top-clock-tree.rst).
 set sram_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set index 0
-set sram_buffers {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -34,7 +33,6 @@ foreach entry $::macro_clock_pins {
   }
 
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$index]
-  lappend sram_buffers [list $buffer $inst_name $pin_name]
   incr index
   trunk_place $buffer [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -45,7 +43,7 @@ foreach entry $::macro_clock_pins {
     [$buffer getName] [$best getName]]
 }
 
-# The common steps find no SRAM left to hang, and move these up the tree to their clock lead
+# The common steps find no SRAM left to hang
 set ::macro_clock_pins {}
 source $::env(SCRIPTS)/cts_repair.tcl
 
@@ -99,17 +97,7 @@ if {[llength $upper] == 0} {
 puts "cts_repair: [llength $upper] cells of the clock trees' upper levels take the aged derate"
 set_timing_derate -late -cell_delay 1.124 [get_cells $upper]
 estimate_parasitics -placement
-# The kit's hold cells for hold repair, set free after the tree builder has taken its buffer list.
-# Hold repair takes one cell, the hold cell with the most delay for its area, and leaves a path
-# whose setup slack is less than that cell's delay; those get BUFx2 in a second pass.
-if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
-  unset_dont_use $::env(HOLD_BUFFER_CELLS)
-}
 repair_timing_helper -max_buffer_percent 30
-if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
-  set_dont_use $::env(HOLD_BUFFER_CELLS)
-  repair_timing_helper -hold -max_buffer_percent 30
-}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,11 +5,9 @@
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
 # The vertical channel takes every wire between the spine and the centre logic along it, and at its
-# two ends, beside the crossing, it fell 1 to 4 tracks a gcell short (100 of 278 overflow). M5 to
-# M7 have no cell pins to reach, so their tracks are counted in full. With M6 held back 15%, the
-# centre's horizontal edges at the crossing fell one track short (220 overflow, trial top-grt-23).
+# two ends, beside the crossing, it fell 1 to 4 tracks a gcell short (100 of 278 overflow). M5 and
+# M7 have no cell pins to reach, so their tracks are counted in full.
 set_global_routing_layer_adjustment M5 0.0
-set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -24,30 +24,3 @@ foreach region [$block getRegions] {
 if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }
-
-# Repair at global route in this stage's session (ORFS's own): long nets first with a slew margin of
-# their own (long_nets.tcl), and hold repair with the kit's hold cells, set free only after
-# repair_design has taken its buffer list. Registers that capture from an input port get
-# PORT_HOLD_EXTRA ps more hold margin for that repair alone (hold_classes.tcl): sign-off ages their
-# whole capture clock at the slow corner, which no path inside the top shares with the port.
-source $::env(SCRIPTS)/long_nets.tcl
-rename repair_design_helper orfs_repair_design_helper
-proc repair_design_helper {} {
-  repair_long_nets_first orfs_repair_design_helper
-  orfs_repair_design_helper
-}
-
-source $::env(SCRIPTS)/hold_classes.tcl
-
-rename repair_timing_helper orfs_repair_timing_helper
-proc repair_timing_helper {args} {
-  if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
-    unset_dont_use $::env(HOLD_BUFFER_CELLS)
-  }
-  with_port_hold_margin orfs_repair_timing_helper {*}$args
-  # Paths whose setup slack is less than the hold cell's delay, with BUFx2 (cts_repair.tcl)
-  if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
-    set_dont_use $::env(HOLD_BUFFER_CELLS)
-    with_port_hold_margin orfs_repair_timing_helper -hold {*}$args
-  }
-}

@@ -19,9 +19,6 @@ export SCAN_ENDS_AT_PINS = 1
 
 # Port buffers to their pins ahead of repair, and supplies of the cells added since the grid
 export PRE_RESIZE_TCL = $(SCRIPTS)/port_buffers.tcl
-
-# Spare cells for metal-only changes, after repair and ahead of legalization (doc/spec.rst, Spare cells)
-export POST_RESIZE_TCL = $(SCRIPTS)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/supply_connect.tcl
 
 # The global placer leaves a few cells of the long paths between the hub and the

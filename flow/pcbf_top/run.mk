@@ -15,14 +15,14 @@ pcbf_top_floorplan := flow/pcbf_top/floorplan.mk flow/pcbf_top/geometry.tcl flow
 	flow/pcbf_top/floorplan.tcl flow/pcbf_top/pins.tcl flow/pcbf_top/macros.tcl flow/pcbf_top/regions.tcl \
 	flow/pcbf_top/pdn.tcl flow/scripts/scan_swap.tcl
 pcbf_top_place := flow/pcbf_top/place.mk flow/pcbf_top/place.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl flow/scripts/spare_cells.tcl
+	flow/scripts/port_buffers.tcl flow/scripts/supply_connect.tcl
 pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
-	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/hold_classes.tcl flow/pcbf_top/cts_prepare.tcl \
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/pcbf_top/cts_prepare.tcl \
 	flow/pcbf_top/cts_repair.tcl flow/pcbf_top/clock_split.tcl flow/pcbf_top/clock_trunk.tcl flow/pcbf_top/partition_view.tcl flow/pcbf_top/geometry.tcl \
 	flow/scripts/clock_arrival.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/grt_prepare.tcl flow/pcbf_top/fastroute.tcl \
-	flow/pcbf_top/partition_view.tcl flow/scripts/long_nets.tcl flow/scripts/hold_classes.tcl
+	flow/pcbf_top/partition_view.tcl
 pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl \
 	flow/pcbf_top/fill.tcl flow/pcbf_top/clock_layers_eco.tcl flow/pcbf_top/port_reference.tcl /opt/signoff/sdc.tcl \
 	flow/pcbf_top/net_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
