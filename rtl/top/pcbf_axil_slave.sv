@@ -103,16 +103,20 @@ module pcbf_axil_slave (
   endfunction
 
   // The rst_n pin is sampled on axil_clk by a register of its own beside the
-  // slave, in parallel with the request registers. A table access is taken in
-  // idle like any other, but its ready signals stay gated low while the
-  // sample is low. It therefore completes in the same cycle as if idle had
-  // decoded the pin itself, whichever clk edge the reset ended on, and the
-  // pin reaches no logic before a register.
+  // slave, in parallel with the request registers, together with the clk
+  // domain's sample of it from the clk edge in between. The sample is
+  // therefore high only after a cycle of axil_clk throughout which rst_n was
+  // high. A table access or a counter write is taken in idle like any other,
+  // but its ready signals stay gated low while the sample is low. An access
+  // on the other channel that is presented in the first cycle after the rise
+  // is then seen while the waiting one is still held, and is taken first,
+  // whichever clk edge the reset ended on. The pin passes one gate before
+  // the register.
   always_ff @(posedge axil_clk) begin
-    local_reset_n <= core_reset_pin_n;
+    local_reset_n <= core_reset_pin_n && core_reset_n;
   end
 
-  // rst_n low at one of the two clk edges before this one
+  // rst_n low at one of the three clk edges before this one
   assign core_in_reset = !core_reset_n || !local_reset_n;
 
   // request decode
