@@ -68,7 +68,9 @@ previous vector's plus one (modulo 32) is a channel error. It increments
 ``CHANNEL_ERRORS``, the block being written is discarded, and writing starts
 again at the next vector of channel 0. That may be the erring vector itself.
 A vector that arrives in the cycle right after another one is dropped and
-counted as a channel error in the same way.
+counted as a channel error in the same way. A dropped vector does not become
+the previous vector: channel *c*, then *c* + 1 in the next cycle, then *c* + 2
+two cycles later counts two errors.
 
 While ``rst_n`` is low every vector is dropped. After ``rst_n`` rises the
 block starts at the next vector of channel 0.
@@ -161,12 +163,16 @@ A 32-bit AXI4-Lite slave with 16-bit addresses: ``awvalid``, ``awready``,
 ``araddr[15:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``.
 There are no protection signals. Address bits 1..0 are ignored.
 
-The slave takes one transaction at a time. A write is accepted in the cycle
+The slave takes one transaction at a time, from its acceptance until its
+response has been taken. A write is accepted in the cycle
 in which both ``awvalid`` and ``wvalid`` are high (``awready`` and ``wready``
 rise together). When a write and a read are both presented in one cycle, the
 write is taken first, so a read of the same address returns the new value.
 The response is OKAY or SLVERR, never EXOKAY or DECERR. An address that is not
-in the map answers SLVERR, and a write to it changes nothing.
+in the map answers SLVERR, and a write to it changes nothing. A write to a
+read-only register (``ID``, ``INFO``, ``STATUS``, ``DUMP_COUNT``) is answered
+OKAY and changes nothing. A read of ``STEER_ALL`` and an access outside the
+map are answered SLVERR at once, also while ``rst_n`` is low.
 
 Register map
 ~~~~~~~~~~~~
@@ -199,7 +205,10 @@ Register map
      - ``STATUS``
      - RO
      - 
-     - 0 commit pending, 1 sweep running, 2 core in reset.
+     - 0 commit pending, 1 sweep running, 2 core in reset. Bit 1 is set from
+       the cycle after the dump boundary that starts a sweep until the
+       sweep's last power or closing word has entered the output buffer, so
+       words can still wait on ``m_axis_`` when it clears.
    * - 0x0010
      - ``DUMP_LEN``
      - RW
@@ -261,13 +270,15 @@ Register map
        A read answers SLVERR.
 
 Bytes of a register write are written where ``wstrb`` is set, and so are
-bytes of a steering table write. The three counters marked RC are the
-exception. A write to one of them with any bit of ``wstrb`` set clears all 16
-bits of that counter, whatever its data, and a write with no bit set changes
-nothing. Both are answered OKAY. Unused register bits read 0 and ignore
-writes. Counters are reset by ``rst_n``, and ``INFO``, ``ID`` and ``STATUS``
-by no reset. The other registers are reset by ``s_axil_aresetn``. The steering
-tables are reset by neither: software must write every entry after power-up.
+bytes of a steering table write. The clamps of ``DUMP_LEN`` and
+``BEAM_COUNT`` act on the field after this byte merge. The three counters
+marked RC are the exception. A write to one of them with any bit of ``wstrb``
+set clears all 16 bits of that counter, whatever its data, and a write with no
+bit set changes nothing. Both are answered OKAY. Unused register bits read 0
+and ignore writes. Counters, ``DUMP_COUNT`` among them, are reset by
+``rst_n``, and ``INFO``, ``ID`` and ``STATUS`` by no reset. The other
+registers are reset by ``s_axil_aresetn``. The steering tables are reset by
+neither: software must write every entry after power-up.
 
 Counter clears
 ~~~~~~~~~~~~~~
@@ -287,8 +298,8 @@ were read-only.
 Counted from the pins, a vector with a channel error reaches
 ``CHANNEL_ERRORS`` one ``clk`` cycle after it is sampled, and the 448th vector
 of a block that cuts a sweep reaches ``OVERRUNS`` three cycles after it. A
-skipped sweep counts at its dump boundary, whose distance from the block's
-last vector depends on the block's phase in the corner turn.
+skipped sweep counts at the end of the cycle after its dump boundary, whose
+place section Dumps and sweeps gives.
 
 The clear is decoded from the slave's own registers, not from ``awvalid``,
 ``wvalid`` or ``s_axil_aresetn``, so that it reaches the counters in a whole
@@ -307,6 +318,10 @@ it pending. The core loads its working copy from the committed set
 
 * at the first dump boundary after the commit, if it is still pending, and
 * in the first cycle after ``rst_n`` rises, whether or not it is pending.
+
+This load clears the pending mark. After a pulse of ``rst_n`` that only one
+``clk`` edge samples low, and that edge not one of ``s_axil_aclk``, the mark
+can stay set until the next boundary, which loads the same set again.
 
 A grid written in several accesses therefore never applies half-written, and
 writes after a commit do not reach the pending load. A second commit before
@@ -349,19 +364,26 @@ the first whole block after ``rst_n``, and discarded blocks do not count, so
 with a fixed ``DUMP_LEN`` of *D* dump *n* holds blocks nD to nD + D - 1.
 
 A block is broadcast to the partitions after it has been received in full,
-so the *dump boundary* between dump *n* and dump *n* + 1 comes a few cycles
-after the last vector of block (n + 1)D, the first block of the next dump,
-has been received.
+so the *dump boundary* between dump *n* and dump *n* + 1 is the ``clk`` edge 6
+to 9 cycles after the edge that samples the last vector of block (n + 1)D,
+the first block of the next dump, depending on the block's phase in the
+corner turn. A pending commit loads at that edge, ``DUMP_COUNT`` changes at
+the edge before it, and ``PAUSE`` is read in the cycle after it, at whose end
+``SKIPPED_SWEEPS`` counts.
 
 * The first dump after ``rst_n`` starts with the first whole block. It is
-  complete at its end boundary, so it is swept.
+  complete at its end boundary, so it is swept. The end of that first block
+  is a dump boundary too, although it ends no dump: a pending commit loads
+  there, so its ``DUMP_LEN`` sets dump 0.
 * A sweep starts at every dump boundary that ends a complete dump, unless
   ``PAUSE`` is set.
 * The core stops starting channel steps when 448 of the 512 vectors of the
   first block of the next dump have been received. A sweep that has not
-  finished its steps then is *cut*. The powers of the steps already started
-  are sent, the sweep ends as described under Beam powers, and ``OVERRUNS``
-  increments.
+  finished its steps then is *cut*. No step is granted later than two
+  cycles after the edge that samples the 448th vector. That vector cuts the
+  sweep even when its block is discarded later, and a sweep is cut once. The
+  powers of the steps already started are sent, the sweep ends as described
+  under Beam powers, and ``OVERRUNS`` increments.
 * A sweep of 256 beams takes 1,088 x ceil(256 / ``BEAM_LANES``) cycles of
   steps: 278,528 with one lane, as built, so a ``DUMP_LEN`` of 273 blocks or
   more lets it finish at the full input rate (137 with two lanes).
@@ -395,12 +417,16 @@ sampled low may be either SLVERR or the access's own response.
 ``s_axil_aresetn`` alone resets the AXI4-Lite slave, the registers and the
 committed set. A transaction in flight is abandoned. No response from before
 the reset is delivered after it, and a table read in flight is answered to
-nobody. While it is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and
-``rvalid`` are low. The core goes on with its working copy and the current
+nobody. A table write that the reset abandons in the cycle in which it would
+have been taken does not reach the table. While it is low, ``awready``,
+``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. The core goes on with its working copy and the current
 ``PAUSE`` value is replaced by 0, so the core resumes sweeping.
 
 In the first cycle after either reset ends, every port accepts a transfer as
-usual.
+usual. The first cycle of ``s_axil_aclk`` after a reset rises is the first
+one throughout which that reset is high. When ``rst_n`` is driven high after
+a ``clk`` edge that is not an edge of ``s_axil_aclk``, that cycle starts at
+the next edge of ``s_axil_aclk``.
 
 Where requests meet
 -------------------

@@ -135,8 +135,8 @@ Known limits
   320 us, twice the 160 us of two lanes. The 279,647 cycles of the README are
   the testbench's ``workload`` figure, counted from the last vector of a
   dump to the sweep's last word on ``m_axis``. That adds the block that
-  carries the dump marker (1,024 cycles), the 64 cycles before the first
-  step, and 31 cycles through the lanes, the combine and the output buffer;
+  carries the dump marker (1,024 cycles), the cycles before the first step,
+  and the latency through the lanes, the combine and the output buffer;
   *Arnsberg-PCBF specification*, section Sizes.
 * Sizes against the estimates: the partition holds 64,094 cells without taps
   and fill against the estimate of 26,000, and the top 29,421 of its own

@@ -512,17 +512,19 @@ is left over is room for stalls on ``m_axis_tready``.
      - 69
 
 The last column is the smallest dump, in blocks, in which a full sweep
-finishes at the full input rate. The first step is granted 64 cycles after a
-dump boundary, and no step is granted later than 128 cycles before the next
-boundary, so a dump of *D* blocks lets a sweep of *n* steps finish when
-D x 1,024 - 192 > 34 x (n - 1).
+finishes at the full input rate. The first step is granted 69 to 72 cycles
+after the edge that samples the marker block's last vector, and no step later
+than two cycles after the edge that samples the 448th vector of the next
+marker block. At the full input rate, a dump of *D* blocks therefore lets a
+sweep of *n* steps finish when 34 x (n - 1) <= D x 1,024 - 198, and cuts it
+when 34 x (n - 1) > D x 1,024 - 195.
 
 The testbench's workload run prints the sweep time as ``FIGURE
 sweep_cycles``. It counts from the last vector of a dump's final block to the
 last word of the sweep taken on ``m_axis``, so it includes the block that
-carries the dump marker (1,024 cycles), the 64 cycles before the first grant
+carries the dump marker (1,024 cycles), the cycles before the first grant
 and the latency of the lanes, the combine and the output. At one lane it
-should therefore read a little over 1,024 + 64 + 278,528 = 279,616 cycles. The
+should therefore read a little over 1,024 + 69 + 278,528 = 279,621 cycles. The
 sign-off goal holds sweep_cycles x lanes / 2 at 160,000 cycles or less.
 
 Floorplan
@@ -825,8 +827,12 @@ Timing budget
 Every stage must close at SS with the long-life derates. Cells and nets carry
 5% early and late derates at every corner, and at SS the late cell derate is
 1.124 (5% on-chip variation times 7% ageing). The SRAMs and the register file
-have a typical view only, so they carry 10% early and late, and 1.177 late at
-SS. Hold is checked at FF fresh and at SS aged. The budget of one stage at SS
+have a typical view only, so their delays carry 10% early and late, and 1.177
+late at SS. Their setup and hold checks keep the view's constant 50 ps at
+every corner, since the view has no table to derate and no other corner. We
+accept that because every figure that rests on these views is an estimate,
+and chip integration must time the block again with real views of the
+memories. Hold is checked at FF fresh and at SS aged. The budget of one stage at SS
 is as follows.
 
 .. list-table::
