@@ -11,8 +11,10 @@ records and hand-over views after the first signed-off layouts, and F5
 from the misses of the first clean build. E1 to E4 come from the review of
 ECO 1 (the counter clears of release 1.1), given the requirements, the
 specification and the change. D1 to D8 come from the review of release 2.0's
-plan, the recovery of the area and power that repair spent; where no run
-covers a row yet, its last column says so. Later
+plan, the recovery of the area and power that repair spent. Release 2.0 was
+set aside before its sign-off so that defects could be closed first, and its
+flow left the build. It stands at commit e8168db, where the runs of record 29
+were made, and the rows that wait for its runs say so. Later
 changes to the architecture are reviewed the same way and added here.
 Testbench runs are named by their plusargs.
 
@@ -376,11 +378,10 @@ ECO 1's review (the counter clears):
        stitching stops at its tie cell, and the floorplan check fails a flop
        that is no scan flop or on no chain.
      - serious
-     - The spares hold no flip-flop (*Arnsberg-PCBF design specification*,
-       Spare cells).
-     - ``make fault-floorplan``: a spare ``DFFHQNx1`` and an unchained spare
-       ``SDFHx1`` beside a cluster each fail the floorplan check; scan shift
-       on the built spares not run yet
+     - Release 2.0's spares hold no flip-flop.
+     - ``make fault-floorplan`` at e8168db: a spare ``DFFHQNx1`` and an
+       unchained spare ``SDFHx1`` beside a cluster each fail the floorplan
+       check; scan shift on the built spares not run
    * - D3
      - A floor of 2 ps on hold slack below release 1.1 forbids the recovery,
        since hold margin above what sign-off needs is what the job recovers.
