@@ -274,3 +274,13 @@ Not done in this record
   commits after it change documents and runs/ only.
 * The new scripts' fault cases (breakdown, stage gap) are seen to fail by hand, with their commands
   in the commits that added them; they are not targets of ``make faults``.
+
+Set aside
+---------
+
+Release 2.0 was set aside at e8168db, before either level was signed off, so that a fault of the
+AXI4-Lite slave could be closed first (record 30). Commit 326f619 returned flow/, the Makefile,
+the sign-off configurations and the specification to release 1.1's flow. The scripts of this
+record that read a build (``scripts/breakdown.py``, ``scripts/stage_gap.tcl`` and ``.py``) stay in
+the tree; the flow's hooks for the SRAM clock lead, the hold classes, the long nets and the spare
+cells are at e8168db.

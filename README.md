@@ -15,20 +15,12 @@ cells in the foot.
 
 ## Status
 
-Release 2.0 is in work (record 29): both levels built again with ECO 1 in the RTL, with area and power recovered at
-the causes of the hold and slew buffering, and with spare cells. Until it is signed off, release 1.1 is the
-signed-off design, and the figures below are release 1.1's. The partition of the flow as committed (part-final-11)
-is SIGNOFF FAIL in part-signoff-13: 26 checks pass, among them slack, lvs, equiv and drc; 23 data pins of `u_xsel`
-read up to 103.7 ps of slew, and power misses its goal. signoff/pending lists both. The top of 2.0 has been built
-only in trials on a partition's views; its sign-off has not run.
-
-| Goal of release 2.0 | Bound | Release 1.1 | part-final-11 (part-signoff-13) |
-|---|---|---|---|
-| Partition cells added after global placement, spare cells apart (scripts/breakdown.py) | at most 5,154 | 10,309 | 3,640 |
-| Partition `cell_area_um2`, spare cells in | at most 7,800 um2 | 8,074.7 | 7,657.6 |
-| Partition `power_mw` at TT on the workload | at most 94.0 mW | 96.04 | 95.11 (missed) |
-| Partition setup and hold at sign-off | setup at least 4.3 ps, hold met | +6.3 ps, +3.8 ps | +17.2 ps, +5.4 ps (FF) |
-| Top: cells added, area, power | at most 5,548, 3,200 um2, 423.0 mW | 11,096, 3,531.5, 432.14 | routed trial top-final-13 on part-final-9's views: 5,066 cells, 3,152.7 um2 after detailed routing; power not measured |
+Release 1.2 is in work (record 30): release 1.1 with one fault of the AXI4-Lite slave mended, an access presented
+in the first cycle of `s_axil_aclk` after `rst_n` rises being taken after the one that waited for the rise. rtl/
+holds ECO 1 and the mend, the partition is rebuilt from release 1.1's RTL and flow, and the top is laid out again on
+it in a new run. Until release 1.2 is signed off, release 1.1 is the signed-off design, and the figures below are
+release 1.1's. Release 2.0's area and power work (record 29) is set aside until the defects are closed. Its flow
+left the build and stands at commit e8168db.
 
 **Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
 partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on release 1.0's routed top. The ECO's layout
@@ -114,8 +106,10 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
 | runs/ | run table, run records and pictures |
 
 The RTL is frozen at commit cbc894c; a change needs a reason from a report, a review finding or a failing test.
-Since release 2.0's first commit, rtl/ holds ECO 1 (the counter clears, record 28) and tb/ is the bench of release
-1.1.
+rtl/ holds ECO 1 (the counter clears, record 28) and the slave's mend of release 1.2 (record 30). ECO 1's patches
+(eco/), design file (designs/pcbf_top_eco.json) and sign-off configuration (signoff/pcbf_top_eco.toml with its
+frozen table) stay in the tree outside the build and CI. They run at aca109b, whose `make eco1` applies them to
+release 1.0's top.
 
 Earlier releases build from their own commits: `git checkout 3051346 && make signoff` builds and signs off release
 1.0, and `git checkout aca109b && make signoff SIGNOFF_ARGS=--release` builds release 1.0's layouts, applies ECO 1
