@@ -112,7 +112,11 @@ if {[llength $chosen] > 0} {
   }
   set_routing_layers -signal [lindex $clock_layers 0]-[lindex $clock_layers end] \
     -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
-  global_route -verbose
+
+  # With the lower layers closed, the 23 nets' route on top-final-31 ended with one gcell edge of M7
+  # over capacity by one track and stopped the stage (GRT-0116), as on a trial of record 29. The
+  # detailed router judges the wires, and any violation that it leaves stops the stage below.
+  global_route -allow_congestion -verbose
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set violations [eco_detailed_route $::env(REPORTS_DIR)/clock_layers_eco_drc.rpt clock_layers_eco]
