@@ -224,6 +224,17 @@ and chain 11 its ``axil_clk`` registers. *Arnsberg-PCBF interface*, section Scan
 *Arnsberg-PCBF design specification*, section Test, give the order, the
 lengths and the inversion.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 keeps the register map and every port. At the AXI4-Lite port, an access that needs no
+table and writes no counter, presented in the first cycle of ``s_axil_aclk`` after ``rst_n``
+rises, is now taken ahead of a table access or counter write that waited for the rise in both
+phases of the rise, and the waiting access is taken up to one cycle of ``s_axil_aclk`` later than
+in release 1.1 (*Arnsberg-PCBF interface*, sections Resets and Where requests meet). The top is a
+new layout on the same partition, so its netlist, parasitics and timing views differ from release
+1.1's. Its sign-off is not complete (README, Status), and no package has been written from it yet.
+
 Release 1.1 against release 1.0
 -------------------------------
 

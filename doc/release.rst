@@ -1,6 +1,40 @@
 Arnsberg-PCBF releases
 ======================
 
+Release 1.2 (not signed off)
+----------------------------
+
+Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
+rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
+and flow. Record 30 gives the fault, the mend, the runs and their figures. The partition signs off;
+the top does not yet (below), so release 1.1 stays the signed-off release.
+
+What changed
+~~~~~~~~~~~~
+
+* An access that needs no table and writes no counter, presented in the first cycle of
+  ``s_axil_aclk`` after ``rst_n`` rises, is taken ahead of a table access or counter write that
+  waited for the rise, also when ``rst_n`` rises after a ``clk`` edge between two edges of
+  ``s_axil_aclk``. Release 1.1 took the waiting access first in that phase. The waiting access is
+  then taken up to 4 cycles after the first ``clk`` edge that samples ``rst_n`` high.
+  *Arnsberg-PCBF interface*, sections Resets and Where requests meet, gives the behaviour.
+* ECO 1 is part of the RTL, and the top is a new layout: every cell of the top has a new place, so
+  its netlist, SPEF, GDS and timing views all change. Ports, pins, outline, partitions and scan
+  chains keep their order and lengths. ``INFO`` still reads version 2.
+
+Known limits
+~~~~~~~~~~~~
+
+* The top misses two sign-off limits in top-signoff-31, both listed in signoff/pending: port skew
+  of ``clk`` at SS is 64.3 ps against 50 ps, and one data pin in the spine reads 116.2 ps of slew
+  against 100 ps. No hand-over package has been written from this top.
+* Every SRAM and register file of both levels is timed and powered from the kit's fakeram and
+  fakeregfile views, which are characterised at one point only (0.7 V, 25 C), with setup and hold
+  of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are
+  therefore estimates, and chip integration must time the block again with real views of the
+  memories.
+* Those of release 1.1 below, apart from the ECO's cell counts.
+
 Release 1.1
 -----------
 
@@ -63,6 +97,8 @@ Known limits
 
 * Those of release 1.0 below, apart from its figures for the top, which release 1.1's runs
   replace.
+* Its setup, hold, flat-timing and power figures rest on the typical-only views of the memories
+  and are estimates, as given under release 1.2.
 * Review row E1: a counter read accepted at the first edge of ``s_axil_aclk`` at which ``rst_n``
   is low returns the count from before the reset, not 0, as the interface says. Fixing it in the
   logic took the patch to 372 cells in a trial, over the goal of 300.
@@ -130,6 +166,8 @@ each figure against the earlier runs.
 Known limits
 ~~~~~~~~~~~~
 
+* Its setup, hold, flat-timing and power figures rest on the typical-only views of the memories
+  and are estimates, as given under release 1.2.
 * One beam lane (``BEAM_LANES`` = 1). The channel steps of a sweep of 256
   beams take 278,528 cycles (256 passes of 1,088), so the shortest dump is
   320 us, twice the 160 us of two lanes. The 279,647 cycles of the README are

@@ -112,3 +112,88 @@ The top holds back 5% of each routing edge in place of 15%, and counts M6 in ful
 counts M5 and M7, which have no cell pins either. In a trial on the same tree database, global
 route then ended with no overflow (10,111,064 tracks against 9,186,371). With M6 alone in full it
 still ended 174 over capacity, and with 10% held back and M6 as before, 156.
+
+The top's route stage then ran with no overflow (repair at global route: 2,889 slew buffers,
+98 hold buffers, hold +17.0 ps against the margin of 20), and detailed routing ended with no
+violation after 6 violations against the supply straps (M3 in the crossing, M5 at the notch's
+``s_axis_tdata`` pins) had stood from its 20th to its 28th iteration.
+
+Its final stage (top-final-31) stopped in the fill step. The pass that routes the non-leaf clock
+nets again on M6-M7 took 23 of 220 nets (351.7 um off those layers), and their global route, with
+the lower layers closed and the router otherwise empty, ended one track over on one gcell edge of
+M7 (GRT-0116), as the trial top-final-13 of record 29 had. The pass now routes them with
+``-allow_congestion`` and leaves the judgement to the detailed router, whose violations still stop
+it: on top-final-32 it ended with none. The rest of the final stage (final_eco.tcl and the threshold
+swaps) read::
+
+   final_eco: routed: hold 12.0 ps slow, -4.9 ps fast (flow's derates), 7.5 ps slow (aged clock);
+              setup -31.7 ps (flow's), -34.7 ps (aged clock)
+   final_eco: setup repaired: hold 12.0 ps slow, 5.0 ps fast (flow's derates), 7.5 ps slow (aged
+              clock); setup 13.1 ps (flow's), 10.2 ps (aged clock)
+   vt_swap: round 1, 128 swapped, 0 undone for hold: setup 23.0 ps, hold 7.7 ps slow, 5.1 ps fast
+   vt_swap: port skew before the clock branches 73.1 ps
+   vt_swap: no clock branch left to speed up for setup
+
+Sign-off of the top
+-------------------
+
+top-signoff-31 (``signoff run --record`` on top-final-32): SIGNOFF FAIL, 27 checks passed,
+two failed.
+
+* ``clocks``: port skew of ``clk`` at SS 64.3 ps against at most 50 ps, 125 of 221 port registers
+  over. The sample stream's input registers by the notch are early (``u_ingest/input_data[49]`` at
+  469 ps against the mean of 533 ps). The final stage read 73.1 ps before it swapped any clock
+  branch, so the tree stage leaves it. Release 1.1's top read 45.9 ps (eco-signoff-2).
+* ``electrical``: ``place11215/A`` at 116.2 ps at SS, in both modes. Its net runs 69 um along the
+  spine from ``u_combine/_3729_`` (INVx4, in the crossing) to a repair buffer at x = 247 um, through
+  the spine's mouth that global route filled.
+
+Both stand in signoff/pending. Neither was mended in this record: each needs a change at the tree
+stage or an ECO on the routed top, and a sign-off run of the top after it.
+
+Its figures against release 1.1's top (eco-signoff-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (eco-signoff-2)
+     - top-signoff-31
+   * - Setup at SS, TT, FF (ps)
+     - +5.3, -, -
+     - +23.0, +161.2, +199.7
+   * - Hold at SS, TT, FF (ps)
+     - +8.9, -, +13.4
+     - +7.7, +20.4, +13.0
+   * - Port skew of ``clk`` at SS (ps)
+     - 45.9
+     - 64.3 (missed)
+   * - Worst clock slew (ps)
+     - 52.1
+     - 48.1
+   * - Cells, cell area (um2)
+     - 29,613, 3,531.5
+     - 29,112, 3,481.5
+   * - Power at TT (mW), IR drop
+     - 432.14, 1.72%
+     - 431.94, 1.72%
+
+Setup, hold and power rest on the memories' typical-only views and are estimates. drc ran 33
+minutes on 378 of the die's 1,890 windows and passed, as did lvs, equiv, routing, ir, bench (16
+runs), gatesim, coverage and mutants.
+
+Own checks on top-final-32 and part-final-12 (``make -k check-floorplan-part check-floorplan-top
+final-checks``, checks-31): all pass. SLVT 14.9% (9,559 of 64,094 cells) and 12.1% (3,518 of 29,112),
+channels 11.93 um, the four-state reset check 384 cycles with no unknown control output, scan shift
+through 8 chains in 861 cycles and 12 in 3,060, clock layers 89.1% and 91.3%, and flat timing
+(top-flat-31): SS setup +6.3 ps, SS hold +7.7 ps, FF setup +199.7 ps, FF hold +3.8 ps, with the views
+never reading better than flat.
+
+Not done in this record
+-----------------------
+
+* The top's port skew and the one slew pin (signoff/pending).
+* ``make views``, ``--release`` and ``make signoff`` from an empty build folder on release 1.2.
+* A picture of the top's crossing with the routing of the spine's mouth.
+* CI rehearsal ci-32 ran on 4005368 (12.7 minutes, pass); the later commits change the top's
+  routing scripts and documents only, which CI does not reach.

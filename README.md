@@ -15,59 +15,67 @@ cells in the foot.
 
 ## Status
 
-Release 1.2 is in work (record 30): release 1.1 with one fault of the AXI4-Lite slave mended, an access presented
-in the first cycle of `s_axil_aclk` after `rst_n` rises being taken after the one that waited for the rise. rtl/
-holds ECO 1 and the mend, the partition is rebuilt from release 1.1's RTL and flow, and the top is laid out again on
-it in a new run. Until release 1.2 is signed off, release 1.1 is the signed-off design, and the figures below are
-release 1.1's. Release 2.0's area and power work (record 29) is set aside until the defects are closed. Its flow
-left the build and stands at commit e8168db.
+**Release 1.2 is built and not signed off** (record 30). It is release 1.1 with one fault of the AXI4-Lite slave
+mended: an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table access
+or counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1
+and the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL and
+flow, and the top was laid out again on it in a new run, from the commits after 4005368 that change the top's global
+route and its fill step's clock-layer pass (record 30).
 
-**Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write). Release 1.1 is release 1.0's
-partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on release 1.0's routed top. The ECO's layout
-was built at 396cd3b; aca109b adds only the recorded figures. Later commits change documents, and the CI-only target that
-synthesizes the top for CI's early check, which no stage of `make flow` or `make signoff` reads. `make signoff`
-with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build folder in 4 h 17 min (make-signoff-29): it rebuilt
-the partition, release 1.0's top and the ECO, all the same as the signed-off build byte for byte (dates and source
-paths aside), and gave SIGNOFF PASS at both levels (part-release-4, eco-release-2) with every own check passing.
-Record 28 gives each stage's time.
+- Partition (part-final-12): **SIGNOFF PASS** in part-signoff-30 (28 checks), with every figure equal to release
+  1.1's.
+- Top (top-final-32): **SIGNOFF FAIL** in top-signoff-31 (with `--record`), 27 checks passed. It misses
+  two limits, both listed in signoff/pending: the port skew of `clk` at SS is 64.3 ps against 50 ps, where the tree
+  clocks the sample stream's input registers by the notch early, and one pin in the spine reads 116.2 ps of slew
+  against 100 ps. Setup, hold, drc, lvs, equivalence, routing, IR drop, bench, gate-level simulation and mutants
+  pass.
+- Own checks on both final layouts: all pass (floorplan, SLVT share, channels, the four-state reset check, scan
+  shift through every chain, clock layers, flat timing and the views against it).
+- Not run on release 1.2: `make views` (no hand-over package from this top), `--release`, and `make signoff` from
+  an empty build folder. The release note, doc/release.rst, gives the known limits.
 
-- Partition (part-final-7, release 1.0's): **SIGNOFF PASS** with `--release` (part-release-3, 29 checks; again in
-  part-release-4 from an empty build folder, 28 checks, where the lock check found no lock beside that clone and
-  passed when run alone).
-- Changed top (top-eco1-12): **SIGNOFF PASS** (eco-signoff-2, with `--record`) and with `--release` (eco-release-1 and, from an empty build folder, eco-release-2, 31 checks),
-  with its frozen table against release 1.0's database and equivalence to the patched RTL's netlist. The ECO adds
-  298 cells (goal at most 300), removes 106 and moves none.
-- Own checks on the changed top in `make signoff`: all pass. `make views` wrote and checked the package from the
-  changed top (views-28); its abstract is release 1.0's byte for byte.
-- signoff/pending holds no row. The release note, doc/release.rst, gives what changed and the known limits; record 28
-  the ECO.
+Every setup, hold and flat-timing figure and every power figure below rests on the kit's fakeram and fakeregfile
+views, which are characterised at one point only (0.7 V, 25 C) with 50 ps of setup and hold throughout, so these
+figures are estimates. Chip integration must time the block again with real views of the memories.
 
-**Release 1.0, commit 3051346**, stays signed off as built (record 27): `make signoff-top` signs off its top alone.
-Release 1.0 was built again from an empty build folder on a new machine with equal figures (record 28,
-part-signoff-11).
+Release 2.0's area and power work (record 29) is set aside until the defects are closed. Its flow left the build and
+stands at commit e8168db.
+
+**Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write), which still has the slave's fault
+above. Release 1.1 is release 1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that
+commit on release 1.0's routed top. `make signoff` with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build
+folder in 4 h 17 min (make-signoff-29) and gave SIGNOFF PASS at both levels (part-release-4, eco-release-2) with
+every own check passing (record 28). `make views` wrote and checked its package (views-28).
+
+**Release 1.0, commit 3051346**, stays signed off as built (record 27).
 
 ## Targets
 
-Figures of release 1.1: the partition is release 1.0's, built again in part-final-7; the top is ECO 1's changed top.
+Figures of release 1.2's build: part-final-12 and top-final-32, signed off in part-signoff-30 and top-signoff-31.
+Figures marked (est.) rest on the memories' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +5.3 ps | part-signoff-11, eco-signoff-2 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.4 ps at FF, +8.9 ps at SS | part-signoff-11, eco-signoff-2 |
-| Flat timing of the hierarchy | met at both corners | SS setup +5.3 ps, SS hold +8.9 ps, FF hold +3.8 ps; the views never read better than flat | top-flat-28 |
-| Max transition | 60 ps clock, 100 ps data | none over either limit at either level, top's worst clock pin 52.1 ps and data pin 86.5 ps | part-signoff-11, eco-signoff-2 |
-| SLVT share | at most 25% of cells | partition 14.9%, top 12.8% (3,776 of 29,613 cells) | part-final-7, make-signoff-28 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +23.0 ps (est.) | part-signoff-30, top-signoff-31 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +13.0 ps at FF, +7.7 ps at SS (est.) | part-signoff-30, top-signoff-31 |
+| Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, SS hold +7.7 ps, FF hold +3.8 ps; the views never read better than flat (est.) | top-flat-31 |
+| Max transition | 60 ps clock, 100 ps data | partition: none over; top: one data pin at 116.2 ps (missed), worst clock pin 48.1 ps | part-signoff-30, top-signoff-31 |
+| Port skew | at most 50 ps | partition 27.1 ps; top 64.3 ps for `clk` at SS (missed) | part-signoff-30, top-signoff-31 |
+| Power at TT on the workload | none | partition 96.04 mW, top 431.94 mW with its partitions (est.) | part-signoff-30, top-signoff-31 |
+| SLVT share | at most 25% of cells | partition 14.9% (9,559 of 64,094), top 12.1% (3,518 of 29,112) | checks-31 |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-11, eco-signoff-2 |
-| Channels between partitions | at most 12 um | 11.93 um | make-signoff-28 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.0% on M6-M7 | make-signoff-28 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-10, eco-signoff-2 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | make-signoff-28 |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, eco-signoff-2 |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,613 cells without taps and fill | part-final-7, top-eco1-12 |
-| ECO 1 | no start cell moved, at most 300 cells added | 0 moved, 298 added, 106 removed | eco-signoff-2 |
-| Coverage | 90% of lines and branches | top 98.7% and 97.6% on the patched RTL, partition 100% and 100% | eco-signoff-2, part-signoff-11 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | part-release-3, eco-signoff-2, eco-release-1 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-30, top-signoff-31 |
+| Channels between partitions | at most 12 um | 11.93 um | checks-31 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 91.3% on M6-M7 | checks-31 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-30, top-signoff-31 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-31 |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-31 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,112 cells without taps and fill | part-signoff-30, top-signoff-31 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-31, part-signoff-30 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL on port skew and one slew pin | part-signoff-30, top-signoff-31 |
+
+checks-31 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
+check-floorplan-part check-floorplan-top final-checks`); top-flat-31 is the flat timing among them.
 
 Runs and their records are listed in runs/README.md.
 

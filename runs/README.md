@@ -117,3 +117,11 @@ routing.
 | top-grt-23 | top, trial on part-final-9's views, the committed top flow with M6 held back 15% | global route, 220 overflow | | | | 220 | | | | 29-release-2.0.rst |
 | top-final-13 | top, trial on part-final-9's views with the committed top flow, M6 counted in full at global route | detailed route, 0 violations; final stage stopped in the fill step's clock-layer pass (1 gcell over on M6) | | | | 0 | 0 | 23,935 | 3,152.7 | 29-release-2.0.rst |
 | ci-31 | CI rehearsal of 64ee6bb: .ci/run from a fresh clone, empty HOME, a copy of this machine's build cache | CI, exit 0 (11.1 min) | | | | | | | | 29-release-2.0.rst |
+| bench-30 | both levels, the slave's mend and the bench's new cases | bench, coverage, mutants | | | | | | | | 30-release-1.2.rst |
+| ci-32 | CI rehearsal of 4005368: .ci/run from a fresh clone, empty HOME, the placed partition copied into its cache | CI, exit 0 (12.7 min) | | | | | | | | 30-release-1.2.rst |
+| part-final-12 | partition, release 1.1's RTL and flow rebuilt | final | | | | 0 | 0 | 64,094 | 8,074.7 | 30-release-1.2.rst |
+| part-signoff-30 | partition, sign-off's full run on part-final-12 | sign-off, SIGNOFF PASS (28 checks) | +6.3 | | +3.8 (FF) | | 0 | 64,094 | 8,074.7 | 30-release-1.2.rst |
+| top-route-30 | top, release 1.2's RTL, release 1.1's flow | global route, 373 overflow in the spine's mouth | | | | 373 | | | | 30-release-1.2.rst |
+| top-final-31 | top, 5% held back at global route, M6 in full | detailed route, 0 violations; final stage stopped in the fill step's clock-layer pass (1 over on M7) | | | +17.0 (global route) | 0 | 0 | | | 30-release-1.2.rst |
+| top-final-32 | top, the clock-layer pass allows congestion at global route | final | +23.0 (final stage) | | +7.7 (SS), +5.1 (FF) (final stage) | 0 | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
+| top-signoff-31 | top, sign-off's full run on top-final-32 with --record | sign-off, SIGNOFF FAIL (27 passed; clocks: port skew 64.3 ps, electrical: one pin at 116.2 ps) | +23.0 | | +7.7 (SS), +13.0 (FF) | | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
