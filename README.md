@@ -19,8 +19,9 @@ cells in the foot.
 mended: an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table access
 or counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1
 and the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL and
-flow, and the top was laid out again on it in a new run, from the commits after 4005368 that change the top's global
-route and its fill step's clock-layer pass (record 30).
+flow, and the top was laid out again on it in a new run. The layouts were built at commit 0d35c10, whose top flow
+holds back less at global route and lets the fill step's clock-layer pass route with congestion; later commits
+change documents and records only.
 
 - Partition (part-final-12): **SIGNOFF PASS** in part-signoff-30 (28 checks), with every figure equal to release
   1.1's.
