@@ -189,11 +189,12 @@ through 8 chains in 861 cycles and 12 in 3,060, clock layers 89.1% and 91.3%, an
 (top-flat-31): SS setup +6.3 ps, SS hold +7.7 ps, FF setup +199.7 ps, FF hold +3.8 ps, with the views
 never reading better than flat.
 
+CI was rehearsed with ``.ci/run`` in fresh clones with an empty HOME: ci-32 on 4005368 passed in
+12.7 minutes, and ci-33 on 9d6a36a in 9.1 minutes. Later commits change the README and records only.
+
 Not done in this record
 -----------------------
 
 * The top's port skew and the one slew pin (signoff/pending).
 * ``make views``, ``--release`` and ``make signoff`` from an empty build folder on release 1.2.
 * A picture of the top's crossing with the routing of the spine's mouth.
-* CI rehearsal ci-32 ran on 4005368 (12.7 minutes, pass); the later commits change the top's
-  routing scripts and documents only, which CI does not reach.

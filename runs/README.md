@@ -125,3 +125,4 @@ routing.
 | top-final-31 | top, 5% held back at global route, M6 in full | detailed route, 0 violations; final stage stopped in the fill step's clock-layer pass (1 over on M7) | | | +17.0 (global route) | 0 | 0 | | | 30-release-1.2.rst |
 | top-final-32 | top, the clock-layer pass allows congestion at global route | final | +23.0 (final stage) | | +7.7 (SS), +5.1 (FF) (final stage) | 0 | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
 | top-signoff-31 | top, sign-off's full run on top-final-32 with --record | sign-off, SIGNOFF FAIL (27 passed; clocks: port skew 64.3 ps, electrical: one pin at 116.2 ps) | +23.0 | | +7.7 (SS), +13.0 (FF) | | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
+| ci-33 | CI rehearsal of 9d6a36a: .ci/run from a fresh clone, empty HOME, ci-32's cache | CI, exit 0 (9.1 min) | | | | | | | | 30-release-1.2.rst |
