@@ -12,6 +12,17 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 # are the stacks down to the pins
 export CLOCK_ECO_RUN_UM = 2
 
+# Port registers more than this (ps) ahead of their clock's mean at either corner, by sign-off's
+# measure, get delay stages on their clock pins in the ECO (port_skew.tcl), 15 ps under sign-off's
+# limit of 50 ps for the wires that the ECO changes
+export FINAL_ECO_PORT_SKEW = 35
+
+# Load pins over this slew (ps) at SS, more than FINAL_ECO_SLEW_SPAN (um) from their driver, get a
+# buffer halfway in the ECO. The threshold swaps aim for 85 ps on short nets; the next pins on
+# top-final-32 read 88.9 ps, on nets of 20 um or less.
+export FINAL_ECO_SLEW_TARGET = 90
+export FINAL_ECO_SLEW_SPAN = 20
+
 # Hold that the ECO's repair and delay stages aim for (ps), as the threshold swaps do
 export FINAL_ECO_HOLD_MARGIN = 5
 

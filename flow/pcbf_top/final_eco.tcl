@@ -1,4 +1,5 @@
-# Hold and setup repair and wide M6 on the long wires, an ECO on the routed top (PRE_FINAL_REPORT_TCL)
+# Port skew, hold, setup and slew repair and wide M6 on the long wires, an ECO on the routed top
+# (PRE_FINAL_REPORT_TCL)
 #
 # Port budgets. The stage's SDC holds the reference registers that write_sdc froze after the tree;
 # they are first set to those that sign-off's SDC helper chooses on these wires (port_reference.tcl).
@@ -14,6 +15,11 @@
 #   2. then, with the aged clock derate of sign-off's slow corner, BUFx2 stages on the data pin of
 #      each endpoint still short of that margin at SS, as many as its setup slack at SS allows.
 #   3. then setup at SS with that derate, by sizing and buffering (repair_timing -setup).
+#
+# Port skew and slew. Before the hold repair, each port register clocked more than
+# FINAL_ECO_PORT_SKEW ps ahead of its clock's mean, by sign-off's measure, gets delay stages on its
+# clock pin (port_skew.tcl); after the setup repair, a load pin whose slew a long wire sets gets a
+# buffer halfway along (step 4 below).
 #
 # Long wires. Repair at global route cuts long wires with buffers, but none can stand between the
 # vertical channel's mouth and the foot: u_part1 reaches down to the core's edge, and the 2.16 um
@@ -88,6 +94,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# 0. Port registers clocked early, with sign-off's measure (port_skew.tcl)
+source $::env(TOP_FLOW)/port_skew.tcl
+set port_skew_stages [port_skew_repair]
+utl::report "final_eco: $port_skew_stages port skew stages"
+final_eco_report "port skew stages added"
+
 # 1. Hold on the flow's view
 set_dont_use $::env(DONT_USE_CELLS)
 set margin $::env(FINAL_ECO_HOLD_MARGIN)
@@ -145,6 +157,60 @@ set_timing_derate -late -clock -cell_delay $::aged_clock_derate
 repair_timing -setup -setup_margin $::env(FINAL_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
 set_timing_derate -late -clock -cell_delay $::flow_clock_derate
 final_eco_report "setup repaired"
+
+# 4. Load pins over FINAL_ECO_SLEW_TARGET at SS on the extracted wires, more than
+# FINAL_ECO_SLEW_SPAN um from their driver, get a BUFx4 halfway between the two. The threshold
+# swaps later speed up the drivers of short nets (VT_SWAP_SLEW_TARGET), but on a long net the
+# wire's own delay sets the slew, so a faster driver helps little: on top-final-32, place11215/A
+# read 116.2 ps at SS, at the far end of 69 um (19.3 fF of wire) from an INVx4 in the crossing,
+# against sign-off's 100 ps, and with that driver at INVx5 to INVx13 in SLVT it read 110.2 to
+# 100.2 ps (runs/31-port-skew.rst).
+set slew_target $::env(FINAL_ECO_SLEW_TARGET)
+set slew_span [ord::microns_to_dbu $::env(FINAL_ECO_SLEW_SPAN)]
+set slew_pins {}
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    lappend slew_pins [list $iterm $slew $pin]
+  }
+}
+set slew_buffers 0
+foreach entry $slew_pins {
+  lassign $entry iterm slew pin
+  set name [get_full_name $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    utl::report [format "final_eco: slew %s %.1f ps, from a port, left" $name $slew]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $slew_span} {
+    utl::report [format "final_eco: slew %s %.1f ps, %.1f um from its driver, left to the threshold\
+      swaps" $name $slew [ord::dbu_to_microns $distance]]
+    continue
+  }
+  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+                  [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  set buffer final_eco_slew_$slew_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+    -location $location -buffer_name $buffer -net_name ${buffer}_net
+  utl::report [format "final_eco: slew %s %.1f ps, %.1f um from %s: %s at %.1f, %.1f um" $name \
+    $slew [ord::dbu_to_microns $distance] [[$driver getInst] getName] $buffer {*}$location]
+  incr slew_buffers
+}
+utl::report "final_eco: $slew_buffers buffers on long nets for slew"
+final_eco_report "slew buffers added"
 
 # New cells are placed near their pins, the routed ones keep their places
 foreach {inst master} $locked {

@@ -23,7 +23,7 @@ pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_
 	flow/scripts/clock_arrival.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/grt_prepare.tcl flow/pcbf_top/fastroute.tcl \
 	flow/pcbf_top/partition_view.tcl
-pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl \
+pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl flow/pcbf_top/port_skew.tcl \
 	flow/pcbf_top/fill.tcl flow/pcbf_top/clock_layers_eco.tcl flow/pcbf_top/port_reference.tcl /opt/signoff/sdc.tcl \
 	flow/pcbf_top/net_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
 	flow/scripts/clock_arrival.tcl flow/scripts/extract_spef.tcl
