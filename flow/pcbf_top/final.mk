@@ -17,6 +17,10 @@ export CLOCK_ECO_RUN_UM = 2
 # limit of 50 ps for the wires that the ECO changes
 export FINAL_ECO_PORT_SKEW = 35
 
+# Hold uncertainty over the clock's (ps) at the clock pins of the registers that took those stages,
+# in the ECO's hold repair, for the stages' wires that the ECO does not time
+export FINAL_ECO_STAGED_HOLD = 8
+
 # Load pins over this slew (ps) at SS, more than FINAL_ECO_SLEW_SPAN (um) from their driver, get a
 # buffer halfway in the ECO. The threshold swaps aim for 85 ps on short nets; the next pins on
 # top-final-32 read 88.9 ps, on nets of 20 um or less.

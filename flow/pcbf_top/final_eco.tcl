@@ -94,16 +94,59 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Largest distance between a net's pins along either axis, in database units
+proc final_eco_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 # 0. Port registers clocked early, with sign-off's measure (port_skew.tcl)
 source $::env(TOP_FLOW)/port_skew.tcl
 set port_skew_stages [port_skew_repair]
 utl::report "final_eco: $port_skew_stages port skew stages"
 final_eco_report "port skew stages added"
 
-# 1. Hold on the flow's view
+# 1. Hold on the flow's view. The clock pins of the registers that took port skew stages get
+# FINAL_ECO_STAGED_HOLD ps more hold uncertainty than their clock for this repair: the ECO times
+# the stages' new nets without wires and before they are placed, and on a trial the scan paths into
+# those registers lost 8 ps of hold at the fast corner between this repair and the routed database
+# (runs/31-port-skew.rst).
 set_dont_use $::env(DONT_USE_CELLS)
 set margin $::env(FINAL_ECO_HOLD_MARGIN)
+set staged_pins {}
+if {[llength $::port_skew_staged] > 0} {
+  set staged_pins [get_pins $::port_skew_staged]
+  set sdc_file [open $::env(RESULTS_DIR)/6_1_fill.sdc]
+  set sdc [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) clk$} $sdc -> clock_hold]} {
+    error "final_eco: no hold uncertainty of clk in 6_1_fill.sdc"
+  }
+  set_clock_uncertainty -hold [expr {$clock_hold + $::env(FINAL_ECO_STAGED_HOLD)}] $staged_pins
+}
 repair_timing -hold -hold_margin $margin -verbose
+if {[llength $staged_pins] > 0} {
+  unset_clock_uncertainty -hold $staged_pins
+}
 final_eco_report "hold repaired"
 
 # 2. Endpoints short of the margin at SS with the aged clock derate. Input ports need no margin of
@@ -159,7 +202,10 @@ set_timing_derate -late -clock -cell_delay $::flow_clock_derate
 final_eco_report "setup repaired"
 
 # 4. Load pins over FINAL_ECO_SLEW_TARGET at SS on the extracted wires, more than
-# FINAL_ECO_SLEW_SPAN um from their driver, get a BUFx4 halfway between the two. The threshold
+# FINAL_ECO_SLEW_SPAN um from their driver, get a BUFx4 halfway between the two. The nets longer
+# than LONG_WIRE_SPAN take the wide M6 rule below instead: on a trial, the halfway points of three
+# of them lay under u_part1, where no row is, and legalizing moved those buffers 86 um away
+# (runs/31-port-skew.rst). The threshold
 # swaps later speed up the drivers of short nets (VT_SWAP_SLEW_TARGET), but on a long net the
 # wire's own delay sets the slew, so a faster driver helps little: on top-final-32, place11215/A
 # read 116.2 ps at SS, at the far end of 69 um (19.3 fF of wire) from an INVx4 in the crossing,
@@ -174,9 +220,16 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *] {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-    lappend slew_pins [list $iterm $slew $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
   }
+  if {[final_eco_net_span $net] > [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]} {
+    utl::report [format "final_eco: slew %s %.1f ps, on a long wire, left to the wide M6 rule" \
+      [get_full_name $pin] $slew]
+    continue
+  }
+  lappend slew_pins [list $iterm $slew $pin]
 }
 set slew_buffers 0
 foreach entry $slew_pins {
@@ -232,31 +285,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($dx, $dy) > $span} {
+  if {[final_eco_net_span $net] > $span} {
     lappend long $net
-    utl::report [format "final_eco: long wire %s, pins %.1f um by %.1f um apart" [$net getName] \
-      [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
+    utl::report [format "final_eco: long wire %s, pins %.1f um apart" [$net getName] \
+      [ord::dbu_to_microns [final_eco_net_span $net]]]
   }
 }
 if {[llength $long] > 0} {

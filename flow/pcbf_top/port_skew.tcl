@@ -112,6 +112,9 @@ proc port_skew_distances {label} {
 
 set ::port_skew_registers [port_skew_registers]
 
+# Clock pins of the registers that took stages, for the ECO's hold repair
+set ::port_skew_staged {}
+
 proc port_skew_repair {} {
   set limit $::env(FINAL_ECO_PORT_SKEW)
   set stage_master $::env(CLOCK_DELAY_CELL)
@@ -158,6 +161,9 @@ proc port_skew_repair {} {
     dict for {pin entry} $wanted {
       lassign $entry clock stages
       dict set taken $pin [list $clock [dict get $distances $clock slow $pin] $stages]
+      if {[lsearch -exact $::port_skew_staged $pin] < 0} {
+        lappend ::port_skew_staged $pin
+      }
       set sta_pin [get_pins $pin]
       lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found x y
       set location [list [expr {[ord::dbu_to_microns $x] + 1.0}] [ord::dbu_to_microns $y]]
@@ -165,7 +171,11 @@ proc port_skew_repair {} {
         set name port_skew_$added
         insert_buffer -buffer_cell $stage_master -load_pins [list $sta_pin] -location $location \
           -buffer_name $name -net_name ${name}_net
-        [[ord::get_db_block] findNet ${name}_net] setSigType CLOCK
+        # The command appends a number to both names; the new net drives the clock pin
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        if {[$net getSigType] ne "CLOCK"} {
+          $net setSigType CLOCK
+        }
         incr added
       }
     }
