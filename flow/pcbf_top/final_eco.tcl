@@ -35,8 +35,8 @@
 # 15.5 fF, and their far ends read 122 to 131 ps; at three times, one of them took a 111 um detour on
 # M7 and read 178 ps (runs/27-port-reference.rst).
 #
-# Only new cells are placed; the nets of placed cells and the long nets are routed again, and the
-# rest keep their wires.
+# Only new cells are placed; the nets of placed cells are routed again, then the long nets alone,
+# and the rest keep their wires.
 
 source $::env(SCRIPTS)/eco_route.tcl
 
@@ -291,18 +291,29 @@ foreach net [$block getNets] {
       [ord::dbu_to_microns [final_eco_net_span $net]]]
   }
 }
+
+global_route -end_incremental
+set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_drc.rpt final_eco]
+if {$violations > 0} {
+  error "final_eco: $violations detailed routing violations remain"
+}
+
+# The long wires take the rule and are routed again alone, once the rest is routed. Routed in one
+# pass with the ECO's 999 other nets on top-final-34, two of the five ran 88 um and 36 um of M7
+# jogs inside the 2.16 um margin and read 155.3 ps and 99.9 ps at SS on the final stage's
+# extraction; on top-final-32, routed with 71 other nets, none had a jog (runs/31-port-skew.rst).
 if {[llength $long] > 0} {
+  global_route -start_incremental
   create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.064}
   foreach net $long {
     assign_ndr -ndr long_wire_m6 -net [$net getName]
   }
   eco_route_again $long
+  global_route -end_incremental
+  set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_long_drc.rpt final_eco_long]
+  if {$violations > 0} {
+    error "final_eco: $violations detailed routing violations remain after the long wires"
+  }
 }
 utl::report "final_eco: [llength $long] long nets on wide M6"
-
-global_route -end_incremental
-set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_drc.rpt final_eco]
 eco_fill
-if {$violations > 0} {
-  error "final_eco: $violations detailed routing violations remain"
-}
