@@ -30,15 +30,13 @@
 # resistance: on a copy of top-final-5's routed database these four pins then read 70.2 to 71.6 ps
 # on the flow's extraction, and detailed routing closed with no violation
 # (runs/24-top-final-eco.rst). Every signal net whose pins lie more than LONG_WIRE_SPAN um apart
-# along either axis takes the rule and is routed again, alone, after the ECO's other nets. The rule
-# keeps 0.16 um, five times the layer's spacing. At the layer's 0.032 um, two of these wires ran side
-# by side on one build, their coupling rose from 4.6 to 15.5 fF, and their far ends read 122 to
-# 131 ps; at three times, routed with the ECO's other nets, one of them took a 111 um detour on M7
-# and read 178 ps (runs/27-port-reference.rst). Routed alone, the five have the margin to
-# themselves, and 0.16 um is the least gap that they kept on top-final-32 (runs/31-port-skew.rst).
+# along either axis takes the rule and is routed again. The rule keeps twice the layer's spacing: at
+# its 0.032 um, two of these wires ran side by side on one build, their coupling rose from 4.6 to
+# 15.5 fF, and their far ends read 122 to 131 ps; at three times, one of them took a 111 um detour on
+# M7 and read 178 ps (runs/27-port-reference.rst).
 #
-# Only new cells are placed; the nets of placed cells are routed again, then the long nets alone,
-# and the rest keep their wires.
+# Only new cells are placed; the nets of placed cells and the long nets are routed again, and the
+# rest keep their wires.
 
 source $::env(SCRIPTS)/eco_route.tcl
 
@@ -280,9 +278,7 @@ foreach {inst master} $locked {
 }
 check_placement -verbose
 
-# Long wires. The detailed router learns a net's rule when it first reads the net in a session,
-# so the rule is assigned ahead of the first detailed route: on top-final-35, assigned only ahead
-# of the second, the five were routed at the layer's default width and read 119.0 to 203.9 ps.
+# Long wires
 set span [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]
 set long {}
 foreach net [$block getNets] {
@@ -296,31 +292,17 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $long] > 0} {
-  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.16}
+  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.064}
   foreach net $long {
     assign_ndr -ndr long_wire_m6 -net [$net getName]
   }
+  eco_route_again $long
 }
+utl::report "final_eco: [llength $long] long nets on wide M6"
 
 global_route -end_incremental
 set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_drc.rpt final_eco]
+eco_fill
 if {$violations > 0} {
   error "final_eco: $violations detailed routing violations remain"
 }
-
-# The long wires are routed again alone, once the rest is routed. Routed in one pass with the
-# ECO's 999 other nets on top-final-34, two of the five ran 88 um and 36 um of M7 jogs inside the
-# 2.16 um margin and read 155.3 ps and 99.9 ps at SS on the final stage's extraction; on
-# top-final-32, routed with 71 other nets, none had a jog, and the five lay 0.16 to 0.35 um apart
-# with 16.8 to 19.2 fF of wire each (runs/31-port-skew.rst). Their rule keeps that 0.16 um.
-if {[llength $long] > 0} {
-  global_route -start_incremental
-  eco_route_again $long
-  global_route -end_incremental
-  set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_long_drc.rpt final_eco_long]
-  if {$violations > 0} {
-    error "final_eco: $violations detailed routing violations remain after the long wires"
-  }
-}
-utl::report "final_eco: [llength $long] long nets on wide M6"
-eco_fill
