@@ -6,8 +6,8 @@ Release 1.2 (not signed off)
 
 Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
 rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
-and flow. Record 30 gives the fault, the mend, the runs and their figures. The partition signs off;
-the top does not yet (below), so release 1.1 stays the signed-off release.
+and flow. Records 30 and 31 give the fault, the mend, the runs and their figures. The partition
+signs off; the top does not yet (below), so release 1.1 stays the signed-off release.
 
 What changed
 ~~~~~~~~~~~~
@@ -21,13 +21,21 @@ What changed
 * ECO 1 is part of the RTL, and the top is a new layout: every cell of the top has a new place, so
   its netlist, SPEF, GDS and timing views all change. Ports, pins, outline, partitions and scan
   chains keep their order and lengths. ``INFO`` still reads version 2.
+* The top's final stage measures port skew as sign-off does and puts 266 BUFx2 stages on the
+  clock pins of the 141 port registers that the tree left more than 35 ps early, most of them the
+  sample stream's input registers by the notch; it also puts a buffer halfway along four nets of
+  63 to 85 um whose far ends read over 90 ps of slew (top-final-34).
 
 Known limits
 ~~~~~~~~~~~~
 
-* The top misses two sign-off limits in top-signoff-31, both listed in signoff/pending: port skew
-  of ``clk`` at SS is 64.3 ps against 50 ps, and one data pin in the spine reads 116.2 ps of slew
-  against 100 ps. No hand-over package has been written from this top.
+* The top misses one sign-off limit in top-signoff-32, listed in signoff/pending: ``wire21505/A``,
+  the far end of one of the five long wires in the margin under ``u_part1``, reads 155.3 ps of
+  slew at SS against 100 ps, since the final stage's detailed route ran that wire with M7 jogs. No
+  hand-over package has been written from this top.
+* The top's non-leaf clock wire on M6-M7 is 85.8% against at least 85% (checks-32), closer to the
+  limit than release 1.0's 92.0% (record 27). The port skew stages make short nets non-leaf (486
+  non-leaf clock nets in all), and 600 of the 682 um off those layers are pieces of 2 um or less.
 * Every SRAM and register file of both levels is timed and powered from the kit's fakeram and
   fakeregfile views, which are characterised at one point only (0.7 V, 25 C), with setup and hold
   of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are

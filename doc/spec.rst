@@ -781,6 +781,12 @@ At both levels clock nets are held to 60 ps of slew and data nets to 100 ps.
 At least 85% of the routed non-leaf clock wire must lie on the level's own
 clock layers, which are M5 and M6 in a partition and M6 and M7 at the top.
 
+The registers on the top's port paths are clocked within 50 ps of their
+clock's mean arrival at every corner. The mean counts every register of that
+clock, and each register's arrival lies midway between its early and late
+latency. Where the tree leaves one more than 35 ps early, the final stage puts
+buffers on its clock pin beside it.
+
 Power grid
 ----------
 

@@ -136,9 +136,96 @@ and 20.7 ps, and two pins over 90 ps of slew: ``wire21505/A`` at 155.3 ps and ``
 99.9 ps. Both are the far ends of long wires under ``u_part1``. In the DEF, inside the 2.16 um margin,
 their nets ran 87.6 um and 35.6 um of M7 beside their M6; on top-final-32 none of the five long wires
 had any M7 there. They had been routed in one pass with the ECO's 999 other nets, against 71 on
-top-final-32. The long wires are now routed again alone, once the rest is routed.
+top-final-32. That led to top-final-35 and top-final-36 below.
 
-so34 ran ``signoff run`` on a copy of top-final-34, in a clone of 4056896 whose pending list kept
-only the slew rows. Every check that had ended when this record was written passed except
-``electrical``, which failed on ``wire21505/A`` alone (151.6 ps at TT, 150.5 ps at FF, 155.3 ps at
-SS); ``clocks`` passed.
+so34 ran ``signoff run -j 6`` on a copy of top-final-34, in a clone of 4056896 whose pending list
+kept only the two slew rows: SIGNOFF FAIL, 29 checks passed, ``electrical`` failed on
+``wire21505/A`` alone (155.3 ps at SS, 151.6 ps at TT, 150.5 ps at FF). ``clocks`` passed with it
+(port skew within 50 ps at every corner), as did ``slack`` (setup +16.8 ps, hold +12.3 ps), drc, lvs,
+equiv, ir, gatesim, bench, coverage and mutants; cell area 3,519.9 um2, power 432.46 mW.
+
+top-final-35 routed the long wires again alone after the ECO's other nets, with their rule
+created and assigned only then. The five came out straight on M6 inside the margin, but the DEF
+gives their M6 segments no extension, where top-final-32's and top-final-34's carry 80 nm, half the
+rule's width, and three of them lay 0.064 um apart centre to centre, closer than the rule's width
+allows, so at least those three were routed narrower than the rule. Those three read 119.0 to
+203.9 ps at SS with 26.2 to 38.8 fF of wire (16.8 to 19.2 fF on top-final-32); the other two read
+61.5 and 61.8 ps, as on top-final-32. The scan links among them left setup at -22.7 ps on the flow's
+timing. The likely cause, not shown apart from this run: the detailed router had read these nets in
+the session's first route, before they had a rule, and did not read it afterwards.
+
+top-final-36 (869b164) assigned the rule ahead of the first route, at 0.16 um of spacing (the least
+gap between the five on top-final-32) in place of 0.064 um, kept the five's old wires through the
+first pass and routed them again alone in the second. The first pass's detailed route stood at 8
+violations (M5 end-of-line and spacing, two of M6 spacing) from its 6th iteration to its 17th, and
+was stopped in its 18th, about 50 minutes into the route.
+
+Both changes were taken back: final_eco.tcl is again as at 4056896, and the build is top-final-34,
+restored from the copy that so34 had run on (the final stage's digest is the same, so make left it
+as it was).
+
+Sign-off of top-final-34
+------------------------
+
+top-signoff-32 (``signoff run -j 6 --record`` on top-final-34, from this checkout): SIGNOFF OPEN,
+28 checks passed and ``electrical`` open, failed on ``wire21505/A`` alone, the pin that
+signoff/pending lists; ``record`` was not compared, since the run wrote the figures.
+runs/signoff.csv holds its pcbf_top rows.
+
+.. list-table:: The top against record 30's build
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-31 (top-final-32)
+     - top-signoff-32 (top-final-34)
+   * - Setup at SS, TT, FF (ps)
+     - +23.0, +161.2, +199.7
+     - +16.8, +153.2, +205.2
+   * - Hold at SS, TT, FF (ps)
+     - +7.7, +20.4, +13.0
+     - +23.0, +18.9, +12.3
+   * - Port skew of ``clk`` at SS, TT, FF (ps)
+     - 64.3 (missed), 48.3, 40.9
+     - 32.1, 21.8, 20.7
+   * - Worst data pin slew at SS (ps)
+     - 116.2 (``place11215/A``, missed)
+     - 155.3 (``wire21505/A``, missed)
+   * - Worst clock pin slew at TT (ps)
+     - 48.1
+     - 48.3
+   * - Cells, cell area (um2)
+     - 29,112, 3,481.5
+     - 29,639, 3,519.9
+   * - Power at TT (mW), IR drop
+     - 431.94, 1.72%
+     - 432.46, 1.72%
+
+Setup now binds on ``m_axis_tready`` into ``u_out_stream/count[3]`` at SS, and hold at FF on scan
+paths into the staged ingest registers (``u_ingest/input_data[86]/SI``). Setup, hold and power rest
+on the memories' typical-only views and are estimates.
+
+Own checks
+----------
+
+checks-32 (``make -k check-floorplan-part check-floorplan-top final-checks THREADS=4`` on
+part-final-12 and top-final-34): every check passed. SLVT 14.9% (9,559 of 64,094) and 12.0%
+(3,558 of 29,639); channels 11.93 um; the four-state reset check 384 cycles with no unknown control
+output; scan shift through 8 chains in 861 cycles and 12 in 3,060; clock layers 89.1% and 85.8%;
+flat timing (top-flat-32) SS setup +6.3 ps, SS hold +9.1 ps, FF setup +205.2 ps, FF hold +3.8 ps,
+with the views never reading better than flat.
+
+The top's clock layers fell from 91.3% to 85.8%, 0.8 points over the limit. The port skew stages
+make 266 more short nets non-leaf (486 non-leaf clock nets against 220), and 600 of the 682 um off
+M6-M7 are pieces of 2 um or less down to pins.
+
+Open
+----
+
+* ``wire21505/A`` (signoff/pending). The long wires need a route that keeps them straight and
+  apart on M6 whatever else the ECO routes. Two ways were tried and taken back (top-final-35 and
+  top-final-36). trial-final-2 TRIAL_FINAL_2
+* The tree stage still balances port registers against their own mean; the final stage now mends
+  what that leaves. Moving sign-off's measure into clock_trunk.tcl lays the top out again from
+  the tree.
+* ``make views``, ``--release`` and ``make signoff`` from an empty build folder have not been run
+  on release 1.2.

@@ -126,3 +126,12 @@ routing.
 | top-final-32 | top, the clock-layer pass allows congestion at global route | final | +23.0 (final stage) | | +7.7 (SS), +5.1 (FF) (final stage) | 0 | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
 | top-signoff-31 | top, sign-off's full run on top-final-32 with --record | sign-off, SIGNOFF FAIL (27 passed; clocks: port skew 64.3 ps, electrical: one pin at 116.2 ps) | +23.0 | | +7.7 (SS), +13.0 (FF) | | 0 | 29,112 | 3,481.5 | 30-release-1.2.rst |
 | ci-33 | CI rehearsal of 9d6a36a: .ci/run from a fresh clone, empty HOME, ci-32's cache | CI, exit 0 (9.1 min) | | | | | | | | 30-release-1.2.rst |
+| skew-study-31 | top, sign-off's SS timing session on top-final-32: port skew by sign-off's measure, and stages, cell swaps and driver sizes tried without routing | study | | | | | | | | 31-port-skew.rst |
+| trial-final-1 | top, the final stage's report step on a copy of the build: port skew stages and slew buffers as first written | final (timed like sign-off afterwards) | +3.95 | | +10.6 (SS), +2.8 (FF) | | 0 | | | 31-port-skew.rst |
+| top-final-33 | top, final ECO with port skew stages | final stage stopped in the ECO (a net looked up by the name given to insert_buffer) | | | | | | | | 31-port-skew.rst |
+| top-final-34 | top, final ECO at 4056896: port skew stages, more hold uncertainty on the staged registers, slew buffers off the long wires | final | +14.2 (final stage) | | +23.0 (SS), +3.9 (FF) (final stage) | 0 | 0 | 29,639 | 3,519.9 | 31-port-skew.rst |
+| so34 | top, sign-off's full run on a copy of top-final-34, pending list with the slew rows only | sign-off, SIGNOFF FAIL (29 passed; electrical: wire21505/A at 155.3 ps) | +16.8 | | +23.0 (SS), +12.3 (FF) | | 0 | 29,639 | 3,519.9 | 31-port-skew.rst |
+| top-final-35 | top, the long wires routed again alone after the ECO's other nets, their rule assigned then | final, the five at default width (119.0 to 203.9 ps) | -22.7 (final stage) | | +22.8 (SS), +3.5 (FF) (final stage) | 0 | 0 | | | 31-port-skew.rst |
+| top-final-36 | top, the long wires' rule at 0.16 um assigned ahead of the first route | final stage stopped: the ECO's first detailed route at 8 violations from its 6th iteration to its 17th | | | | | 8 | | | 31-port-skew.rst |
+| top-signoff-32 | top, sign-off's full run on top-final-34 with --record | sign-off, SIGNOFF OPEN (28 passed; electrical open: wire21505/A at 155.3 ps, in signoff/pending) | +16.8 | | +23.0 (SS), +12.3 (FF) | | 0 | 29,639 | 3,519.9 | 31-port-skew.rst |
+| checks-32 | own checks on part-final-12 and top-final-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 31-port-skew.rst |
