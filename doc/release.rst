@@ -31,7 +31,7 @@ Known limits
 
 * The top misses one sign-off limit in top-signoff-32, listed in signoff/pending: ``wire21505/A``,
   the far end of one of the five long wires in the margin under ``u_part1``, reads 155.3 ps of
-  slew at SS against 100 ps, since the final stage's detailed route ran that wire with M7 jogs. No
+  slew at SS against 100 ps, where the final stage's detailed route ran that wire with M7 jogs. No
   hand-over package has been written from this top.
 * The top's non-leaf clock wire on M6-M7 is 85.8% against at least 85% (checks-32), closer to the
   limit than release 1.0's 92.0% (record 27). The port skew stages make short nets non-leaf (486

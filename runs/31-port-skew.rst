@@ -218,12 +218,20 @@ The top's clock layers fell from 91.3% to 85.8%, 0.8 points over the limit. The 
 make 266 more short nets non-leaf (486 non-leaf clock nets against 220), and 600 of the 682 um off
 M6-M7 are pieces of 2 um or less down to pins.
 
+CI was rehearsed with ``.ci/run`` in a fresh clone with an empty HOME: ci-35 on 75544bc passed in
+12.2 minutes. Later commits change documents and records only.
+
 Open
 ----
 
 * ``wire21505/A`` (signoff/pending). The long wires need a route that keeps them straight and
   apart on M6 whatever else the ECO routes. Two ways were tried and taken back (top-final-35 and
-  top-final-36). trial-final-2 TRIAL_FINAL_2
+  top-final-36). trial-final-2 ran the report step on a copy of top-final-34's build, at 4 threads,
+  with the rule at 0.16 um assigned ahead of the first route and the five's wires destroyed in the
+  first pass as well: the first pass ended with no violation in its 22nd iteration, and the second,
+  the five alone, began at 587 violations and was stopped there when this record closed. Ways not
+  yet tried: the rule at 0.064 um assigned ahead of the first route with the five routed alone in a
+  second pass, and the ECO's other nets routed with the five's wires of the routed database held.
 * The tree stage still balances port registers against their own mean; the final stage now mends
   what that leaves. Moving sign-off's measure into clock_trunk.tcl lays the top out again from
   the tree.

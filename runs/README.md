@@ -135,3 +135,5 @@ routing.
 | top-final-36 | top, the long wires' rule at 0.16 um assigned ahead of the first route | final stage stopped: the ECO's first detailed route at 8 violations from its 6th iteration to its 17th | | | | | 8 | | | 31-port-skew.rst |
 | top-signoff-32 | top, sign-off's full run on top-final-34 with --record | sign-off, SIGNOFF OPEN (28 passed; electrical open: wire21505/A at 155.3 ps, in signoff/pending) | +16.8 | | +23.0 (SS), +12.3 (FF) | | 0 | 29,639 | 3,519.9 | 31-port-skew.rst |
 | checks-32 | own checks on part-final-12 and top-final-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 31-port-skew.rst |
+| ci-35 | CI rehearsal of 75544bc: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (12.2 min) | | | | | | | | 31-port-skew.rst |
+| trial-final-2 | top, the report step on a copy of top-final-34: the long wires at 0.16 um, their rule ahead of the first route, destroyed in both passes | final stage stopped: first pass 0 violations (22nd iteration), second pass at 587 after its first iteration | | | | | 587 | | | 31-port-skew.rst |
