@@ -10,13 +10,11 @@
 # 2 um are the stacks down to the cells' pins and stay.
 #
 # Each non-leaf clock net with a run longer than CLOCK_ECO_RUN_UM off M6-M7 loses its wires and is
-# routed again, globally with every layer below M6 closed to it, then by the detailed router. Only
-# those nets are routed again, and nothing is placed. The partition's pass, which routed all the
+# routed again, globally with every layer below M6 closed to it, then by the detailed router in
+# fill.tcl, with the long wires of long_wires.tcl. Only those nets are routed again, and nothing is
+# placed. The partition's pass, which routed all the
 # non-leaf nets again after global routing, overfilled one gcell in the foot and crashed the global
-# router here (runs/23-part-pass-top-fixes.rst), so this pass takes only the nets that need it, and
-# any violation that the detailed router leaves stops the stage.
-
-source $::env(SCRIPTS)/eco_route.tcl
+# router here (runs/23-part-pass-top-fixes.rst), so this pass takes only the nets that need it.
 
 set block [ord::get_db_block]
 set clock_layers {M6 M7}
@@ -115,12 +113,8 @@ if {[llength $chosen] > 0} {
 
   # With the lower layers closed, the 23 nets' route on top-final-31 ended with one gcell edge of M7
   # over capacity by one track and stopped the stage (GRT-0116), as on a trial of record 29. The
-  # detailed router judges the wires, and any violation that it leaves stops the stage below.
+  # detailed router judges the wires (fill.tcl), and any violation that it leaves stops the stage.
   global_route -allow_congestion -verbose
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set violations [eco_detailed_route $::env(REPORTS_DIR)/clock_layers_eco_drc.rpt clock_layers_eco]
-  if {$violations > 0} {
-    error "clock_layers_eco: $violations detailed routing violations remain"
-  }
 }

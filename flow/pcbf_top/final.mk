@@ -1,6 +1,7 @@
 # Finishing of pcbf_top
 
-# The non-leaf clock nets on the clock layers (clock_layers_eco.tcl), in the fill step's session
+# The long wires past u_part1 on a wide M6 rule (long_wires.tcl) and the non-leaf clock nets on the
+# clock layers (clock_layers_eco.tcl), in the fill step's session
 export POST_DENSITY_FILL_TCL = $(TOP_FLOW)/fill.tcl
 
 # Net names apart from instance names, an ECO for hold, setup and the long wires past u_part1

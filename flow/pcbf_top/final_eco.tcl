@@ -1,4 +1,4 @@
-# Port skew, hold, setup and slew repair and wide M6 on the long wires, an ECO on the routed top
+# Port skew, hold, setup and slew repair, an ECO on the routed top that keeps the long wires
 # (PRE_FINAL_REPORT_TCL)
 #
 # Port budgets. The stage's SDC holds the reference registers that write_sdc froze after the tree;
@@ -21,22 +21,14 @@
 # clock pin (port_skew.tcl); after the setup repair, a load pin whose slew a long wire sets gets a
 # buffer halfway along (step 4 below).
 #
-# Long wires. Repair at global route cuts long wires with buffers, but none can stand between the
-# vertical channel's mouth and the foot: u_part1 reaches down to the core's edge, and the 2.16 um
-# margin under it has no rows. Five nets cross there on M6, about 172 um from buffer to buffer
-# (rst_n into the foot, and scan links between the centre and the foot), and four of their repeater
-# inputs read 145.9 to 148.9 ps at SS against the 100 ps limit in run top-signoff-5. A wire 0.16 um
-# wide, the next width that the layer's width table allows after 0.032, has a fifth of the
-# resistance: on a copy of top-final-5's routed database these four pins then read 70.2 to 71.6 ps
-# on the flow's extraction, and detailed routing closed with no violation
-# (runs/24-top-final-eco.rst). Every signal net whose pins lie more than LONG_WIRE_SPAN um apart
-# along either axis takes the rule and is routed again. The rule keeps twice the layer's spacing: at
-# its 0.032 um, two of these wires ran side by side on one build, their coupling rose from 4.6 to
-# 15.5 fF, and their far ends read 122 to 131 ps; at three times, one of them took a 111 um detour on
-# M7 and read 178 ps (runs/27-port-reference.rst).
+# Long wires. The nets that cross the margin under u_part1 took their wide M6 rule and were routed
+# alone in the fill step's session (long_wires.tcl). This ECO keeps their wires: the nets and their
+# cells are dont_touch through the repairs, their cells stay where they are, and the detailed route
+# leaves their wires unless it must mend a violation on them, with the rule, which its first read of
+# the database gives it. Their M6 and M7 wire in the margin is reported after the route.
 #
-# Only new cells are placed; the nets of placed cells and the long nets are routed again, and the
-# rest keep their wires.
+# Only new cells are placed; the nets of placed cells are routed again, and the rest keep their
+# wires.
 
 source $::env(SCRIPTS)/eco_route.tcl
 
@@ -94,6 +86,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The long wires of the fill step, held through the repairs
+set long {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "long_wire_m6"} {
+    if {[$net getWire] eq "NULL"} {
+      error "final_eco: long wire [$net getName] has no routed wire"
+    }
+    lappend long $net
+  }
+}
+set long_cells {}
+foreach net $long {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    dict set long_cells [$iterm getInst] 1
+  }
+}
+foreach inst [dict keys $long_cells] {
+  $inst setDoNotTouch 1
+}
+utl::report "final_eco: [llength $long] long wires held, [dict size $long_cells] cells on them"
+
 # Largest distance between a net's pins along either axis, in database units
 proc final_eco_net_span {net} {
   set xs {}
@@ -117,6 +132,14 @@ proc final_eco_net_span {net} {
   }
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Every net longer than LONG_WIRE_SPAN took the rule in the fill step
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && $net ni $long
+      && [final_eco_net_span $net] > [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]} {
+    error "final_eco: [$net getName] spans over $::env(LONG_WIRE_SPAN) um without the long-wire rule"
+  }
 }
 
 # 0. Port registers clocked early, with sign-off's measure (port_skew.tcl)
@@ -278,31 +301,51 @@ foreach {inst master} $locked {
 }
 check_placement -verbose
 
-# Long wires
-set span [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]
-set long {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  if {[final_eco_net_span $net] > $span} {
-    lappend long $net
-    utl::report [format "final_eco: long wire %s, pins %.1f um apart" [$net getName] \
-      [ord::dbu_to_microns [final_eco_net_span $net]]]
-  }
+# The long wires free again for the threshold swaps
+foreach net $long {
+  $net setDoNotTouch 0
 }
-if {[llength $long] > 0} {
-  create_ndr -name long_wire_m6 -width {M6 0.16} -spacing {M6 0.064}
-  foreach net $long {
-    assign_ndr -ndr long_wire_m6 -net [$net getName]
-  }
-  eco_route_again $long
+foreach inst [dict keys $long_cells] {
+  $inst setDoNotTouch 0
 }
-utl::report "final_eco: [llength $long] long nets on wide M6"
 
 global_route -end_incremental
 set violations [eco_detailed_route $::env(REPORTS_DIR)/final_eco_drc.rpt final_eco]
 eco_fill
+
+# Each long wire's M6 and M7 inside the margin under u_part1 (below its lower edge, between its
+# sides), for the log: one straight M6 run and no M7 is the route of the fill step
+set part [$block findInst u_part1]
+set part_box [$part getBBox]
+foreach net $long {
+  set lengths {M6 0 M7 0}
+  set runs 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$shape cget -layer] getName]
+      if {$layer ni {M6 M7} || [$box yMax] > [$part_box yMin] || [$box xMax] < [$part_box xMin] \
+            || [$box xMin] > [$part_box xMax]} {
+        continue
+      }
+      dict incr lengths $layer [$box getLength]
+      if {$layer eq "M6"} {
+        incr runs
+      }
+    }
+  }
+  utl::report [format "final_eco: long wire %s in the margin: M6 %.1f um in %d runs, M7 %.1f um" \
+    [$net getName] [ord::dbu_to_microns [dict get $lengths M6]] $runs \
+    [ord::dbu_to_microns [dict get $lengths M7]]]
+}
+
 if {$violations > 0} {
   error "final_eco: $violations detailed routing violations remain"
 }

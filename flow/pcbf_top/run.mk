@@ -4,7 +4,7 @@ pcbf_top_cores := 4
 
 # Detailed routing took 35 min for its first pass at 4 threads
 pcbf_top_route_cores := 8
-# The final stage routes the long wires again (long_wires.tcl)
+# The final stage routes the long wires again (long_wires.tcl) and runs two ECOs
 pcbf_top_final_cores := 8
 pcbf_top_rtl := rtl/pcbf_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 pcbf_top_views := $(pcbf_part_results)/pcbf_part.lef $(pcbf_part_results)/pcbf_part_slow.lib \
@@ -24,6 +24,7 @@ pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/grt_prepare.tcl flow/pcbf_top/fastroute.tcl \
 	flow/pcbf_top/partition_view.tcl
 pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl flow/pcbf_top/port_skew.tcl \
+	flow/pcbf_top/long_wires.tcl \
 	flow/pcbf_top/fill.tcl flow/pcbf_top/clock_layers_eco.tcl flow/pcbf_top/port_reference.tcl /opt/signoff/sdc.tcl \
 	flow/pcbf_top/net_names.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
 	flow/scripts/clock_arrival.tcl flow/scripts/extract_spef.tcl
