@@ -233,9 +233,9 @@ rises, is now taken ahead of a table access or counter write that waited for the
 phases of the rise, and the waiting access is taken up to one cycle of ``s_axil_aclk`` later than
 in release 1.1 (*Arnsberg-PCBF interface*, sections Resets and Where requests meet). The top is a
 new layout on the same partition, so its netlist, parasitics and timing views differ from release
-1.1's. Its port registers of ``clk`` lie within 32.1 ps of the clock's mean arrival at SS
-(top-signoff-32), against 45.9 ps in release 1.1. Its sign-off is not complete (README, Status),
-and no package has been written from it yet.
+1.1's. Its port registers of ``clk`` lie within 34.3 ps of the clock's mean arrival at SS
+(top-signoff-33), against 45.9 ps in release 1.1. The package of ``make views`` is written from
+top-final-38 (views-33); its views time the functional mode at SS with 2.9 ps of setup slack.
 
 Release 1.1 against release 1.0
 -------------------------------

@@ -1,13 +1,15 @@
 Arnsberg-PCBF releases
 ======================
 
-Release 1.2 (not signed off)
-----------------------------
+Release 1.2
+-----------
 
 Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
 rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
-and flow. Records 30 and 31 give the fault, the mend, the runs and their figures. The partition
-signs off; the top does not yet (below), so release 1.1 stays the signed-off release.
+and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Both levels sign
+off: the partition in part-signoff-30 and the top (top-final-38) in top-signoff-33, SIGNOFF PASS
+with 29 checks, with every own check passing (checks-33). ``make views`` wrote and checked the
+hand-over package from top-final-38 (views-33).
 
 What changed
 ~~~~~~~~~~~~
@@ -24,23 +26,27 @@ What changed
 * The top's final stage measures port skew as sign-off does and puts 266 BUFx2 stages on the
   clock pins of the 141 port registers that the tree left more than 35 ps early, most of them the
   sample stream's input registers by the notch; it also puts a buffer halfway along four nets of
-  63 to 85 um whose far ends read over 90 ps of slew (top-final-34).
+  63 to 85 um whose far ends read over 90 ps of slew, and routes the five long wires under
+  ``u_part1`` on 0.16 um M6 in its fill step, each on one track (top-final-38).
 
 Known limits
 ~~~~~~~~~~~~
 
-* The top misses one sign-off limit in top-signoff-32, listed in signoff/pending: ``wire21505/A``,
-  the far end of one of the five long wires in the margin under ``u_part1``, reads 155.3 ps of
-  slew at SS against 100 ps, where the final stage's detailed route ran that wire with M7 jogs. No
-  hand-over package has been written from this top.
-* The top's non-leaf clock wire on M6-M7 is 85.8% against at least 85% (checks-32), closer to the
+* Setup at SS holds by 2.9 ps at the top (top-signoff-33), on ``scan_in[0]`` into ``u_part0`` in
+  the functional mode, and hold at FF by 12.5 ps. The far end of the long wire to ``wire13722``
+  reads 90.1 ps of slew at SS against 100 ps: that wire climbs 29 um up the vertical channel on M7
+  at the layer's default width after its 172 um of wide M6.
+* The top's non-leaf clock wire on M6-M7 is 86.3% against at least 85% (checks-33), closer to the
   limit than release 1.0's 92.0% (record 27). The port skew stages make short nets non-leaf (486
-  non-leaf clock nets in all), and 600 of the 682 um off those layers are pieces of 2 um or less.
+  non-leaf clock nets in all), and 592.5 of the 655.5 um off those layers are pieces of 2 um or
+  less.
 * Every SRAM and register file of both levels is timed and powered from the kit's fakeram and
   fakeregfile views, which are characterised at one point only (0.7 V, 25 C), with setup and hold
   of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are
   therefore estimates, and chip integration must time the block again with real views of the
   memories.
+* ``make signoff`` has not been run on release 1.2 from an empty build folder; the layouts were
+  built stage by stage as records 30 to 32 give.
 * Those of release 1.1 below, apart from the ECO's cell counts.
 
 Release 1.1

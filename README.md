@@ -9,33 +9,30 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 <img src="runs/pcbf_top-final.png" alt="Final top" width="480">
 
-The picture is the final top of run top-final-34 (record 31): the four partitions in a 2 x 2 array with 11.9 um
+The picture is the final top of run top-final-38 (record 32): the four partitions in a 2 x 2 array with 11.9 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
 cells in the foot.
 
 ## Status
 
-**Release 1.2 is built and not signed off** (records 30 and 31). It is release 1.1 with one fault of the AXI4-Lite
-slave mended: an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table
-access or counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds
-ECO 1 and the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL
-and flow, and the top was laid out again on it in a new run. The partition and the top's stages up to detailed
-routing were built at commit 0d35c10, and the top's final stage at 4056896, whose ECO on the routed top adds delay
-stages on the clock pins of early port registers and buffers on long nets over 90 ps of slew. The flow files at the
-head are those of 4056896: two later changes to the final stage were taken back (record 31).
+**Release 1.2 is signed off** (records 30 to 32). It is release 1.1 with one fault of the AXI4-Lite slave mended:
+an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table access or
+counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1 and
+the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL and flow,
+and the top was laid out again on it in a new run. The partition and the top's stages up to detailed routing were
+built at commit 0d35c10, and the top's final stage at 254d022: its fill step routes the five long wires under
+`u_part1` on their wide M6 rule, and its ECO on the routed top adds delay stages on the clock pins of early port
+registers and buffers on long nets over 90 ps of slew, and keeps the long wires as the fill step routed them.
 
 - Partition (part-final-12): **SIGNOFF PASS** in part-signoff-30 (28 checks), with every figure equal to release
   1.1's.
-- Top (top-final-34): **SIGNOFF OPEN** in top-signoff-32 (with `--record`): 28 checks passed, and `electrical`
-  is open on the one miss that signoff/pending lists: `wire21505/A`, the far end of one of the five long wires under `u_part1`, reads
-  155.3 ps of slew at SS against 100 ps, where the final stage's detailed route ran that wire with 87.6 um of M7
-  jogs. Port skew (32.1 ps at SS), setup, hold, drc, lvs, equivalence, routing, IR drop, bench, gate-level
-  simulation and mutants pass.
-- Own checks on both final layouts (checks-32): all pass (floorplan, SLVT share, channels, the four-state reset
-  check, scan shift through every chain, clock layers, flat timing and the views against it). The top's clock
-  layers hold 85.8% of its non-leaf clock wire against at least 85%.
-- Not run on release 1.2: `make views` (no hand-over package from this top), `--release`, and `make signoff` from
-  an empty build folder. The release note, doc/release.rst, gives the known limits.
+- Top (top-final-38): **SIGNOFF PASS** in top-signoff-33 (29 checks, with `--record`); signoff/pending is empty.
+  Setup is +2.9 ps at SS, on `scan_in[0]` into `u_part0`.
+- Own checks on both final layouts (checks-33): all pass (floorplan, SLVT share, channels, the four-state reset
+  check, scan shift through every chain, clock layers, flat timing and the views against it).
+- `make views` wrote and checked the hand-over package from top-final-38 (views-33), check_package included.
+- Not run on release 1.2: `make signoff` from an empty build folder. The release note, doc/release.rst, gives the
+  known limits and the release-bar runs.
 
 Every setup, hold and flat-timing figure and every power figure below rests on the kit's fakeram and fakeregfile
 views, which are characterised at one point only (0.7 V, 25 C) with 50 ps of setup and hold throughout, so these
@@ -44,8 +41,8 @@ figures are estimates. Chip integration must time the block again with real view
 Release 2.0's area and power work (record 29) is set aside until the defects are closed. Its flow left the build and
 stands at commit e8168db.
 
-**Signed off: release 1.1, commit aca109b** (ECO 1, counter clears by a write), which still has the slave's fault
-above. Release 1.1 is release 1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that
+**Release 1.1, commit aca109b** (ECO 1, counter clears by a write), stays signed off as built, with the slave's
+fault above. Release 1.1 is release 1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that
 commit on release 1.0's routed top. `make signoff` with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build
 folder in 4 h 17 min (make-signoff-29) and gave SIGNOFF PASS at both levels (part-release-4, eco-release-2) with
 every own check passing (record 28). `make views` wrote and checked its package (views-28).
@@ -54,31 +51,31 @@ every own check passing (record 28). `make views` wrote and checked its package 
 
 ## Targets
 
-Figures of release 1.2's build: part-final-12 and top-final-34, signed off in part-signoff-30 and top-signoff-32.
+Figures of release 1.2's build: part-final-12 and top-final-38, signed off in part-signoff-30 and top-signoff-33.
 Figures marked (est.) rest on the memories' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +16.8 ps (est.) | part-signoff-30, top-signoff-32 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.3 ps at FF, +23.0 ps at SS (est.) | part-signoff-30, top-signoff-32 |
-| Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat (est.) | top-flat-32 |
-| Max transition | 60 ps clock, 100 ps data | partition: none over; top: one data pin at 155.3 ps (missed), worst clock pin 48.3 ps | part-signoff-30, top-signoff-32 |
-| Port skew | at most 50 ps | partition 27.1 ps; top 32.1 ps for `clk` at SS | part-signoff-30, top-signoff-32 |
-| Power at TT on the workload | none | partition 96.04 mW, top 432.46 mW with its partitions (est.) | part-signoff-30, top-signoff-32 |
-| SLVT share | at most 25% of cells | partition 14.9% (9,559 of 64,094), top 12.0% (3,558 of 29,639) | checks-32 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +2.9 ps (est.) | part-signoff-30, top-signoff-33 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.5 ps at FF, +20.7 ps at SS (est.) | part-signoff-30, top-signoff-33 |
+| Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat (est.) | top-flat-33 |
+| Max transition | 60 ps clock, 100 ps data | partition: none over; top: worst data pin 90.1 ps (`wire13722/A`, a long wire's far end), worst clock pin 48.3 ps | part-signoff-30, top-signoff-33 |
+| Port skew | at most 50 ps | partition 27.1 ps; top 34.3 ps for `clk` at SS | part-signoff-30, top-signoff-33 |
+| Power at TT on the workload | none | partition 96.04 mW, top 432.44 mW with its partitions (est.) | part-signoff-30, top-signoff-33 |
+| SLVT share | at most 25% of cells | partition 14.9% (9,559 of 64,094), top 12.0% (3,570 of 29,640) | checks-33 |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-30, top-signoff-32 |
-| Channels between partitions | at most 12 um | 11.93 um | checks-32 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 85.8% on M6-M7 | checks-32 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-30, top-signoff-32 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-32 |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-32 |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,639 cells without taps and fill | part-signoff-30, top-signoff-32 |
-| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-32, part-signoff-30 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on one slew pin | part-signoff-30, top-signoff-32 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-30, top-signoff-33 |
+| Channels between partitions | at most 12 um | 11.93 um | checks-33 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 86.3% on M6-M7 | checks-33 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-30, top-signoff-33 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-33 |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-33 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,640 cells without taps and fill | part-signoff-30, top-signoff-33 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-33, part-signoff-30 |
+| Sign-off | SIGNOFF PASS at both levels | both PASS | part-signoff-30, top-signoff-33 |
 
-checks-32 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
-check-floorplan-part check-floorplan-top final-checks`); top-flat-32 is the flat timing among them.
+checks-33 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
+check-floorplan-part check-floorplan-top final-checks`); top-flat-33 is the flat timing among them.
 
 Runs and their records are listed in runs/README.md.
 

@@ -137,3 +137,9 @@ routing.
 | checks-32 | own checks on part-final-12 and top-final-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 31-port-skew.rst |
 | ci-35 | CI rehearsal of 75544bc: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (12.2 min) | | | | | | | | 31-port-skew.rst |
 | trial-final-2 | top, the report step on a copy of top-final-34: the long wires at 0.16 um, their rule ahead of the first route, destroyed in both passes | final stage stopped: first pass 0 violations (22nd iteration), second pass at 587 after its first iteration | | | | | 587 | | | 31-port-skew.rst |
+| trial-long-1 | top, a copy of top-final-34's fill database: the five long wires alone, their rule assigned before the session's first detailed route | detailed route, 0 violations after the 2nd iteration; far ends 61.0 to 63.3 ps and 95.3 ps at SS (flow's extraction, sign-off's SS session) | | | | | 0 | | | 32-long-wires.rst |
+| top-final-37 | top, the long wires routed in the fill step with M6-M7 open to them | final stage stopped at once in the fill step's global route (GRT-0228) | | | | | | | | 32-long-wires.rst |
+| top-final-38 | top, final stage at 254d022: the long wires routed in the fill step (M4-M7) and held through the final ECO | final | +5.1 (final stage) | | +18.7 (SS), +5.1 (FF) (final stage) | 0 | 0 | 29,640 | 3,519.7 | 32-long-wires.rst |
+| top-signoff-33 | top, sign-off's full run on top-final-38 with --record, signoff/pending emptied | sign-off, SIGNOFF PASS (29 passed) | +2.9 | | +20.7 (SS), +12.5 (FF) | | 0 | 29,640 | 3,519.7 | 32-long-wires.rst |
+| checks-33 | own checks on part-final-12 and top-final-38 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 32-long-wires.rst |
+| views-33 | `make views` on part-final-12 and top-final-38 | hand-over package written, check_package PASS | +2.9 (views, func) | | +12.5 (views, FF) | | | | | 32-long-wires.rst |
