@@ -8,8 +8,10 @@ Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle aft
 rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
 and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Both levels sign
 off: the partition in part-signoff-30 and the top (top-final-38) in top-signoff-33, SIGNOFF PASS
-with 29 checks, with every own check passing (checks-33). ``make views`` wrote and checked the
-hand-over package from top-final-38 (views-33).
+with 29 checks, with every own check passing (checks-33). With the release bars (``signoff run --release``), both
+levels passed on the same layouts (part-release-33, top-release-33), and their figures equalled
+runs/signoff.csv. ``make views`` wrote and checked the hand-over package from top-final-38
+(views-33).
 
 What changed
 ~~~~~~~~~~~~

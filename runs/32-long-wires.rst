@@ -162,6 +162,14 @@ top's views at SS, TT and FF passed their checks, the notch trial passed, and ch
 the package alone in plain OpenSTA and passed (functional mode: setup +2.9 ps and hold +20.7 ps at
 SS, setup +189.1 ps and hold +12.5 ps at FF).
 
+With the release bars, beside each other at 6 threads each and each with its own output folder:
+part-release-33 (``signoff run -j 6 --release signoff/pcbf_part.toml`` on part-final-12) gave
+SIGNOFF PASS with 29 checks, and top-release-33 (the same on top-final-38) SIGNOFF PASS with 30
+checks; in both, ``record`` found every figure equal to runs/signoff.csv.
+
+CI was rehearsed with ``.ci/run`` in a fresh clone with an empty HOME: ci-36 on a3c568f passed in
+14.6 minutes.
+
 Open
 ----
 

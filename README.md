@@ -31,8 +31,10 @@ registers and buffers on long nets over 90 ps of slew, and keeps the long wires 
 - Own checks on both final layouts (checks-33): all pass (floorplan, SLVT share, channels, the four-state reset
   check, scan shift through every chain, clock layers, flat timing and the views against it).
 - `make views` wrote and checked the hand-over package from top-final-38 (views-33), check_package included.
+- With the release bars (`signoff run --release`) on the same layouts: SIGNOFF PASS at both levels
+  (part-release-33, 29 checks; top-release-33, 30 checks), each with its figures equal to runs/signoff.csv.
 - Not run on release 1.2: `make signoff` from an empty build folder. The release note, doc/release.rst, gives the
-  known limits and the release-bar runs.
+  known limits.
 
 Every setup, hold and flat-timing figure and every power figure below rests on the kit's fakeram and fakeregfile
 views, which are characterised at one point only (0.7 V, 25 C) with 50 ps of setup and hold throughout, so these

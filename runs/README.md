@@ -143,3 +143,6 @@ routing.
 | top-signoff-33 | top, sign-off's full run on top-final-38 with --record, signoff/pending emptied | sign-off, SIGNOFF PASS (29 passed) | +2.9 | | +20.7 (SS), +12.5 (FF) | | 0 | 29,640 | 3,519.7 | 32-long-wires.rst |
 | checks-33 | own checks on part-final-12 and top-final-38 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 32-long-wires.rst |
 | views-33 | `make views` on part-final-12 and top-final-38 | hand-over package written, check_package PASS | +2.9 (views, func) | | +12.5 (views, FF) | | | | | 32-long-wires.rst |
+| ci-36 | CI rehearsal of a3c568f: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (14.6 min) | | | | | | | | 32-long-wires.rst |
+| part-release-33 | partition, sign-off's full run with --release on part-final-12 | sign-off, SIGNOFF PASS (29 passed, record equal) | +6.3 | | +3.8 (FF) | | 0 | 64,094 | 8,074.7 | 32-long-wires.rst |
+| top-release-33 | top, sign-off's full run with --release on top-final-38 | sign-off, SIGNOFF PASS (30 passed, record equal) | +2.9 | | +20.7 (SS), +12.5 (FF) | | 0 | 29,640 | 3,519.7 | 32-long-wires.rst |
