@@ -6,9 +6,11 @@ Release 1.2
 
 Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
 rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
-and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Both levels sign
-off: the partition in part-signoff-30 and the top (top-final-38) in top-signoff-33, SIGNOFF PASS
-with 29 checks, with every own check passing (checks-33). With the release bars (``signoff run --release``), both
+and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Release 1.2 is not
+signed off: no ``make signoff`` run from a clean checkout with an empty build folder has passed on
+it. On layouts built stage by stage, both levels pass: the partition in part-signoff-30 and the top
+(top-final-38) in top-signoff-33, SIGNOFF PASS with 29 checks, with every own check passing
+(checks-33). With the release bars (``signoff run --release``), both
 levels passed on the same layouts (part-release-33, top-release-33), and their figures equalled
 runs/signoff.csv. ``make views`` wrote and checked the hand-over package from top-final-38
 (views-33).
@@ -47,8 +49,8 @@ Known limits
   of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are
   therefore estimates, and chip integration must time the block again with real views of the
   memories.
-* ``make signoff`` has not been run on release 1.2 from an empty build folder; the layouts were
-  built stage by stage as records 30 to 32 give.
+* Not signed off: ``make signoff`` has not passed on release 1.2 from an empty build folder; the
+  layouts were built stage by stage as records 30 to 32 give.
 * Those of release 1.1 below, apart from the ECO's cell counts.
 
 Release 1.1

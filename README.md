@@ -15,7 +15,8 @@ cells in the foot.
 
 ## Status
 
-**Release 1.2 is signed off** (records 30 to 32). It is release 1.1 with one fault of the AXI4-Lite slave mended:
+**Release 1.2 is not signed off yet.** The requirements sign a release off by one `make signoff` run from a clean
+checkout whose build folder is empty, and no such run has passed on release 1.2. Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended:
 an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table access or
 counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1 and
 the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL and flow,
@@ -33,8 +34,8 @@ registers and buffers on long nets over 90 ps of slew, and keeps the long wires 
 - `make views` wrote and checked the hand-over package from top-final-38 (views-33), check_package included.
 - With the release bars (`signoff run --release`) on the same layouts: SIGNOFF PASS at both levels
   (part-release-33, 29 checks; top-release-33, 30 checks), each with its figures equal to runs/signoff.csv.
-- Not run on release 1.2: `make signoff` from an empty build folder. The release note, doc/release.rst, gives the
-  known limits.
+- These runs were made on layouts built stage by stage (records 30 to 32), not by one `make signoff` run from an
+  empty build folder. The release note, doc/release.rst, gives the known limits.
 
 Every setup, hold and flat-timing figure and every power figure below rests on the kit's fakeram and fakeregfile
 views, which are characterised at one point only (0.7 V, 25 C) with 50 ps of setup and hold throughout, so these
@@ -74,7 +75,7 @@ Figures marked (est.) rest on the memories' typical-only views.
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-33 |
 | Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,640 cells without taps and fill | part-signoff-30, top-signoff-33 |
 | Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-33, part-signoff-30 |
-| Sign-off | SIGNOFF PASS at both levels | both PASS | part-signoff-30, top-signoff-33 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | both PASS on layouts built stage by stage; no clean run yet | part-signoff-30, top-signoff-33 |
 
 checks-33 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
 check-floorplan-part check-floorplan-top final-checks`); top-flat-33 is the flat timing among them.
