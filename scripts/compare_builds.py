@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Compares the results of two builds, file by file, for the run records.
 
-Usage: compare_builds.py BUILD_A BUILD_B
+Usage: compare_builds.py [--release 1.2] BUILD_A BUILD_B
 
 For the partition, release 1.0's top and the ECO's changed top, compares the synthesized netlist,
 the placed, clock-tree, routed and final databases, the final netlist, DEF, SPEF and GDS, and the
-partition's views. Byte for byte, apart from the dates that the writers stamp (the SPEF's *DATE
+partition's views. With --release 1.2 it compares the partition and release 1.2's top, whose final
+stage adds the fill step's and the final ECO's databases and the ECO's SPEF, and has no ECO 1
+variant. Byte for byte, apart from the dates that the writers stamp (the SPEF's *DATE
 line, and the modification and access dates of the GDS's BGNLIB and BGNSTR records, set to zero on
 both sides before comparing) and, in a Verilog netlist, the source attributes (* src = ... *), which
 name the RTL by its path from the checkout: the patched RTL lies under build/, so its path differs
@@ -29,6 +31,7 @@ FILES = [f"{PART}/{name}" for name in (
 FILES += [f"{TOP}/{name}" for name in (
     "1_2_yosys.v", "3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb", "6_final.v",
     "6_final.def", "6_final.spef", "6_final.gds")]
+FILES_1_2 = FILES + [f"{TOP}/{name}" for name in ("6_1_fill.odb", "6_1_eco.odb", "final_eco.spef")]
 FILES += [f"{ECO_SYNTH}/1_2_yosys.v"]
 FILES += [f"{ECO}/{name}" for name in (
     "6_final.odb", "6_final.v", "6_final.def", "6_final.spef", "6_final.gds")]
@@ -71,11 +74,15 @@ def content(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    args = sys.argv[1:]
+    files = FILES
+    if args[:2] == ["--release", "1.2"]:
+        files, args = FILES_1_2, args[2:]
+    if len(args) != 2:
         raise SystemExit(__doc__)
-    a, b = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    a, b = pathlib.Path(args[0]), pathlib.Path(args[1])
     failed = 0
-    for name in FILES:
+    for name in files:
         pa, pb = a / name, b / name
         if not pa.is_file() or not pb.is_file():
             print(f"MISSING {name}")
@@ -87,7 +94,7 @@ def main():
         else:
             print(f"DIFFERS {name}")
             failed += 1
-    print(f"compare_builds: {len(FILES) - failed} of {len(FILES)} files the same")
+    print(f"compare_builds: {len(files) - failed} of {len(files)} files the same")
     sys.exit(1 if failed else 0)
 
 
