@@ -236,6 +236,9 @@ new layout on the same partition, so its netlist, parasitics and timing views di
 1.1's. Its port registers of ``clk`` lie within 34.3 ps of the clock's mean arrival at SS
 (top-signoff-33), against 45.9 ps in release 1.1. The package of ``make views`` is written from
 top-final-38 (views-33); its views time the functional mode at SS with 2.9 ps of setup slack.
+Release 1.2 is not signed off: a build from an empty build folder (make-signoff-34) gives a top
+that differs from top-final-38 after its final ECO, and misses setup at SS by 0.1 ps on
+``scan_in[0]`` into ``u_part0`` (*Arnsberg-PCBF releases*, section Release 1.2).
 
 Release 1.1 against release 1.0
 -------------------------------

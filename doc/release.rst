@@ -7,8 +7,10 @@ Release 1.2
 Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
 rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
 and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Release 1.2 is not
-signed off: no ``make signoff`` run from a clean checkout with an empty build folder has passed on
-it. On layouts built stage by stage, both levels pass: the partition in part-signoff-30 and the top
+signed off: the one ``make signoff`` run from a clean checkout with an empty build folder,
+make-signoff-34 (record 33), gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top,
+whose setup at SS missed by 0.1 ps on ``scan_in[0]`` into ``u_part0``. On layouts built stage by
+stage, both levels pass: the partition in part-signoff-30 and the top
 (top-final-38) in top-signoff-33, SIGNOFF PASS with 29 checks, with every own check passing
 (checks-33). With the release bars (``signoff run --release``), both
 levels passed on the same layouts (part-release-33, top-release-33), and their figures equalled
@@ -49,8 +51,11 @@ Known limits
   of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are
   therefore estimates, and chip integration must time the block again with real views of the
   memories.
-* Not signed off: ``make signoff`` has not passed on release 1.2 from an empty build folder; the
-  layouts were built stage by stage as records 30 to 32 give.
+* Not signed off: ``make signoff`` from an empty build folder (make-signoff-34) rebuilt the
+  partition byte for byte and the top the same up to its final ECO, whose detailed route came out
+  differently; on that top, setup at SS misses by 0.1 ps on ``scan_in[0]`` into ``u_part0``
+  (signoff/pending). The final stage leaves that path less margin than the spread between two
+  routes. The passing runs above are of the layouts built stage by stage (records 30 to 32).
 * Those of release 1.1 below, apart from the ECO's cell counts.
 
 Release 1.1

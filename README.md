@@ -15,20 +15,25 @@ cells in the foot.
 
 ## Status
 
-**Release 1.2 is not signed off yet.** The requirements sign a release off by one `make signoff` run from a clean
-checkout whose build folder is empty, and no such run has passed on release 1.2. Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended:
-an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table access or
-counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1 and
-the mend, and the bench tests both phases of the rise. The partition was rebuilt from release 1.1's RTL and flow,
-and the top was laid out again on it in a new run. The partition and the top's stages up to detailed routing were
-built at commit 0d35c10, and the top's final stage at 254d022: its fill step routes the five long wires under
-`u_part1` on their wide M6 rule, and its ECO on the routed top adds delay stages on the clock pins of early port
-registers and buffers on long nets over 90 ps of slew, and keeps the long wires as the fill step routed them.
+**Release 1.2 is not signed off.** The requirements sign a release off by one `make signoff` run from a clean
+checkout whose build folder is empty. The one such run, make-signoff-34 on 0d740ed (record 33), gave SIGNOFF PASS
+for the partition and SIGNOFF FAIL for the top: setup at SS missed by 0.1 ps on `scan_in[0]` into `u_part0`, which
+signoff/pending holds; every own check passed. Its partition is the same as part-final-12, and its top the same as
+top-final-38 up to the final ECO, whose detailed route came out differently.
+
+Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended: an access presented in the first cycle of
+`s_axil_aclk` after `rst_n` rises was taken after a table access or counter write that waited for the rise, when
+`rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1 and the mend, and the bench tests both phases of
+the rise. The partition was rebuilt from release 1.1's RTL and flow, and the top was laid out again on it in a new
+run. The partition and the top's stages up to detailed routing were built at commit 0d35c10, and the top's final
+stage at 254d022: its fill step routes the five long wires under `u_part1` on their wide M6 rule, and its ECO on the
+routed top adds delay stages on the clock pins of early port registers and buffers on long nets over 90 ps of slew,
+and keeps the long wires as the fill step routed them.
 
 - Partition (part-final-12): **SIGNOFF PASS** in part-signoff-30 (28 checks), with every figure equal to release
   1.1's.
-- Top (top-final-38): **SIGNOFF PASS** in top-signoff-33 (29 checks, with `--record`); signoff/pending is empty.
-  Setup is +2.9 ps at SS, on `scan_in[0]` into `u_part0`.
+- Top (top-final-38): **SIGNOFF PASS** in top-signoff-33 (29 checks, with `--record`), with signoff/pending
+  empty for that run. Setup is +2.9 ps at SS, on `scan_in[0]` into `u_part0`.
 - Own checks on both final layouts (checks-33): all pass (floorplan, SLVT share, channels, the four-state reset
   check, scan shift through every chain, clock layers, flat timing and the views against it).
 - `make views` wrote and checked the hand-over package from top-final-38 (views-33), check_package included.
@@ -75,7 +80,7 @@ Figures marked (est.) rest on the memories' typical-only views.
 | 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-33 |
 | Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,640 cells without taps and fill | part-signoff-30, top-signoff-33 |
 | Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-33, part-signoff-30 |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | both PASS on layouts built stage by stage; no clean run yet | part-signoff-30, top-signoff-33 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | partition PASS, top FAIL (setup -0.1 ps at SS); both PASS on the layouts built stage by stage | make-signoff-34; part-signoff-30, top-signoff-33 |
 
 checks-33 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
 check-floorplan-part check-floorplan-top final-checks`); top-flat-33 is the flat timing among them.

@@ -146,3 +146,9 @@ routing.
 | ci-36 | CI rehearsal of a3c568f: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (14.6 min) | | | | | | | | 32-long-wires.rst |
 | part-release-33 | partition, sign-off's full run with --release on part-final-12 | sign-off, SIGNOFF PASS (29 passed, record equal) | +6.3 | | +3.8 (FF) | | 0 | 64,094 | 8,074.7 | 32-long-wires.rst |
 | top-release-33 | top, sign-off's full run with --release on top-final-38 | sign-off, SIGNOFF PASS (30 passed, record equal) | +2.9 | | +20.7 (SS), +12.5 (FF) | | 0 | 29,640 | 3,519.7 | 32-long-wires.rst |
+| ci-37 | CI rehearsal of 0d740ed: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (8.8 min) | | | | | | | | 32-long-wires.rst |
+| make-signoff-34 | both levels, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on 0d740ed from an empty build folder | exit 2 (4 h 38 min): partition PASS, top FAIL on setup at SS | -0.1 (top) | | +10.6 (FF, top) | | 0 | 29,640 | 3,519.7 | 33-clean-run.rst |
+| part-release-34 | partition, sign-off's full run with --release in make-signoff-34 (the same as part-final-12) | sign-off, SIGNOFF PASS (29 passed) | +6.3 | | +3.8 (FF) | | 0 | 64,094 | 8,074.7 | 33-clean-run.rst |
+| top-release-34 | top, sign-off's full run with --release in make-signoff-34 | sign-off, SIGNOFF FAIL (slack; 29 passed) | -0.1 | | +22.5 (SS), +10.6 (FF) | | 0 | 29,640 | 3,519.7 | 33-clean-run.rst |
+| checks-34 | own checks in make-signoff-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 33-clean-run.rst |
+| ci-38 | CI rehearsal of ef31139: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (9.4 min) | | | | | | | | 33-clean-run.rst |
