@@ -121,7 +121,17 @@ of ``clk``'s port budgets at SS changed, and its clock arrives 2.1 ps later, and
 of the path are 0.8 ps slower. Top-final-38 held this path by 2.9 ps, so a spread of a few ps from
 one route to the next, which this run shows, is enough to lose it. The final stage's own view read
 the top at +6.4 ps after its threshold swaps; that view sets every port delay against one register
-for both corners (flow/pcbf_top/port_reference.tcl), where sign-off takes one a corner.
+for both corners (flow/pcbf_top/port_reference.tcl), here ``u_ingest/input_channel[1]``, where
+sign-off takes one a corner.
+
+A scratch OpenROAD session (diag-34: sign-off's SS Liberty list and SS parasitics of this top,
+constraints/pcbf_top.func.sdc with propagated clocks) timed the path with each register as the
+reference: +6.4 ps against ``u_ingest/input_channel[1]``, whose clock arrives at 581.7 ps, and
+-0.1 ps against ``u_ingest/input_data[81]``. So the whole gap between the final stage's view and
+sign-off on this path is the choice of reference register, 6.5 ps of clock arrival between two
+registers near the mean. The same SDC, sourced in that session before the parasitics were read,
+chose a third register, at 563.1 ps. How sign-off ranks the registers at SS, so that the final
+stage could time its port paths against the same one, was not found.
 
 Other figures of top-release-34
 -------------------------------
@@ -148,8 +158,9 @@ this run is the same as theirs, and passed here too.
 Open
 ----
 
-* The top's setup at SS on ``scan_in[0]`` into ``u_part0``: the final stage must leave it more than
-  the spread between routes, and the next clean run must pass. Not mended in this record.
+* The top's setup at SS on ``scan_in[0]`` into ``u_part0``: the final stage must time port paths
+  against sign-off's reference register at SS, or leave them the spread between registers near the
+  mean, and the next clean run must pass. Not mended in this record.
 * Why the top's global route database differs between two runs from the same clock-tree database,
   and which of its differences moves the final ECO's route, was not looked for.
 * ``scripts/stage_times.py`` reads release 1.1's folders only.
