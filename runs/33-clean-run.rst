@@ -129,9 +129,11 @@ constraints/pcbf_top.func.sdc with propagated clocks) timed the path with each r
 reference: +6.4 ps against ``u_ingest/input_channel[1]``, whose clock arrives at 581.7 ps, and
 -0.1 ps against ``u_ingest/input_data[81]``. So the whole gap between the final stage's view and
 sign-off on this path is the choice of reference register, 6.5 ps of clock arrival between two
-registers near the mean. The same SDC, sourced in that session before the parasitics were read,
-chose a third register, at 563.1 ps. How sign-off ranks the registers at SS, so that the final
-stage could time its port paths against the same one, was not found.
+registers near the mean. With the SS parasitics read first (under their ``|`` divider) and the SDC
+sourced after them, the SDC helper's ``at_mean_arrival`` chose ``u_ingest/input_data[81]`` in that
+session, as sign-off did. The helper takes the register nearest the mean at every corner loaded;
+the final stage's session loads the slow and the fast corner, and there it chose
+``u_ingest/input_channel[1]``.
 
 Other figures of top-release-34
 -------------------------------
@@ -160,7 +162,12 @@ Open
 
 * The top's setup at SS on ``scan_in[0]`` into ``u_part0``: the final stage must time port paths
   against sign-off's reference register at SS, or leave them the spread between registers near the
-  mean, and the next clean run must pass. Not mended in this record.
+  mean, and the next clean run must pass. Not mended in this record. One way, not tried: in
+  flow/pcbf_top/port_reference.tcl, rank the registers by their distance from the mean at the slow
+  corner alone. In the final stage's session a new reference replaces the old one for a
+  port and clock edge (flow/pcbf_top/port_reference.tcl), so a port's ``-max`` and ``-min`` delays
+  could not keep registers of their own, and hold at the fast corner would then be read against
+  the slow corner's register.
 * Why the top's global route database differs between two runs from the same clock-tree database,
   and which of its differences moves the final ECO's route, was not looked for.
 * ``scripts/stage_times.py`` reads release 1.1's folders only.

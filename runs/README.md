@@ -152,4 +152,4 @@ routing.
 | top-release-34 | top, sign-off's full run with --release in make-signoff-34 | sign-off, SIGNOFF FAIL (slack; 29 passed) | -0.1 | | +22.5 (SS), +10.6 (FF) | | 0 | 29,640 | 3,519.7 | 33-clean-run.rst |
 | checks-34 | own checks in make-signoff-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 33-clean-run.rst |
 | ci-38 | CI rehearsal of ef31139: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (9.4 min) | | | | | | | | 33-clean-run.rst |
-| diag-34 | top, scratch STA session on make-signoff-34's top: sign-off's SS Liberty and parasitics, the func SDC, propagated clocks, the path from `scan_in[0]` against two reference registers | +6.4 ps against `u_ingest/input_channel[1]` (the final stage's), -0.1 ps against `u_ingest/input_data[81]` (sign-off's) | +6.4 / -0.1 | | | | | | | 33-clean-run.rst |
+| diag-34 | top, scratch STA session on make-signoff-34's top: sign-off's SS Liberty and parasitics, the func SDC, propagated clocks, the path from `scan_in[0]` against two reference registers | +6.4 ps against `u_ingest/input_channel[1]` (the final stage's), -0.1 ps against `u_ingest/input_data[81]` (sign-off's, which the SDC helper also chose in this session) | +6.4 / -0.1 | | | | | | | 33-clean-run.rst |
