@@ -157,17 +157,39 @@ on the layouts built stage by stage (part-signoff-30, top-signoff-33, part-relea
 top-release-33, checks-33) stand as records 30 to 32 give them, for those layouts; the partition of
 this run is the same as theirs, and passed here too.
 
+A trial of the slow corner's ranking
+-----------------------------------
+
+trial-ref-1 ran the final stage's report step (final ECO, threshold swaps, GDS) again on a copy of
+make-signoff-34's fill database, with flow/pcbf_top/port_reference.tcl changed to rank the
+registers by their distance from the mean at the slow corner alone. The change is not in the tree.
+
+* The final stage still chose ``u_ingest/input_channel[1]`` for ``clk`` in the threshold swaps, as
+  with both corners; so the ranking over both corners is not why the final stage and sign-off
+  choose different registers. The flow's own parasitics and session against sign-off's remain as
+  the difference, not looked into further.
+* The ECO's repairs read the same figures again, and its detailed route came out differently once
+  more. The threshold swaps swapped 166 cells and ended at setup +13.6 ps, hold +11.6 ps at SS and
+  +2.9 ps at the fast corner on the stage's own view.
+* ``signoff run --only slack,electrical,clocks`` on it: setup +4.3 ps at SS on the same path from
+  ``scan_in[0]``, against ``u_ingest/input_data[119]`` (clock at 584.7 ps); hold +19.4, +18.9 and
+  +11.6 ps at SS, TT and FF; port skew 34.3 ps at SS; worst data slew 90.1 ps
+  (``wire13722/A``). The slack check failed only on the pending row, which has nothing to hold on
+  this layout.
+
+Over three routes of the same fill database's ECO (top-final-38, make-signoff-34, trial-ref-1) the
+path read +2.9, -0.1 and +4.3 ps, and sign-off's reference register for ``clk`` at SS arrived at
+586.2, 588.3 and 584.7 ps.
+
 Open
 ----
 
 * The top's setup at SS on ``scan_in[0]`` into ``u_part0``: the final stage must time port paths
   against sign-off's reference register at SS, or leave them the spread between registers near the
-  mean, and the next clean run must pass. Not mended in this record. One way, not tried: in
-  flow/pcbf_top/port_reference.tcl, rank the registers by their distance from the mean at the slow
-  corner alone. In the final stage's session a new reference replaces the old one for a
-  port and clock edge (flow/pcbf_top/port_reference.tcl), so a port's ``-max`` and ``-min`` delays
-  could not keep registers of their own, and hold at the fast corner would then be read against
-  the slow corner's register.
+  mean, and the next clean run must pass. Not mended in this record. Ranking at the slow corner
+  alone did not change the final stage's choice (trial-ref-1). Setting the reference in the final
+  stage from sign-off's own parasitics, or aiming the ECO's setup repair on port paths above the
+  spread, are the ways left; neither was tried.
 * Why the top's global route database differs between two runs from the same clock-tree database,
   and which of its differences moves the final ECO's route, was not looked for.
 * ``scripts/stage_times.py`` reads release 1.1's folders only.

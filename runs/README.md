@@ -153,3 +153,5 @@ routing.
 | checks-34 | own checks in make-signoff-34 (`make -k check-floorplan-part check-floorplan-top final-checks`) | all pass | | | | | | | | 33-clean-run.rst |
 | ci-38 | CI rehearsal of ef31139: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (9.4 min) | | | | | | | | 33-clean-run.rst |
 | diag-34 | top, scratch STA session on make-signoff-34's top: sign-off's SS Liberty and parasitics, the func SDC, propagated clocks, the path from `scan_in[0]` against two reference registers | +6.4 ps against `u_ingest/input_channel[1]` (the final stage's), -0.1 ps against `u_ingest/input_data[81]` (sign-off's, which the SDC helper also chose in this session) | +6.4 / -0.1 | | | | | | | 33-clean-run.rst |
+| trial-ref-1 | top, the final stage's report step again on a copy of make-signoff-34's fill database, port budgets ranked at the slow corner alone (not in the tree) | final; `signoff run --only slack,electrical,clocks`: setup +4.3 ps at SS, slack failed only on the pending row | +4.3 | | +19.4 (SS), +11.6 (FF) | | | | | 33-clean-run.rst |
+| ci-39 | CI rehearsal of b6a0ea4: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (9.6 min) | | | | | | | | 33-clean-run.rst |
