@@ -30,7 +30,7 @@ FAULTS := build/faults
 .PHONY: fault-floorplan fault-reset-xprop fault-slvt-share fault-channel-width
 .PHONY: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
 .PHONY: fault-scan-shift fault-clock-layers fault-flat-timing fault-view-vs-flat fault-notch-trial fault-check-package
-.PHONY: fault-top-views fault-handoff
+.PHONY: fault-top-views fault-handoff clock-slew-part clock-slew-top fault-clock-slew
 
 # CI
 ci: early bench mutants check-reset-xprop check-floorplan-part slvt-share-part faults
@@ -181,7 +181,8 @@ signoff-part-run:
 signoff-top-run:
 	$(SIGNOFF) signoff/pcbf_top.toml
 
-final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing
+final-checks: final-shares scan-shift-part scan-shift-top clock-layers-part clock-layers-top flat-timing \
+	clock-slew-part clock-slew-top fault-clock-slew
 
 # SLVT share, channels and the four-state reset check, each run even when another check fails
 final-shares:
@@ -203,6 +204,21 @@ clock-layers-part:
 
 clock-layers-top:
 	$(OPENROAD_PYTHON) scripts/clock_layers.py $(TOP_FINAL)/6_final.odb
+
+# Clock-path slew against the SDC's limit in each mode at each corner, which sign-off's slew check
+# leaves out (scripts/clock_slew.tcl)
+clock-slew-part:
+	scripts/clock_slew.sh build/clock_slew/pcbf_part $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef pcbf_part
+
+clock-slew-top:
+	scripts/clock_slew.sh build/clock_slew/pcbf_top $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef pcbf_top \
+	  $(PART_RESULTS)
+
+# The routed partition with a BUFx2 for one leaf buffer of its clock tree
+fault-clock-slew:
+	mkdir -p $(FAULTS)
+	$(OPENROAD_PYTHON) tests/cases/clock_slew_weak_leaf.py $(PART_RESULTS)/6_final.odb $(FAULTS)/clock_slew_weak_leaf.odb
+	$(call expect_failure,scripts/clock_slew.sh $(FAULTS)/clock_slew $(FAULTS)/clock_slew_weak_leaf.odb $(PART_RESULTS)/6_final.spef pcbf_part,$(FAULTS)/clock_slew.log,'clock pins over 60 ps')
 
 flat-timing:
 	TOP_ODB=$(TOP_FINAL)/6_final.odb PARTITION_VIEWS=$(PART_RESULTS) \

@@ -38,7 +38,7 @@ pcbf_part_place := flow/pcbf_part/place.mk flow/scripts/scan_stitch.tcl flow/scr
 	flow/scripts/supply_connect.tcl
 pcbf_part_cts := flow/pcbf_part/layout.mk flow/pcbf_part/cts.mk flow/scripts/layer_rc.tcl \
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
-	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl
+	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_slew_repair.tcl
 pcbf_part_route := flow/pcbf_part/route.mk flow/pcbf_part/fastroute.tcl flow/scripts/clock_layers.tcl \
 	flow/scripts/grt_repair.tcl
 pcbf_part_final := flow/pcbf_part/final.mk flow/scripts/vt_swap.tcl flow/scripts/extract_spef.tcl

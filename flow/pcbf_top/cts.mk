@@ -9,8 +9,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 # The tree builder serves the top's own registers. Counting the partitions' insertion delay, it
 # delayed them by chains of up to 15 buffers (runs/13-top-clock-tree.rst), so the partitions leave
 # the net before it runs and get a trunk of their own after it.
+# Clock gates, which the tree builder takes for macros, are clustered within 30 um as registers
+# are: with its default of 92 um, the partition's gate tree reached leaf buffers up to 99 um from
+# their driver, whose inputs then read up to 80 ps of slew at SS.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+  -sink_clustering_max_diameter 30 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30
 
 # One BUFx12 on the tree's spine drove 16 leaf buffers in the hub column over 216 um, at 125 to
 # 203 ps of slew on global-route estimates. With a buffer every 60 um along the branches as well
@@ -55,3 +59,13 @@ export SETUP_SLACK_MARGIN = 5
 
 # Hold margin for the partitions' views, whose arcs flat timing reads a few ps worse
 export HOLD_SLACK_MARGIN = 5
+
+# Clock-path slew (clock_slew_repair.tcl), on the flow's estimate, which read the partition's worst
+# clock pin 87.4 ps where the routed tree read 79.8: drivers of loads over the target (ps) are sized
+# up in these steps, and loads still over at the last step go on repeaters halfway from their
+# driver, grouped within 15 um. The SDC allows 60 ps.
+export CLOCK_SLEW_TARGET = 45
+export CLOCK_SLEW_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_SLEW_GROUP = 15
+export CLOCK_SLEW_SHARE = 0.5
+export CLOCK_SLEW_SIZES = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

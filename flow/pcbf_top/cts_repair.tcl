@@ -1,7 +1,16 @@
-# After the tree (POST_CTS_TCL): long nets of the register trees split, the partitions' trunk and
-# the AXI4-Lite delay, the corner turn's SRAMs on buffers of their own, then the common steps
+# After the tree (POST_CTS_TCL): long nets of the register trees split, their clock-path slew, the
+# partitions' trunk and the AXI4-Lite delay, the corner turn's SRAMs on buffers of their own, then
+# the common steps
 
 source $::env(TOP_FLOW)/clock_split.tcl
+
+# Clock-path slew of the register trees, ahead of the trunk, whose delay stages follow the
+# registers' arrivals. The common steps run it again for the trunk's and the SRAMs' nets.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SCRIPTS)/clock_slew_repair.tcl
+
 source $::env(TOP_FLOW)/clock_trunk.tcl
 
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the net above its nearest leaf.

@@ -20,7 +20,7 @@ pcbf_top_cts := flow/pcbf_top/layout.mk flow/pcbf_top/cts.mk flow/scripts/layer_
 	flow/scripts/cts_prepare.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/macro_clocks.tcl flow/scripts/cts_repair.tcl flow/pcbf_top/cts_prepare.tcl \
 	flow/pcbf_top/cts_repair.tcl flow/pcbf_top/clock_split.tcl flow/pcbf_top/clock_trunk.tcl flow/pcbf_top/partition_view.tcl flow/pcbf_top/geometry.tcl \
-	flow/scripts/clock_arrival.tcl
+	flow/scripts/clock_arrival.tcl flow/scripts/clock_slew_repair.tcl
 pcbf_top_route := flow/pcbf_top/route.mk flow/pcbf_top/grt_prepare.tcl flow/pcbf_top/fastroute.tcl \
 	flow/pcbf_top/partition_view.tcl
 pcbf_top_final := flow/pcbf_top/final.mk flow/pcbf_top/final.tcl flow/pcbf_top/final_eco.tcl flow/pcbf_top/port_skew.tcl \

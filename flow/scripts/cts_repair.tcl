@@ -137,6 +137,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock-path slew, before timing repair sees the new arrivals
+source $::env(SCRIPTS)/clock_slew_repair.tcl
+
 # Hold needs more buffers than the default ceiling of 20% of the instances: the banks' inputs want
 # 50 ps each, and the ports' hold counts from a budget of 0
 repair_timing_helper -max_buffer_percent 30
