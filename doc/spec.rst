@@ -778,6 +778,15 @@ meets in the foot, so paths between the two clocks see no more skew than paths
 within one.
 
 At both levels clock nets are held to 60 ps of slew and data nets to 100 ps.
+The limit on clock nets covers every pin of the clock network, the inputs of
+the tree's own buffers and gates as well as the registers' clock pins. The
+tree builder clusters the clock gates within 30 um, as it does the registers.
+After the tree, each clock load over 45 ps on the flow's estimate has its
+driver sized up to BUFx16f or BUFx24, and a load still over at BUFx24, where
+the wire sets its slew, moves with the loads over near it onto a repeater
+halfway from the driver. The timer leaves the clock-path limit out of its
+own slew checks, so an own check measures it on the routed layout in each
+mode at each corner.
 At least 85% of the routed non-leaf clock wire must lie on the level's own
 clock layers, which are M5 and M6 in a partition and M6 and M7 at the top.
 

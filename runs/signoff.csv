@@ -1,18 +1,18 @@
 name,figure,value
 pcbf_part,bench_beam_lanes,1
 pcbf_part,bench_sweep_cycles,279647
-pcbf_part,cell_area_um2,8074.74
+pcbf_part,cell_area_um2,8077.92
 pcbf_part,core_area_um2,26384
 pcbf_part,die_area_um2,27806
 pcbf_part,excepted_endpoints,0
 pcbf_part,exceptions,2
-pcbf_part,hold_slack_ns,0.003811
+pcbf_part,hold_slack_ns,0.009305
 pcbf_part,period_ns,1
-pcbf_part,power_mw,96.0389
-pcbf_part,setup_slack_ns,0.006274
+pcbf_part,power_mw,96.2857
+pcbf_part,setup_slack_ns,0.008224
 pcbf_part,synth_cells,51405
 pcbf_part,timed_endpoints,25380
-pcbf_part,wire_length_um,275584
+pcbf_part,wire_length_um,275345
 pcbf_top,bench_beam_lanes,1
 pcbf_top,bench_sweep_cycles,279647
 pcbf_top,cell_area_um2,3519.73
