@@ -56,6 +56,32 @@ Known limits
   differently; on that top, setup at SS misses by 0.1 ps on ``scan_in[0]`` into ``u_part0``
   (signoff/pending). The final stage leaves that path less margin than the spread between two
   routes. The passing runs above are of the layouts built stage by stage (records 30 to 32).
+* Clock-path slew (*Arnsberg-PCBF design specification*, section Clock tree): part-final-12 and
+  top-final-38 break the 60 ps limit on clock nets at pins that sign-off's slew checks leave out,
+  as a clean build of fef39a3 read them (record 34):
+
+  - ``pcbf_part:electrical:slew/func/SS``: 12 pins over; worst ``clkbuf_leaf_36_clk/A`` 79.8 ps,
+    ``clkbuf_leaf_34_clk/A`` 78.2 ps.
+  - ``pcbf_part:electrical:slew/func/TT``: 5 pins over; worst ``clkbuf_leaf_36_clk/A`` 71.0 ps,
+    ``clkbuf_leaf_34_clk/A`` 69.2 ps.
+  - ``pcbf_part:electrical:slew/func/FF``: 4 pins over; worst ``clkbuf_leaf_36_clk/A`` 68.2 ps,
+    ``clkbuf_leaf_34_clk/A`` 66.2 ps.
+  - ``pcbf_part:electrical:slew/shift/SS``: 12 pins over; worst ``clkbuf_leaf_36_clk/A``
+    79.8 ps, ``clkbuf_leaf_34_clk/A`` 78.2 ps.
+  - ``pcbf_part:electrical``: two more items, not named in that build's report.
+  - ``pcbf_top:electrical:slew/func/SS``: 12 pins over; worst ``clkbuf_leaf_56_clk/A`` 77.3 ps,
+    ``clkbuf_leaf_57_clk/A`` 77.2 ps.
+  - ``pcbf_top:electrical:slew/func/TT``: 8 pins over; worst ``clkbuf_leaf_56_clk/A`` 70.8 ps,
+    ``clkbuf_leaf_57_clk/A`` 70.7 ps.
+  - ``pcbf_top:electrical:slew/func/FF``: 7 pins over; worst ``clkbuf_leaf_56_clk/A`` 70.5 ps,
+    ``clkbuf_leaf_57_clk/A`` 70.4 ps.
+  - ``pcbf_top:electrical:slew/shift/SS``: 12 pins over; worst ``clkbuf_leaf_56_clk/A``
+    77.3 ps, ``clkbuf_leaf_57_clk/A`` 77.2 ps.
+  - ``pcbf_top:electrical``: two more items, not named in that build's report.
+
+  The hand-over package of views-33 is written from top-final-38 and carries these misses.
+  Releases 1.0 and 1.1 were built with the same clock-tree settings; their clock-path slew was not
+  measured.
 * Those of release 1.1 below, apart from the ECO's cell counts.
 
 Release 1.1

@@ -155,3 +155,16 @@ routing.
 | diag-34 | top, scratch STA session on make-signoff-34's top: sign-off's SS Liberty and parasitics, the func SDC, propagated clocks, the path from `scan_in[0]` against two reference registers | +6.4 ps against `u_ingest/input_channel[1]` (the final stage's), -0.1 ps against `u_ingest/input_data[81]` (sign-off's, which the SDC helper also chose in this session) | +6.4 / -0.1 | | | | | | | 33-clean-run.rst |
 | trial-ref-1 | top, the final stage's report step again on a copy of make-signoff-34's fill database, port budgets ranked at the slow corner alone (not in the tree) | final; `signoff run --only slack,electrical,clocks`: setup +4.3 ps at SS, slack failed only on the pending row | +4.3 | | +19.4 (SS), +11.6 (FF) | | | | | 33-clean-run.rst |
 | ci-39 | CI rehearsal of b6a0ea4: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (9.6 min) | | | | | | | | 33-clean-run.rst |
+| part-place-13 | partition, synthesis to placement at fef39a3 from an empty build folder | placement | | | | | | | | 34-clock-slew.rst |
+| part-cts-13 | partition, clock drivers sized up after the tree where loads read over 45 ps (estimate) | clock tree, repair | -15.7 | | +9.9 | | | | | 34-clock-slew.rst |
+| part-cts-14 | partition, repeaters as well | clock tree, stopped (a name lookup in the script) | | | | | | | | 34-clock-slew.rst |
+| part-cts-15 | partition, repeaters only behind drivers under 34 ps | clock tree, stopped during repair (22 clock pins still over 45 ps) | | | | | | | | 34-clock-slew.rst |
+| part-cts-16 | partition, drivers sized up, then repeaters for far loads, gate clusters of 92 um | clock tree, repair | -30.3 | -55.8 | +9.8 | | | | | 34-clock-slew.rst |
+| part-route-16 | partition, on part-cts-16 | global route and repair; stopped in detailed route | -53.5 (global route) | -156.1 | +13.8 | | | | | 34-clock-slew.rst |
+| part-cts-17 | partition, clock gates clustered within 30 um, with the clock-slew repair | clock tree, repair | -15.5 | -15.5 | +10.0 | | | | | 34-clock-slew.rst |
+| part-route-17 | partition, on part-cts-17 | detailed route | -13.2 (global route) | -28.4 | +14.3 (global route) | 0 | 0 | | | 34-clock-slew.rst |
+| part-final-13 | partition, final stage on part-route-17 | final | +8.2 (final stage) | | +17.0 (SS), +9.3 (FF) (final stage) | 0 | 0 | 64,016 | 8,077.9 | 34-clock-slew.rst |
+| clock-slew-part-13 | own clock-path slew check on part-final-13, both modes, SS, TT, FF | PASS: 7,962 clock pins, worst 38.8 ps at SS | | | | | | | | 34-clock-slew.rst |
+| part-signoff-31 | partition, sign-off's full run with --record on part-final-13 | sign-off, SIGNOFF PASS (28 passed) | +8.2 | | +17.0 (SS), +9.3 (FF) | | 0 | 64,016 | 8,077.9 | 34-clock-slew.rst |
+| ci-40 | CI rehearsal of fef39a3: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (10.1 min) | | | | | | | | 33-clean-run.rst |
+| ci-41 | CI rehearsal of aa2b452: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (11.7 min) | | | | | | | | 34-clock-slew.rst |
