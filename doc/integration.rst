@@ -238,7 +238,10 @@ new layout on the same partition, so its netlist, parasitics and timing views di
 top-final-38 (views-33); its views time the functional mode at SS with 2.9 ps of setup slack.
 Release 1.2 is not signed off: a build from an empty build folder (make-signoff-34) gives a top
 that differs from top-final-38 after its final ECO, and misses setup at SS by 0.1 ps on
-``scan_in[0]`` into ``u_part0`` (*Arnsberg-PCBF releases*, section Release 1.2).
+``scan_in[0]`` into ``u_part0`` (*Arnsberg-PCBF releases*, section Release 1.2). The clock trees
+of top-final-38 and of its partition break the 60 ps limit on clock nets at leaf buffers' inputs,
+up to 79.8 ps at SS, which the release note lists; the layouts rebuilt with the clock-path slew
+repair (record 34) hold it, and no package has been written from them yet.
 
 Release 1.1 against release 1.0
 -------------------------------

@@ -80,6 +80,10 @@ Known limits
   - ``pcbf_top:electrical``: two more items, not named in that build's report.
 
   The hand-over package of views-33 is written from top-final-38 and carries these misses.
+  The layouts rebuilt with the clock-path slew repair, part-final-13 and top-final-39 (record 34),
+  hold the limit at every clock pin in both modes at SS, TT and FF (worst 38.8 ps and 56.7 ps at
+  SS), and pass sign-off (part-signoff-31, top-signoff-35); they are not yet built by one
+  ``make signoff`` run from an empty build folder.
   Releases 1.0 and 1.1 were built with the same clock-tree settings; their clock-path slew was not
   measured.
 * Those of release 1.1 below, apart from the ECO's cell counts.

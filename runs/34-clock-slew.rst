@@ -125,3 +125,91 @@ Own check and sign-off of the partition
   +9.3 ps at FF; port skew 31.6 ps at SS; register clock-pin slew 29.2 ps at TT; worst data pin
   90.5 ps (``u_vis_accum/_5632_/A1``); 64,016 cells, 8,077.9 um2 of cells; power 96.29 mW at TT on
   the workload (release 1.2: 96.04 mW); IR drop 0.36%; DRC 0.
+
+Top
+---
+
+make-signoff-35 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 0f73d4f, started on a build
+folder that held part-route-17 (the partition's stages up to routing, from the same inputs). It ran
+the partition's final stage (part-final-13), its views, its sign-off (part-signoff-31) beside the
+top's whole flow (top-final-39), the top's sign-off (top-signoff-34) and the own checks
+(checks-35). It is not a run from an empty build folder.
+
+.. list-table:: Stage times of top-final-39 (minutes, from the ORFS logs' elapsed lines)
+   :header-rows: 1
+
+   * - Synthesis
+     - Floorplan
+     - Placement (global)
+     - Clock tree
+     - Global route
+     - Detailed route
+     - Fill step
+     - Final ECO and report
+   * - 0.4
+     - 0.4
+     - 3.0
+     - 3.6
+     - 43.0
+     - 34.8
+     - 17.3
+     - 24.1
+
+* Clock tree: the gate clusters within 30 um; 42 buffers from the register trees' split; the slew
+  repair then found 176 clock pins over 45 ps on the estimate, worst
+  ``u_out_stream/g_entry[9].u_gate/u_icg_clone2/CLK`` 54.3 ps, sized up 11 drivers (leaf buffers
+  and one second-level buffer) and left none over, worst 44.3 ps. After the trunk and the SRAMs'
+  buffers its second pass sized up one split buffer for ``clock_sram_3/A`` (50.8 ps). No repeater was
+  needed at the top. Setup after the tree's repair +5.7 ps, hold +2.9 ps (flow's view).
+* Global route: setup +5.7 ps after repair (flow's view). Detailed route: 8,461, 2,157, 1,247, 116
+  violations in the first four iterations, 0 after the 25th.
+* Final ECO: 1 port skew stage (the tree left the port registers within 41.6 ps of the mean at SS),
+  17 hold buffers, 1 delay stage, 7 slew buffers on long nets; 27 cells placed and 53 nets routed
+  again. Threshold swaps from setup -17.3 to +6.2 ps (126 cells), hold +6.2 ps slow and +5.1 ps fast
+  on the final stage's own view.
+* clock-slew-top-39, ``scripts/clock_slew.sh`` on top-final-39: PASS in both modes at all three
+  corners. 4,581 clock pins; worst ``clock_split_29/A`` 56.7 ps at SS and 50.4 ps at TT, and
+  ``u_combine/centre_partial[2][21]$_DFFE_PP_/CLK`` 50.1 ps at FF. The worst pin at SS lies 3.3 ps
+  under the limit; the flow's estimate after the tree read every clock pin under 45 ps, so the
+  estimate is not pessimistic there as it was in the partition.
+* top-signoff-34, ``signoff run --record`` on top-final-39 (inside make-signoff-35): SIGNOFF FAIL,
+  28 checks passed; ``slack`` failed only on the row of signoff/pending from make-signoff-34, which
+  nothing matched any more. Setup +4.6 ps at SS, again on ``scan_in[0]`` into ``u_part0/scan_in[0]``;
+  output setup +86.2 ps; hold +9.8, +22.2 and +14.5 ps at SS, TT and FF; port skew of ``clk``
+  41.5 ps at SS (``u_out_stream/m_axis_tdata[4]``); register clock-pin slew 49.1 ps at TT; worst data
+  pin 86.0 ps (``u_part0/scan_in[5]``); 29,372 cells, 3,498.4 um2; 249,301 um of wire; power
+  433.05 mW at TT on the workload with the partitions; IR drop 1.73%; DRC 0; lines and branches
+  98.7% and 97.6%. The row was then removed.
+
+Own checks (checks-35)
+----------------------
+
+``make -k check-floorplan-part check-floorplan-top final-checks`` inside make-signoff-35, on
+part-final-13 and top-final-39: every check passed.
+
+* floorplan at both levels; SLVT share 15.0% (9,612 of 64,016 cells) and 12.1% (3,559 of 29,372);
+  channels 11.93 um; the four-state reset check (384 cycles).
+* scan shift: 8 chains of the partition in 861 cycles, 12 chains of the top in 3,060 cycles.
+* non-leaf clock wire on the clock layers: partition 89.1% on M5-M6, top 92.5% on M6-M7.
+* flat timing: SS setup +8.2 ps, SS hold +9.8 ps, FF setup +201.7 ps, FF hold +9.3 ps; the views
+  against flat timing on 2,280 partition pin checks a corner: PASS.
+* clock-path slew: the figures of clock-slew-part-13 and clock-slew-top-39 above, repeated; the
+  fault case failed as it should (4 clock pins over 60 ps).
+
+The top's sign-off again
+------------------------
+
+top-signoff-35, ``signoff run -j 6`` on top-final-39 with signoff/pending emptied: SIGNOFF PASS,
+30 checks, ``record`` equal to runs/signoff.csv as top-signoff-34 wrote it (17 items). It took 63 minutes beside the own checks; ``drc`` and
+``mutants`` took most of it.
+
+What is left
+------------
+
+* Release 1.2 is not signed off: these layouts come from the stages of this record, not from one
+  ``make signoff`` run from an empty build folder, and ``make views`` has not written a package from
+  them. The package of views-33 is top-final-38's.
+* At the top the worst clock pin is 3.3 ps under the limit at SS (``clock_split_29/A``), where the
+  flow's estimate after the tree read it under 45 ps.
+* Setup at the top holds by 4.6 ps at SS on ``scan_in[0]`` into ``u_part0``, the path that
+  make-signoff-34 missed by 0.1 ps.

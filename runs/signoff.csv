@@ -15,19 +15,19 @@ pcbf_part,timed_endpoints,25380
 pcbf_part,wire_length_um,275345
 pcbf_top,bench_beam_lanes,1
 pcbf_top,bench_sweep_cycles,279647
-pcbf_top,cell_area_um2,3519.73
+pcbf_top,cell_area_um2,3498.44
 pcbf_top,core_area_um2,182463
 pcbf_top,die_area_um2,186257
 pcbf_top,excepted_endpoints,0
 pcbf_top,exceptions,2
-pcbf_top,hold_slack_ns,0.012499
+pcbf_top,hold_slack_ns,0.009803
 pcbf_top,period_ns,1
-pcbf_top,power_mw,432.442
-pcbf_top,setup_slack_ns,0.002861
+pcbf_top,power_mw,433.045
+pcbf_top,setup_slack_ns,0.004635
 pcbf_top,sweep_cycles_at_two_lanes,139824
 pcbf_top,synth_cells,14256
 pcbf_top,timed_endpoints,15708
-pcbf_top,wire_length_um,254591
+pcbf_top,wire_length_um,249301
 pcbf_top_eco,bench_beam_lanes,1
 pcbf_top_eco,bench_sweep_cycles,279647
 pcbf_top_eco,cell_area_um2,3531.51

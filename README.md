@@ -9,7 +9,7 @@ visibilities to give a power spectrum for each beam. It is built on ASAP7 for 1.
 
 <img src="runs/pcbf_top-final.png" alt="Final top" width="480">
 
-The picture is the final top of run top-final-38 (record 32): the four partitions in a 2 x 2 array with 11.9 um
+The picture is the final top of run top-final-39 (record 34): the four partitions in a 2 x 2 array with 11.9 um
 channels, the filter bank's notch in the north-east corner, the four corner-turn SRAMs beside it, and the hub's own
 cells in the foot.
 
@@ -17,9 +17,31 @@ cells in the foot.
 
 **Release 1.2 is not signed off.** The requirements sign a release off by one `make signoff` run from a clean
 checkout whose build folder is empty. The one such run, make-signoff-34 on 0d740ed (record 33), gave SIGNOFF PASS
-for the partition and SIGNOFF FAIL for the top: setup at SS missed by 0.1 ps on `scan_in[0]` into `u_part0`, which
-signoff/pending holds; every own check passed. Its partition is the same as part-final-12, and its top the same as
-top-final-38 up to the final ECO, whose detailed route came out differently.
+for the partition and SIGNOFF FAIL for the top: setup at SS missed by 0.1 ps on `scan_in[0]` into `u_part0`; every
+own check passed. Its partition is the same as part-final-12, and its top the same as top-final-38 up to the final
+ECO, whose detailed route came out differently.
+
+Release 1.2's layouts of records 30 to 32 (part-final-12, top-final-38) also break the 60 ps limit on clock nets:
+leaf buffers' inputs read up to 79.8 ps at SS in the partition and 77.3 ps at the top. OpenSTA 3.1.0 leaves the
+SDC's clock-path limit out of its slew checks, so sign-off's `electrical` check does not see these pins, and its
+`clocks` check reads only the registers' clock pins. The release note, doc/release.rst, lists each miss by its
+name. The own check `scripts/clock_slew.tcl` (`make clock-slew-part`, `make clock-slew-top`, in `make
+final-checks`) stands in for the missing check: it holds every pin of the clock network to the SDC's clock-path
+limit in both modes at SS, TT and FF. Record 34 adds a clock-path slew repair after the tree and clusters the clock
+gates within 30 um, and rebuilt both levels on it (make-signoff-35, on a build folder that held the partition's
+stages up to routing):
+
+- Partition (part-final-13): **SIGNOFF PASS** in part-signoff-31 (28 checks, with `--record`). The own clock-slew
+  check passes, worst 38.8 ps at SS (clock-slew-part-13).
+- Top (top-final-39): SIGNOFF FAIL in top-signoff-34 (`--record`) only on the row that signoff/pending still
+  held for make-signoff-34, which nothing matched any more; with the row removed, **SIGNOFF PASS** in
+  top-signoff-35 (30 checks, `record` equal to runs/signoff.csv). Setup is +4.6 ps at SS, again on `scan_in[0]`
+  into `u_part0`. The own clock-slew check passes, worst 56.7 ps at SS on `clock_split_29/A` (clock-slew-top-39).
+- Own checks on both final layouts (checks-35): all pass (floorplan, SLVT share, channels, the four-state reset
+  check, scan shift through every chain, clock layers, flat timing and the views against it, clock-path slew at
+  both levels, and the clock-slew check's fault case).
+- These layouts are not the product of one `make signoff` run from an empty build folder, and `make views` has not
+  been run on them.
 
 Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended: an access presented in the first cycle of
 `s_axil_aclk` after `rst_n` rises was taken after a table access or counter write that waited for the rise, when
@@ -59,31 +81,31 @@ every own check passing (record 28). `make views` wrote and checked its package 
 
 ## Targets
 
-Figures of release 1.2's build: part-final-12 and top-final-38, signed off in part-signoff-30 and top-signoff-33.
-Figures marked (est.) rest on the memories' typical-only views.
+Figures of the layouts rebuilt with the clock-path slew repair: part-final-13 and top-final-39 (record 34), signed
+off in part-signoff-31 and top-signoff-35. Figures marked (est.) rest on the memories' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +6.3 ps, top +2.9 ps (est.) | part-signoff-30, top-signoff-33 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +3.8 ps; top +12.5 ps at FF, +20.7 ps at SS (est.) | part-signoff-30, top-signoff-33 |
-| Flat timing of the hierarchy | met at both corners | SS setup +6.3 ps, SS hold +9.1 ps, FF hold +3.8 ps; the views never read better than flat (est.) | top-flat-33 |
-| Max transition | 60 ps clock, 100 ps data | partition: none over; top: worst data pin 90.1 ps (`wire13722/A`, a long wire's far end), worst clock pin 48.3 ps | part-signoff-30, top-signoff-33 |
-| Port skew | at most 50 ps | partition 27.1 ps; top 34.3 ps for `clk` at SS | part-signoff-30, top-signoff-33 |
-| Power at TT on the workload | none | partition 96.04 mW, top 432.44 mW with its partitions (est.) | part-signoff-30, top-signoff-33 |
-| SLVT share | at most 25% of cells | partition 14.9% (9,559 of 64,094), top 12.0% (3,570 of 29,640) | checks-33 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +8.2 ps, top +4.6 ps (est.) | part-signoff-31, top-signoff-34 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +9.3 ps at FF, +17.0 ps at SS; top +14.5 ps at FF, +9.8 ps at SS (est.) | part-signoff-31, top-signoff-34 |
+| Flat timing of the hierarchy | met at both corners | SS setup +8.2 ps, SS hold +9.8 ps, FF hold +9.3 ps; the views never read better than flat (est.) | checks-35 |
+| Max transition | 60 ps clock, 100 ps data | clock nets, every pin in both modes at SS, TT and FF: partition 38.8 ps, top 56.7 ps (`clock_split_29/A`, SS); data pins: partition 90.5 ps, top 86.0 ps | clock-slew-part-13, clock-slew-top-39; part-signoff-31, top-signoff-34 |
+| Port skew | at most 50 ps | partition 31.6 ps; top 41.5 ps for `clk` at SS | part-signoff-31, top-signoff-34 |
+| Power at TT on the workload | none | partition 96.29 mW, top 433.05 mW with its partitions (est.) | part-signoff-31, top-signoff-34 |
+| SLVT share | at most 25% of cells | partition 15.0% (9,612 of 64,016), top 12.1% (3,559 of 29,372) | checks-35 |
 | Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-30, top-signoff-33 |
-| Channels between partitions | at most 12 um | 11.93 um | checks-33 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 86.3% on M6-M7 | checks-33 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.72% | part-signoff-30, top-signoff-33 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-33 |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-33 |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,094 and 29,640 cells without taps and fill | part-signoff-30, top-signoff-33 |
-| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-33, part-signoff-30 |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | partition PASS, top FAIL (setup -0.1 ps at SS); both PASS on the layouts built stage by stage | make-signoff-34; part-signoff-30, top-signoff-33 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-31, top-signoff-34 |
+| Channels between partitions | at most 12 um | 11.93 um | checks-35 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.5% on M6-M7 | checks-35 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.73% | part-signoff-31, top-signoff-34 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-35 |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-34 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,016 and 29,372 cells without taps and fill | part-signoff-31, top-signoff-34 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-34, part-signoff-31 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | not yet: make-signoff-34 (release 1.2's flow) gave partition PASS, top FAIL; the rebuilt layouts pass in part-signoff-31 and top-signoff-35, not built from an empty build folder | make-signoff-34; make-signoff-35 |
 
-checks-33 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
-check-floorplan-part check-floorplan-top final-checks`); top-flat-33 is the flat timing among them.
+checks-35 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
+check-floorplan-part check-floorplan-top final-checks`), flat timing among them.
 
 Runs and their records are listed in runs/README.md.
 
@@ -99,7 +121,8 @@ installed on the project's machines. Link build/ to a folder under /var/cache fi
 - `make flow` builds both levels to GDS, the top on the routed partition's views.
 - `make signoff` builds both levels, signs off the partition and the top, and runs the own checks on their final
   layouts (scan shift, the four-state reset check, flat timing with the views compared against it, clock layers,
-  SLVT share, channels, floorplan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release`
+  clock-path slew, SLVT share, channels, floorplan). The clock-path slew check stands in for sign-off, whose timer
+  leaves the SDC's clock-path limit out (record 34). `SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_ARGS=--release`
   applies the release bars. `make signoff-top` signs off the top on its own.
 - `make -f flow/Makefile pcbf_top-eco ECO_NAME=eco2 ECO_PATCH=file` applies a logic ECO, given as a patch on rtl/
   and tb/, to the routed top (flow/pcbf_top/eco.tcl), in a variant of its own. No target of `make ci`, `make flow`

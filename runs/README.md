@@ -168,3 +168,9 @@ routing.
 | part-signoff-31 | partition, sign-off's full run with --record on part-final-13 | sign-off, SIGNOFF PASS (28 passed) | +8.2 | | +17.0 (SS), +9.3 (FF) | | 0 | 64,016 | 8,077.9 | 34-clock-slew.rst |
 | ci-40 | CI rehearsal of fef39a3: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (10.1 min) | | | | | | | | 33-clean-run.rst |
 | ci-41 | CI rehearsal of aa2b452: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (11.7 min) | | | | | | | | 34-clock-slew.rst |
+| top-final-39 | top, on part-final-13's views, clock gates clustered within 30 um, clock-slew repair (11 drivers sized up), in make-signoff-35 | final | +6.2 (final stage) | | +6.2 (SS), +5.1 (FF) (final stage) | 0 | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
+| clock-slew-top-39 | own clock-path slew check on top-final-39, both modes, SS, TT, FF | PASS: 4,581 clock pins, worst 56.7 ps at SS (`clock_split_29/A`) | | | | | | | | 34-clock-slew.rst |
+| top-signoff-34 | top, sign-off's full run with --record on top-final-39 (make-signoff-35) | sign-off, SIGNOFF FAIL (slack, only on the stale pending row; 28 passed) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
+| checks-35 | own checks on part-final-13 and top-final-39 in make-signoff-35 | all pass | +8.2 (flat, SS) | | +9.8 (flat, SS), +9.3 (flat, FF) | | | | | 34-clock-slew.rst |
+| make-signoff-35 | both levels, `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 0f73d4f on a build folder holding part-route-17 | exit 2 (3 h 42 min): partition PASS, top FAIL on the stale pending row only; own checks pass | +4.6 (top) | | +9.3 (FF, partition flat) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
+| top-signoff-35 | top, sign-off's full run on top-final-39 with signoff/pending emptied | sign-off, SIGNOFF PASS (30 passed, record equal) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
