@@ -54,8 +54,9 @@ Known limits
 * Not signed off: ``make signoff`` from an empty build folder (make-signoff-34) rebuilt the
   partition byte for byte and the top the same up to its final ECO, whose detailed route came out
   differently; on that top, setup at SS misses by 0.1 ps on ``scan_in[0]`` into ``u_part0``
-  (signoff/pending). The final stage leaves that path less margin than the spread between two
-  routes. The passing runs above are of the layouts built stage by stage (records 30 to 32).
+  (record 33). The final stage leaves that path less margin than the spread between two routes.
+  The passing runs above are of the layouts built stage by stage (records 30 to 32). The top
+  rebuilt in record 34 holds that path by 4.6 ps, and signoff/pending holds no row since.
 * Clock-path slew (*Arnsberg-PCBF design specification*, section Clock tree): part-final-12 and
   top-final-38 break the 60 ps limit on clock nets at pins that sign-off's slew checks leave out,
   as a clean build of fef39a3 read them (record 34):
