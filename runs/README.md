@@ -174,3 +174,4 @@ routing.
 | checks-35 | own checks on part-final-13 and top-final-39 in make-signoff-35 | all pass | +8.2 (flat, SS) | | +9.8 (flat, SS), +9.3 (flat, FF) | | | | | 34-clock-slew.rst |
 | make-signoff-35 | both levels, `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 0f73d4f on a build folder holding part-route-17 | exit 2 (3 h 42 min): partition PASS, top FAIL on the stale pending row only; own checks pass | +4.6 (top) | | +9.3 (FF, partition flat) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
 | top-signoff-35 | top, sign-off's full run on top-final-39 with signoff/pending emptied | sign-off, SIGNOFF PASS (30 passed, record equal) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
+| ci-42 | CI rehearsal of 6c918bb: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (13.0 min) | | | | | | | | 34-clock-slew.rst |
