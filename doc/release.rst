@@ -85,8 +85,6 @@ Known limits
   hold the limit at every clock pin in both modes at SS, TT and FF (worst 38.8 ps and 56.7 ps at
   SS), and pass sign-off (part-signoff-31, top-signoff-35); they are not yet built by one
   ``make signoff`` run from an empty build folder.
-  Releases 1.0 and 1.1 were built with the same clock-tree settings; their clock-path slew was not
-  measured.
 * Those of release 1.1 below, apart from the ECO's cell counts.
 
 Release 1.1
@@ -220,6 +218,12 @@ each figure against the earlier runs.
 Known limits
 ~~~~~~~~~~~~
 
+* Clock-path slew: the ``make signoff`` that this release passed, as it then stood, did not check
+  the 60 ps limit on clock nets (*Arnsberg-PCBF design specification*, section Clock tree).
+  Sign-off's ``electrical`` check held clock pins to the 100 ps limit of data nets, and its
+  ``clocks`` check reads only the registers' clock pins at TT. The partition comes from the same
+  RTL and flow as release 1.2's part-final-12, which breaks that limit (section Release 1.2, Known
+  limits), so this release is not shown to meet the long-life set-up.
 * Its setup, hold, flat-timing and power figures rest on the typical-only views of the memories
   and are estimates, as given under release 1.2.
 * One beam lane (``BEAM_LANES`` = 1). The channel steps of a sweep of 256

@@ -71,13 +71,17 @@ figures are estimates. Chip integration must time the block again with real view
 Release 2.0's area and power work (record 29) is set aside until the defects are closed. Its flow left the build and
 stands at commit e8168db.
 
-**Release 1.1, commit aca109b** (ECO 1, counter clears by a write), stays signed off as built, with the slave's
-fault above. Release 1.1 is release 1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that
-commit on release 1.0's routed top. `make signoff` with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build
+**Release 1.1, commit aca109b** (ECO 1, counter clears by a write), passed `make signoff` as it then stood, which
+did not check the 60 ps limit on clock nets; its partition comes from the same RTL and flow as part-final-12, which
+breaks that limit, so release 1.1 is not shown to meet the long-life set-up. It also has the slave's fault above.
+Release 1.1 is release 1.0's partition with the top of ECO 1 (top-eco1-12), built by `make eco1` of that commit on
+release 1.0's routed top. `make signoff` with `SIGNOFF_ARGS=--release` ran on aca109b from an empty build
 folder in 4 h 17 min (make-signoff-29) and gave SIGNOFF PASS at both levels (part-release-4, eco-release-2) with
 every own check passing (record 28). `make views` wrote and checked its package (views-28).
 
-**Release 1.0, commit 3051346**, stays signed off as built (record 27).
+**Release 1.0, commit 3051346**, passed `make signoff` as it then stood (record 27), which did not check the 60 ps
+limit on clock nets; its partition comes from the same RTL and flow as part-final-12, which breaks that limit, so
+release 1.0 is not shown to meet the long-life set-up.
 
 ## Targets
 
