@@ -231,17 +231,13 @@ Release 1.2 keeps the register map and every port. At the AXI4-Lite port, an acc
 table and writes no counter, presented in the first cycle of ``s_axil_aclk`` after ``rst_n``
 rises, is now taken ahead of a table access or counter write that waited for the rise in both
 phases of the rise, and the waiting access is taken up to one cycle of ``s_axil_aclk`` later than
-in release 1.1 (*Arnsberg-PCBF interface*, sections Resets and Where requests meet). The top is a
-new layout on the same partition, so its netlist, parasitics and timing views differ from release
-1.1's. Its port registers of ``clk`` lie within 34.3 ps of the clock's mean arrival at SS
-(top-signoff-33), against 45.9 ps in release 1.1. The package of ``make views`` is written from
-top-final-38 (views-33); its views time the functional mode at SS with 2.9 ps of setup slack.
-Release 1.2 is not signed off: a build from an empty build folder (make-signoff-34) gives a top
-that differs from top-final-38 after its final ECO, and misses setup at SS by 0.1 ps on
-``scan_in[0]`` into ``u_part0`` (*Arnsberg-PCBF releases*, section Release 1.2). The clock trees
-of top-final-38 and of its partition break the 60 ps limit on clock nets at leaf buffers' inputs,
-up to 79.8 ps at SS, which the release note lists; the layouts rebuilt with the clock-path slew
-repair (record 34) hold it, and no package has been written from them yet.
+in release 1.1 (*Arnsberg-PCBF interface*, sections Resets and Where requests meet). Both levels
+are new layouts with a clock-path slew repair after the clock tree, so the netlists, parasitics
+and timing views of both differ from release 1.1's; ports, outlines and scan chains do not. Every pin of both clock networks holds the 60 ps limit of clock nets at SS, TT
+and FF (worst 56.7 ps at the top). The top's port registers of ``clk`` lie within 41.5 ps of the
+clock's mean arrival at SS (top-release-36), against 45.9 ps in release 1.1. The package of
+``make views`` is written from make-signoff-36's build (views-36); its views time the functional
+mode at SS with 4.6 ps of setup slack and 9.8 ps of hold slack.
 
 Release 1.1 against release 1.0
 -------------------------------

@@ -5,17 +5,13 @@ Release 1.2
 -----------
 
 Release 1.2 mends the AXI4-Lite slave's order of accesses in the first cycle after ``rst_n``
-rises and lays the top out again in a new run on release 1.1's partition, rebuilt from the same RTL
-and flow. Records 30 to 32 give the fault, the mend, the runs and their figures. Release 1.2 is not
-signed off: the one ``make signoff`` run from a clean checkout with an empty build folder,
-make-signoff-34 (record 33), gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top,
-whose setup at SS missed by 0.1 ps on ``scan_in[0]`` into ``u_part0``. On layouts built stage by
-stage, both levels pass: the partition in part-signoff-30 and the top
-(top-final-38) in top-signoff-33, SIGNOFF PASS with 29 checks, with every own check passing
-(checks-33). With the release bars (``signoff run --release``), both
-levels passed on the same layouts (part-release-33, top-release-33), and their figures equalled
-runs/signoff.csv. ``make views`` wrote and checked the hand-over package from top-final-38
-(views-33).
+rises, and lays out both levels again with a clock-path slew repair after the clock tree. Records
+30 to 32 give the slave's fault and mend and the top's final stage, and record 34 the clock-path
+slew repair. Release 1.2 is signed off by make-signoff-36 (record 35): ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` on dfae66e, in a fresh clone whose build folder was empty, gave SIGNOFF
+PASS at both levels (part-release-36, 29 checks; top-release-36, 30 checks) with every own check
+passing (checks-36). ``make views`` wrote and checked the hand-over package from that build
+(views-36). Its layouts are part-final-13 and top-final-39 of record 34 byte for byte.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,63 +25,61 @@ What changed
 * ECO 1 is part of the RTL, and the top is a new layout: every cell of the top has a new place, so
   its netlist, SPEF, GDS and timing views all change. Ports, pins, outline, partitions and scan
   chains keep their order and lengths. ``INFO`` still reads version 2.
-* The top's final stage measures port skew as sign-off does and puts 266 BUFx2 stages on the
-  clock pins of the 141 port registers that the tree left more than 35 ps early, most of them the
-  sample stream's input registers by the notch; it also puts a buffer halfway along four nets of
-  63 to 85 um whose far ends read over 90 ps of slew, and routes the five long wires under
-  ``u_part1`` on 0.16 um M6 in its fill step, each on one track (top-final-38).
+* The top's final stage measures port skew as sign-off does and puts BUFx2 stages on the clock
+  pins of port registers that the tree left more than 35 ps early, and a buffer halfway along
+  long nets whose far ends read over 90 ps of slew; its fill step routes the five long wires under
+  ``u_part1`` on 0.16 um M6, each on one track. On top-final-39 that is 1 stage and 7 buffers
+  (record 34).
+* Clock tree at both levels: after the tree, clock drivers whose loads read over 45 ps of slew on
+  the flow's estimate are sized up to BUFx16f and then BUFx24, and loads still over get a repeater
+  halfway from their driver; the clock gates are clustered within 30 um. Every pin of the clock
+  network now holds the 60 ps limit of clock nets in both modes at SS, TT and FF (worst 38.8 ps
+  in the partition and 56.7 ps at the top, at SS). The partition's netlist, SPEF, GDS, LEF and
+  timing views change with it; its ports, pins, outline and scan chains do not.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - ``pcbf_part``: GDS, final netlist and SPEF, LEF, and timing views at SS, TT and FF, each
+       written in a session of its own
+     - part-final-13, as make-signoff-36 rebuilt it
+   * - ``pcbf_top``: GDS with the four partitions merged, final netlist and SPEF, LEF and timing
+       views at SS, TT and FF
+     - top-final-39, as make-signoff-36 rebuilt it
+   * - SDCs for integration of both modes, ``longlife.tcl``, ``clock_insertion.txt`` and
+       ``icg_liberty.sh``
+     - written by ``make views`` from make-signoff-36's build (views-36)
+   * - RTL, testbench, constraints, flow and sign-off configurations
+     - this repository at the release commit
+
+The layouts were built at dfae66e; the commits after it change documents and run records only.
 
 Known limits
 ~~~~~~~~~~~~
 
-* Setup at SS holds by 2.9 ps at the top (top-signoff-33), on ``scan_in[0]`` into ``u_part0`` in
-  the functional mode, and hold at FF by 12.5 ps. The far end of the long wire to ``wire13722``
-  reads 90.1 ps of slew at SS against 100 ps: that wire climbs 29 um up the vertical channel on M7
-  at the layer's default width after its 172 um of wide M6.
-* The top's non-leaf clock wire on M6-M7 is 86.3% against at least 85% (checks-33), closer to the
-  limit than release 1.0's 92.0% (record 27). The port skew stages make short nets non-leaf (486
-  non-leaf clock nets in all), and 592.5 of the 655.5 um off those layers are pieces of 2 um or
-  less.
+* Setup at SS holds by 4.6 ps at the top (top-release-36), on ``scan_in[0]`` into ``u_part0`` in
+  the functional mode. That path is five SLVT buffers, and the final ECO's detailed route moves
+  it: on release 1.2's earlier layout, three routes of the same fill database read +2.9, -0.1 and
+  +4.3 ps (record 33). make-signoff-36 rebuilt the top byte for byte, so its route did not move.
+* The worst clock pin at the top, ``clock_split_29/A``, reads 56.7 ps at SS against 60 ps, where
+  the flow's estimate after the tree read every top clock pin under 45 ps (record 34).
+* Sign-off does not check the 60 ps limit on clock nets: OpenSTA 3.1.0 leaves the SDC's clock-path
+  limit out of its slew checks, so ``electrical`` holds clock pins to the 100 ps limit of data
+  nets, and ``clocks`` reads only the registers' clock pins at TT. The own check
+  ``scripts/clock_slew.tcl`` stands in for it (*Arnsberg-PCBF design specification*, section Clock
+  tree); it leaves out the clock ports, which take the SDC's driving cell.
 * Every SRAM and register file of both levels is timed and powered from the kit's fakeram and
   fakeregfile views, which are characterised at one point only (0.7 V, 25 C), with setup and hold
   of 50 ps throughout. Setup, hold and flat-timing figures and the power figures of both levels are
   therefore estimates, and chip integration must time the block again with real views of the
   memories.
-* Not signed off: ``make signoff`` from an empty build folder (make-signoff-34) rebuilt the
-  partition byte for byte and the top the same up to its final ECO, whose detailed route came out
-  differently; on that top, setup at SS misses by 0.1 ps on ``scan_in[0]`` into ``u_part0``
-  (record 33). The final stage leaves that path less margin than the spread between two routes.
-  The passing runs above are of the layouts built stage by stage (records 30 to 32). The top
-  rebuilt in record 34 holds that path by 4.6 ps, and signoff/pending holds no row since.
-* Clock-path slew (*Arnsberg-PCBF design specification*, section Clock tree): part-final-12 and
-  top-final-38 break the 60 ps limit on clock nets at pins that sign-off's slew checks leave out,
-  as a clean build of fef39a3 read them (record 34):
-
-  - ``pcbf_part:electrical:slew/func/SS``: 12 pins over; worst ``clkbuf_leaf_36_clk/A`` 79.8 ps,
-    ``clkbuf_leaf_34_clk/A`` 78.2 ps.
-  - ``pcbf_part:electrical:slew/func/TT``: 5 pins over; worst ``clkbuf_leaf_36_clk/A`` 71.0 ps,
-    ``clkbuf_leaf_34_clk/A`` 69.2 ps.
-  - ``pcbf_part:electrical:slew/func/FF``: 4 pins over; worst ``clkbuf_leaf_36_clk/A`` 68.2 ps,
-    ``clkbuf_leaf_34_clk/A`` 66.2 ps.
-  - ``pcbf_part:electrical:slew/shift/SS``: 12 pins over; worst ``clkbuf_leaf_36_clk/A``
-    79.8 ps, ``clkbuf_leaf_34_clk/A`` 78.2 ps.
-  - ``pcbf_part:electrical``: two more items, not named in that build's report.
-  - ``pcbf_top:electrical:slew/func/SS``: 12 pins over; worst ``clkbuf_leaf_56_clk/A`` 77.3 ps,
-    ``clkbuf_leaf_57_clk/A`` 77.2 ps.
-  - ``pcbf_top:electrical:slew/func/TT``: 8 pins over; worst ``clkbuf_leaf_56_clk/A`` 70.8 ps,
-    ``clkbuf_leaf_57_clk/A`` 70.7 ps.
-  - ``pcbf_top:electrical:slew/func/FF``: 7 pins over; worst ``clkbuf_leaf_56_clk/A`` 70.5 ps,
-    ``clkbuf_leaf_57_clk/A`` 70.4 ps.
-  - ``pcbf_top:electrical:slew/shift/SS``: 12 pins over; worst ``clkbuf_leaf_56_clk/A``
-    77.3 ps, ``clkbuf_leaf_57_clk/A`` 77.2 ps.
-  - ``pcbf_top:electrical``: two more items, not named in that build's report.
-
-  The hand-over package of views-33 is written from top-final-38 and carries these misses.
-  The layouts rebuilt with the clock-path slew repair, part-final-13 and top-final-39 (record 34),
-  hold the limit at every clock pin in both modes at SS, TT and FF (worst 38.8 ps and 56.7 ps at
-  SS), and pass sign-off (part-signoff-31, top-signoff-35); they are not yet built by one
-  ``make signoff`` run from an empty build folder.
-* Those of release 1.1 below, apart from the ECO's cell counts.
+* Those of release 1.1 below, apart from the ECO's cell counts and the clock-path slew of release
+  1.0's partition, which this release's partition holds.
 
 Release 1.1
 -----------
@@ -222,8 +216,11 @@ Known limits
   the 60 ps limit on clock nets (*Arnsberg-PCBF design specification*, section Clock tree).
   Sign-off's ``electrical`` check held clock pins to the 100 ps limit of data nets, and its
   ``clocks`` check reads only the registers' clock pins at TT. The partition comes from the same
-  RTL and flow as release 1.2's part-final-12, which breaks that limit (section Release 1.2, Known
-  limits), so this release is not shown to meet the long-life set-up.
+  RTL and flow as part-final-12 (record 30), which breaks that limit at the inputs of leaf buffers
+  of its clock tree, as a clean build of fef39a3 read them with the own check (record 34): 12 pins
+  over at SS in both modes, worst ``clkbuf_leaf_36_clk/A`` at 79.8 ps; in the functional mode, 5
+  over at TT, worst 71.0 ps, and 4 over at FF, worst 68.2 ps. So this release is not shown to meet
+  the long-life set-up.
 * Its setup, hold, flat-timing and power figures rest on the typical-only views of the memories
   and are estimates, as given under release 1.2.
 * One beam lane (``BEAM_LANES`` = 1). The channel steps of a sweep of 256

@@ -15,54 +15,39 @@ cells in the foot.
 
 ## Status
 
-**Release 1.2 is not signed off.** The requirements sign a release off by one `make signoff` run from a clean
-checkout whose build folder is empty. The one such run, make-signoff-34 on 0d740ed (record 33), gave SIGNOFF PASS
-for the partition and SIGNOFF FAIL for the top: setup at SS missed by 0.1 ps on `scan_in[0]` into `u_part0`; every
-own check passed. Its partition is the same as part-final-12, and its top the same as top-final-38 up to the final
-ECO, whose detailed route came out differently.
+**Release 1.2 is signed off.** The requirements sign a release off by one `make signoff` run from a clean checkout
+whose build folder is empty. make-signoff-36 (record 35) is that run: `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on dfae66e, in a fresh clone whose build folder was linked to a new, empty folder, took
+4 h 40 min and exited 0.
 
-Release 1.2's layouts of records 30 to 32 (part-final-12, top-final-38) also break the 60 ps limit on clock nets:
-leaf buffers' inputs read up to 79.8 ps at SS in the partition and 77.3 ps at the top. OpenSTA 3.1.0 leaves the
-SDC's clock-path limit out of its slew checks, so sign-off's `electrical` check does not see these pins, and its
-`clocks` check reads only the registers' clock pins. The release note, doc/release.rst, lists each miss by its
-name. The own check `scripts/clock_slew.tcl` (`make clock-slew-part`, `make clock-slew-top`, in `make
-final-checks`) stands in for the missing check: it holds every pin of the clock network to the SDC's clock-path
-limit in both modes at SS, TT and FF. Record 34 adds a clock-path slew repair after the tree and clusters the clock
-gates within 30 um, and rebuilt both levels on it (make-signoff-35, on a build folder that held the partition's
-stages up to routing):
+- Partition: **SIGNOFF PASS** in part-release-36 (29 checks, `lock` and `record` among them).
+- Top: **SIGNOFF PASS** in top-release-36 (30 checks). Setup is +4.6 ps at SS, on `scan_in[0]` into `u_part0`.
+- Own checks (checks-36): all pass (floorplan, SLVT share, channels, the four-state reset check, scan shift
+  through every chain, clock layers, flat timing and the views against it, clock-path slew at both levels, and
+  the clock-slew check's fault case).
+- `make views` wrote and checked the hand-over package from that build (views-36), check_package included.
+- The layouts are part-final-13 and top-final-39 of record 34 byte for byte (`scripts/compare_builds.py --release
+  1.2`, 25 of 25 files the same, the SPEF's and GDS's dates aside), so every figure of record 34 holds for the
+  release.
 
-- Partition (part-final-13): **SIGNOFF PASS** in part-signoff-31 (28 checks, with `--record`). The own clock-slew
-  check passes, worst 38.8 ps at SS (clock-slew-part-13).
-- Top (top-final-39): SIGNOFF FAIL in top-signoff-34 (`--record`) only on the row that signoff/pending still
-  held for make-signoff-34, which nothing matched any more; with the row removed, **SIGNOFF PASS** in
-  top-signoff-35 (30 checks, `record` equal to runs/signoff.csv). Setup is +4.6 ps at SS, again on `scan_in[0]`
-  into `u_part0`. The own clock-slew check passes, worst 56.7 ps at SS on `clock_split_29/A` (clock-slew-top-39).
-- Own checks on both final layouts (checks-35): all pass (floorplan, SLVT share, channels, the four-state reset
-  check, scan shift through every chain, clock layers, flat timing and the views against it, clock-path slew at
-  both levels, and the clock-slew check's fault case).
-- These layouts are not the product of one `make signoff` run from an empty build folder, and `make views` has not
-  been run on them.
+The own check `scripts/clock_slew.tcl` (`make clock-slew-part`, `make clock-slew-top`, in `make final-checks`)
+holds every pin of the clock network to the SDC's clock-path limit in both modes at SS, TT and FF. It stands in for
+a check that sign-off lacks: OpenSTA 3.1.0 leaves the SDC's clock-path limit out of its slew checks, so sign-off's
+`electrical` check holds clock pins only to the 100 ps limit of data nets, and its `clocks` check reads only the
+registers' clock pins (record 34). The worst clock pin reads 38.8 ps at SS in the partition and 56.7 ps at the top
+(`clock_split_29/A`).
 
-Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended: an access presented in the first cycle of
-`s_axil_aclk` after `rst_n` rises was taken after a table access or counter write that waited for the rise, when
-`rst_n` rose between two edges of `s_axil_aclk`. rtl/ holds ECO 1 and the mend, and the bench tests both phases of
-the rise. The partition was rebuilt from release 1.1's RTL and flow, and the top was laid out again on it in a new
-run. The partition and the top's stages up to detailed routing were built at commit 0d35c10, and the top's final
-stage at 254d022: its fill step routes the five long wires under `u_part1` on their wide M6 rule, and its ECO on the
-routed top adds delay stages on the clock pins of early port registers and buffers on long nets over 90 ps of slew,
-and keeps the long wires as the fill step routed them.
+Release 1.2 is release 1.1 with one fault of the AXI4-Lite slave mended, and with both levels laid out again with
+a clock-path slew repair:
 
-- Partition (part-final-12): **SIGNOFF PASS** in part-signoff-30 (28 checks), with every figure equal to release
-  1.1's.
-- Top (top-final-38): **SIGNOFF PASS** in top-signoff-33 (29 checks, with `--record`), with signoff/pending
-  empty for that run. Setup is +2.9 ps at SS, on `scan_in[0]` into `u_part0`.
-- Own checks on both final layouts (checks-33): all pass (floorplan, SLVT share, channels, the four-state reset
-  check, scan shift through every chain, clock layers, flat timing and the views against it).
-- `make views` wrote and checked the hand-over package from top-final-38 (views-33), check_package included.
-- With the release bars (`signoff run --release`) on the same layouts: SIGNOFF PASS at both levels
-  (part-release-33, 29 checks; top-release-33, 30 checks), each with its figures equal to runs/signoff.csv.
-- These runs were made on layouts built stage by stage (records 30 to 32), not by one `make signoff` run from an
-  empty build folder. The release note, doc/release.rst, gives the known limits.
+- the slave: an access presented in the first cycle of `s_axil_aclk` after `rst_n` rises was taken after a table
+  access or counter write that waited for the rise, when `rst_n` rose between two edges of `s_axil_aclk`. rtl/
+  holds ECO 1 and the mend, and the bench tests both phases of the rise (record 30);
+- the top's final stage: its fill step routes the five long wires under `u_part1` on their wide M6 rule, and its
+  ECO on the routed top adds delay stages on the clock pins of early port registers and buffers on long nets over
+  90 ps of slew, and keeps the long wires as the fill step routed them (records 31 and 32);
+- the clock tree at both levels: clock drivers of heavy loads are sized up and long loads get repeaters after the
+  tree, and the clock gates are clustered within 30 um (record 34).
 
 Every setup, hold and flat-timing figure and every power figure below rests on the kit's fakeram and fakeregfile
 views, which are characterised at one point only (0.7 V, 25 C) with 50 ps of setup and hold throughout, so these
@@ -85,30 +70,31 @@ release 1.0 is not shown to meet the long-life set-up.
 
 ## Targets
 
-Figures of the layouts rebuilt with the clock-path slew repair: part-final-13 and top-final-39 (record 34), signed
-off in part-signoff-31 and top-signoff-35. Figures marked (est.) rest on the memories' typical-only views.
+Figures of release 1.2 as make-signoff-36 built and signed it off (record 35): part-release-36 and top-release-36
+with the release bars, and the own checks of checks-36. Its layouts are part-final-13 and top-final-39 of record 34
+byte for byte. Figures marked (est.) rest on the memories' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +8.2 ps, top +4.6 ps (est.) | part-signoff-31, top-signoff-34 |
-| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +9.3 ps at FF, +17.0 ps at SS; top +14.5 ps at FF, +9.8 ps at SS (est.) | part-signoff-31, top-signoff-34 |
-| Flat timing of the hierarchy | met at both corners | SS setup +8.2 ps, SS hold +9.8 ps, FF hold +9.3 ps; the views never read better than flat (est.) | checks-35 |
-| Max transition | 60 ps clock, 100 ps data | clock nets, every pin in both modes at SS, TT and FF: partition 38.8 ps, top 56.7 ps (`clock_split_29/A`, SS); data pins: partition 90.5 ps, top 86.0 ps | clock-slew-part-13, clock-slew-top-39; part-signoff-31, top-signoff-34 |
-| Port skew | at most 50 ps | partition 31.6 ps; top 41.5 ps for `clk` at SS | part-signoff-31, top-signoff-34 |
-| Power at TT on the workload | none | partition 96.29 mW, top 433.05 mW with its partitions (est.) | part-signoff-31, top-signoff-34 |
-| SLVT share | at most 25% of cells | partition 15.0% (9,612 of 64,016), top 12.1% (3,559 of 29,372) | checks-35 |
-| Partition utilization | 52% | 52.8% of the core (13,927 um2 of cells and macros) | part-final-6 |
-| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-signoff-31, top-signoff-34 |
-| Channels between partitions | at most 12 um | 11.93 um | checks-35 |
-| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.5% on M6-M7 | checks-35 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.73% | part-signoff-31, top-signoff-34 |
-| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-35 |
-| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-signoff-34 |
-| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,016 and 29,372 cells without taps and fill | part-signoff-31, top-signoff-34 |
-| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-signoff-34, part-signoff-31 |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | not yet: make-signoff-34 (release 1.2's flow) gave partition PASS, top FAIL; the rebuilt layouts pass in part-signoff-31 and top-signoff-35, not built from an empty build folder | make-signoff-34; make-signoff-35 |
+| `clk` at SS with the long-life derates | 1.0 GHz, setup uncertainty 30 ps | partition +8.2 ps, top +4.6 ps (est.) | part-release-36, top-release-36 |
+| Hold at FF fresh and SS aged | met, uncertainty 8 ps | partition +9.3 ps at FF, +17.0 ps at SS; top +14.5 ps at FF, +9.8 ps at SS (est.) | part-release-36, top-release-36 |
+| Flat timing of the hierarchy | met at both corners | SS setup +8.2 ps, SS hold +9.8 ps, FF hold +9.3 ps; the views never read better than flat (est.) | checks-36 |
+| Max transition | 60 ps clock, 100 ps data | clock nets, every pin in both modes at SS, TT and FF: partition 38.8 ps, top 56.7 ps (`clock_split_29/A`, SS); data pins: partition 90.5 ps, top 86.0 ps | checks-36; part-release-36, top-release-36 |
+| Port skew | at most 50 ps | partition 31.6 ps; top 41.5 ps for `clk` at SS | part-release-36, top-release-36 |
+| Power at TT on the workload | none | partition 96.29 mW, top 433.05 mW with its partitions (est.) | part-release-36, top-release-36 |
+| SLVT share | at most 25% of cells | partition 15.0% (9,612 of 64,016), top 12.1% (3,559 of 29,372) | checks-36 |
+| Partition utilization | 52% | 52.8% of the core (13,930 um2 of cells and macros, from the cell and macro areas of part-release-36) | part-release-36 |
+| Outline | partition at most 28,100 um2, top at most 188,000 um2 | 27,806 um2 and 186,257 um2 | part-release-36, top-release-36 |
+| Channels between partitions | at most 12 um | 11.93 um | checks-36 |
+| Non-leaf clock wire on its layers | at least 85% | partition 89.1% on M5-M6, top 92.5% on M6-M7 | checks-36 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.36% and 1.73% | part-release-36, top-release-36 |
+| Scan | full scan, 8 chains a partition, the top's own chains by clock | 12 chains at the top shift intact patterns in 3,060 cycles, chains 0-7 through the partitions | checks-36 |
+| 256-beam sweep | inside the shortest dump, 160 us at two lanes, scaling as 2/lanes | 279,647 cycles at one lane, 139,823.5 scaled to two | bench `workload`, top-release-36 |
+| Sizes at one beam lane | partition about 26,000 cells, top about 14,000 | 64,016 and 29,372 cells without taps and fill | part-release-36, top-release-36 |
+| Coverage | 90% of lines and branches | top 98.7% and 97.6%, partition 100% and 100% | top-release-36, part-release-36 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` run on a clean checkout | PASS at both levels with the release bars, every own check passing | make-signoff-36 |
 
-checks-35 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
+checks-36 names the own checks that ran on these layouts by `make signoff`'s targets (`make -k
 check-floorplan-part check-floorplan-top final-checks`), flat timing among them.
 
 Runs and their records are listed in runs/README.md.

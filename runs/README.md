@@ -175,3 +175,9 @@ routing.
 | make-signoff-35 | both levels, `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 0f73d4f on a build folder holding part-route-17 | exit 2 (3 h 42 min): partition PASS, top FAIL on the stale pending row only; own checks pass | +4.6 (top) | | +9.3 (FF, partition flat) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
 | top-signoff-35 | top, sign-off's full run on top-final-39 with signoff/pending emptied | sign-off, SIGNOFF PASS (30 passed, record equal) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 34-clock-slew.rst |
 | ci-42 | CI rehearsal of 6c918bb: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (13.0 min) | | | | | | | | 34-clock-slew.rst |
+| views-35 | top-final-39 and part-final-13: `make views`, package written and checked | hand-over package, PASS (views, notch trial, check_package) | +4.6 (package) | | +9.8 (SS), +14.5 (FF) (package) | | 0 (notch trial) | | | 35-clean-run.rst |
+| make-signoff-36 | both levels, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on dfae66e from an empty build folder; layouts equal to part-final-13 and top-final-39 byte for byte | exit 0 (4 h 40 min): both levels PASS, own checks pass | +4.6 (top) | | +9.3 (FF, partition) | | 0 | 29,372 | 3,498.4 | 35-clean-run.rst |
+| part-release-36 | partition, sign-off with the release bars in make-signoff-36 | sign-off, SIGNOFF PASS (29 passed) | +8.2 | | +17.0 (SS), +9.3 (FF) | | 0 | 64,016 | 8,077.9 | 35-clean-run.rst |
+| top-release-36 | top, sign-off with the release bars in make-signoff-36 | sign-off, SIGNOFF PASS (30 passed) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 35-clean-run.rst |
+| checks-36 | own checks on make-signoff-36's layouts | all pass | +8.2 (flat, SS) | | +9.8 (flat, SS), +9.3 (flat, FF) | | | | | 35-clean-run.rst |
+| views-36 | make-signoff-36's build: `make views`, package written and checked | hand-over package, PASS (views, notch trial, check_package) | +4.6 (package) | | +9.8 (SS), +14.5 (FF) (package) | | 0 (notch trial) | | | 35-clean-run.rst |
