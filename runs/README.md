@@ -181,3 +181,4 @@ routing.
 | top-release-36 | top, sign-off with the release bars in make-signoff-36 | sign-off, SIGNOFF PASS (30 passed) | +4.6 | | +9.8 (SS), +14.5 (FF) | | 0 | 29,372 | 3,498.4 | 35-clean-run.rst |
 | checks-36 | own checks on make-signoff-36's layouts | all pass | +8.2 (flat, SS) | | +9.8 (flat, SS), +9.3 (flat, FF) | | | | | 35-clean-run.rst |
 | views-36 | make-signoff-36's build: `make views`, package written and checked | hand-over package, PASS (views, notch trial, check_package) | +4.6 (package) | | +9.8 (SS), +14.5 (FF) (package) | | 0 (notch trial) | | | 35-clean-run.rst |
+| ci-43 | CI rehearsal of 5461f97: .ci/run from a fresh clone, empty HOME, the placed partition in its cache | CI, exit 0 (12.7 min) | | | | | | | | 35-clean-run.rst |
